@@ -1,0 +1,78 @@
+# Kagu-RAU: the specification's limits for the flat block kagu_rau.
+# Corners are the kit's defaults (SS 0.63 V 100 C, TT, FF) for the flavours used.
+
+kind = "block"
+kit = "asap7"
+cells = 160000                       # ceiling: twice the estimate of 80,000 placed instances
+
+[limits]
+ir_drop_pct = 3                      # static drop per rail
+
+[routing]
+top_layer = "M7"                     # signals on M1 to M7
+top_supply_layer = "M9"              # M8 and M9 carry power
+
+[power.macro_mw]                     # estimates from abstract models
+fakeram_256x64 = 3.0
+fakeram7_256x34 = 1.8
+fakeregfile_128x64 = 2.0
+fakeram7_64x256 = 4.0
+
+# Clocks: 1.125 GHz core, 562.5 MHz CSR (divided by two, synchronous); scan shift at 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["csr_clk"]
+modes = ["func"]
+period_ns = 1.777778
+uncertainty_ns = [0.008, 0.050]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["csr_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.050]
+
+# Port budgets in the functional mode, from the mean clock arrival at the registers.
+# The reverse signal of each link takes the budget of its edge.
+[[timing.port]]
+name = ["req_*", "rsp_*", "evt_*"]   # west: request in 400 ps; response and event out 355 ps
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["fill_*", "wb_*", "miss_*"]  # east: fill in 445 ps; writeback and miss out 445 ps
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["axil_*"]                    # north: AXI4-Lite on csr_clk, 710 ps each way
+modes = ["func"]
+input_ns = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+
+[[timing.port]]
+name = ["*"]                         # every mode, clocks too
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Throughput on the cache-resident random workload, and hit latency without contention
+[[goal]]
+figure = "bench_atomics_per_cycle"
+min = 0.95
+
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max = 7
