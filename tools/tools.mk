@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# tools.mk  Tool commands behind each build stage
+# -----------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# gatesyn SCRIPT PLATFORM_DIR OUTPUT_DIR SDC SOURCES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# The ORFS makefile with laypnr in place of openroad; each call runs the
+# named steps unconditionally, since the project's makefile decides
+LAYOUT_TOOL = /usr/local/bin/laypnr
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	$(LAYOUT_SETTINGS)
+
+# laypnr's own settings, sourced ahead of the placement repair
+LAYOUT_SETTINGS = PRE_DETAIL_PLACE_TCL=$(CURDIR)/tools/layout_settings.tcl
