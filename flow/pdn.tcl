@@ -1,0 +1,61 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl  Power grid from the rails to the bump mesh
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Supplies
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps under the mesh
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+
+# Bump mesh. The bumps of each rail stand on a 40 um array, VDD at 20 + 40 k
+# and VSS at 40 + 40 k from the die origin in both directions, so an M8 and an
+# M9 strap of each rail runs through every bump site. Offsets place the
+# strap's centre line and count from the core origin.
+set block [ord::get_db_block]
+set core_origin [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
+set mesh_width 1.6
+set mesh_offset [expr {20.0 - $core_origin}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {20.0 - $mesh_width}] -pitch 40 -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {20.0 - $mesh_width}] -pitch 40 -offset $mesh_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 break the cut spacing of the deck
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# Macro grid
+# =============================================================================
+
+# M5 straps over each SRAM reach its M4 supply pins, which stop 48 nm short
+# of the macro's sides. The grid's halo stays inside the rows' halo of 2 um,
+# so the core straps reach the first rail beside a macro.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
+    -halo {0.5 0.5 0.5 0.5} -cells {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

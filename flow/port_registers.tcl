@@ -1,0 +1,131 @@
+# -----------------------------------------------------------------------------
+# port_registers.tcl  Port registers held within 20 um of their edge
+# -----------------------------------------------------------------------------
+
+# Each port's register, found by the netlist, joins an inclusive region along
+# the port's edge: the flop that drives an output port through buffers at
+# most, and the flops within two cells of an input port. The units around
+# them place freely.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set depth 20.0
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+set spine_bottom [expr {86.0 / 208.0 * double([$die yMax] - [$die yMin]) / $dbu}]
+
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs [[$iterm getMTerm] getName]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs [[$iterm getMTerm] getName]
+        }
+    }
+    return [expr {$inputs eq "A" && $outputs eq "Y"}]
+}
+
+# Flops whose data pin lies within two cells of the net
+proc flops_after {net levels} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {$levels > 0 && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[flops_after [$output getNet] [expr {$levels - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The flop that drives the net, through buffers and inverters
+proc flop_before {net} {
+    for {set step 0} {$step < 4} {incr step} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        if {[is_flop $driver]} {
+            return $driver
+        }
+        if {![is_repeater $driver]} {
+            return "NULL"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+proc edge_region {name box ports} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set members {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        set net [$bterm getNet]
+        set matched 0
+        foreach pattern $ports {
+            if {[string match $pattern $port]} {
+                set matched 1
+            }
+        }
+        if {$net eq "NULL" || !$matched} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            set flops [flops_after $net 2]
+        } else {
+            set flops [flop_before $net]
+        }
+        foreach inst $flops {
+            if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} {
+                dict set members [$inst getName] $inst
+            }
+        }
+    }
+    if {![dict size $members]} {
+        error "port_registers.tcl: no register for the ports $ports"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region $name]
+    dict for {inst_name inst} $members {
+        $group addInst $inst
+    }
+    puts [format "Port registers %-12s %5d flops" $name [dict size $members]]
+}
+
+set west  [list $core_left $core_bottom [expr {$core_left + $depth}] $core_top]
+set east  [list [expr {$core_right - $depth}] $spine_bottom $core_right $core_top]
+set north [list $core_left [expr {$core_top - $depth}] $core_right $core_top]
+
+edge_region west_ports  $west  {req_* rsp_* evt_*}
+edge_region east_ports  $east  {fill_* wb_* miss_*}
+edge_region north_ports $north {axil_*}
