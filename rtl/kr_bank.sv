@@ -9,6 +9,7 @@ module kr_bank #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        op_valid,
+  input  logic        op_expected,
   input  logic [1:0]  op_code,
   input  logic [7:0]  op_set,
   input  logic [1:0]  op_way,
@@ -86,9 +87,12 @@ module kr_bank #(
   // Every register below changes only while an operation, a buffered word
   // or a line access is present, or in reset. The event register needs no
   // term of its own: its word enters the buffer at the same edge, so the
-  // clock runs in the cycle that clears it.
+  // clock runs in the cycle that clears it. The bank select of the request
+  // in T stands in for op_valid, because op_valid settles only after the way
+  // compare, too late for the gate's setup. The clock then also runs for a
+  // request that misses, and loads H with h_valid low.
   assign bank_enable = !rst_n
-                     || op_valid
+                     || op_expected
                      || h_valid
                      || r_valid
                      || m_valid
@@ -428,6 +432,9 @@ module kr_bank #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+
+  // The gate enable covers every operation
+  assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_expected);
 
   // Only the tag of the word address is carried, so the rest must agree
   assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_word_addr[10:0] == {op_set, 3'(BANK)});

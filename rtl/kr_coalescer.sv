@@ -35,23 +35,27 @@ module kr_coalescer #(
   // older[i][j] is set when entry i was allocated before entry j
   logic [ENTRIES-1:0] older [ENTRIES];
 
+  // One-hot pointer to the oldest valid entry, zero when the window is empty
+  logic [ENTRIES-1:0] oldest;
+
   logic               storage_clk;
 
   // ---------------------------------------------------------------------------
   // Order and room
   // ---------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] oldest;
+  logic [ENTRIES-1:0] second;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] target;
   logic               full;
 
+  // Oldest entry once the current oldest has left
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      oldest[entry] = entry_valid[entry];
+      second[entry] = entry_valid[entry] & !oldest[entry];
       for (int other = 0; other < ENTRIES; other++) begin
         if (other != entry) begin
-          oldest[entry] = oldest[entry] & (!entry_valid[other] | older[entry][other]);
+          second[entry] = second[entry] & (!entry_valid[other] | oldest[other] | older[entry][other]);
         end
       end
     end
@@ -91,19 +95,28 @@ module kr_coalescer #(
   // ---------------------------------------------------------------------------
 
   // Only the oldest entry is offered. An aged entry makes every older entry
-  // aged too, so the oldest aged entry is the oldest entry.
+  // aged too, so the oldest aged entry is the oldest entry. The voluntary
+  // request comes from registers alone, which keeps the address match off
+  // the arbiter's rotation.
   logic voluntary;
   logic forced;
+  logic leaving;
 
-  assign voluntary = allow_voluntary && (flush || (oldest & entry_aged) != '0);
+  assign voluntary = allow_voluntary
+                  && oldest != '0
+                  && (flush || (oldest & entry_aged) != '0);
 
   // An event for the offered entry would merge into a leaving entry. The
   // departure is forced instead, so it never waits for the grant, and the
   // event takes the freed place as a new entry.
   assign forced = evt_valid && ((full && !any_match) || (oldest_match && voluntary));
 
-  assign dep_valid  = forced || (voluntary && entry_valid != '0);
+  assign dep_valid  = voluntary;
   assign dep_forced = forced;
+
+  // The arbiter grants every forced departure, so the window does not wait
+  // for the grant to free its own entry.
+  assign leaving = forced || (voluntary && dep_grant);
 
   always_comb begin
     dep_word_addr = '0;
@@ -125,20 +138,28 @@ module kr_coalescer #(
   logic [ENTRIES-1:0] fresh;
   logic [ENTRIES-1:0] merge;
   logic [ENTRIES-1:0] leave;
+  logic [ENTRIES-1:0] oldest_if_leaving;
+  logic [ENTRIES-1:0] oldest_if_staying;
 
   assign allocate = {ENTRIES{evt_valid && !any_match}} & target;
   assign renew    = {ENTRIES{evt_valid && voluntary}} & match & oldest;
   assign fresh    = allocate | renew;
   assign merge    = {ENTRIES{evt_valid}} & match & ~renew;
+  assign leave    = oldest & {ENTRIES{leaving}};
 
-  // A forced departure always gets the grant, and its place is refilled
-  assign leave = oldest & {ENTRIES{dep_valid && dep_grant}};
+  // A fresh entry is the youngest, so it becomes the oldest only in an
+  // otherwise empty window. Both choices are formed before the late grant
+  // selects one.
+  assign oldest_if_leaving = second | (fresh & {ENTRIES{second == '0}});
+  assign oldest_if_staying = oldest | (fresh & {ENTRIES{oldest == '0}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      oldest      <= '0;
     end else begin
       entry_valid <= fresh | (entry_valid & ~leave);
+      oldest      <= leaving ? oldest_if_leaving : oldest_if_staying;
     end
   end
 
@@ -192,5 +213,13 @@ module kr_coalescer #(
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The pointer names exactly one valid entry unless the window is empty
+  assert property (@(posedge clk) disable iff (!rst_n) entry_valid != '0 |-> $onehot(oldest) && (oldest & ~entry_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) entry_valid == '0 |-> oldest == '0);
 
 endmodule

@@ -8,6 +8,7 @@ module kr_event_queue (
   input  logic              scan_en,
   input  logic [7:0]        dep_valid,
   input  logic [7:0]        dep_forced,
+  input  logic [7:0]        dep_candidate,
   input  logic [7:0][42:0]  dep_word_addr,
   input  logic [7:0][63:0]  dep_bits,
   output logic [7:0]        dep_grant,
@@ -25,46 +26,52 @@ module kr_event_queue (
   // Arbiter
   // ---------------------------------------------------------------------------
 
-  logic [2:0]           last_grant;
-  logic [7:0]           requests;
-  logic [7:0]           forced_requests;
+  logic [7:0]           rotation_mask;
+  logic [7:0]           rotation_above;
+  logic [7:0]           rotation_pick;
+  logic [7:0]           rotation_lower;
+  logic [7:0]           rotation_grant;
+  logic                 rotation_found;
   logic                 forced_waiting;
-  logic                 grant_found;
-  logic [2:0]           grant_index;
-  logic [EventBits-1:0] grant_event;
+  logic [EventBits-1:0] rotation_event;
+  logic [EventBits-1:0] forced_event;
   logic                 push;
 
-  // Forced departures first, then every valid entry
-  assign forced_requests = dep_valid & dep_forced;
-  assign forced_waiting  = forced_requests != '0;
-  assign requests        = forced_waiting ? forced_requests : dep_valid;
+  // Round-robin over the voluntary requests
+  // rotation_mask holds the windows above the last voluntary grant. The
+  // lowest request inside the mask wins, else the lowest request. The
+  // requests are registered in the windows, so the rotation settles before
+  // any forced departure is known.
+  assign rotation_above = dep_valid & rotation_mask;
+  assign rotation_pick  = rotation_above != '0 ? rotation_above : dep_valid;
+  assign rotation_found = dep_valid != '0;
 
-  // Round-robin from the entry after the last grant
   always_comb begin
-    grant_found = 1'b0;
-    grant_index = last_grant;
-    for (int step = 1; step <= 8; step++) begin
-      if (!grant_found && requests[3'(last_grant + 3'(step))]) begin
-        grant_found = 1'b1;
-        grant_index = 3'(last_grant + 3'(step));
+    for (int entry = 0; entry < 8; entry++) begin
+      rotation_lower[entry] = 1'b0;
+      for (int lower = 0; lower < entry; lower++) begin
+        rotation_lower[entry] = rotation_lower[entry] | rotation_pick[lower];
       end
     end
   end
 
-  always_comb begin
-    dep_grant = '0;
-    dep_grant[grant_index] = grant_found;
-  end
+  assign rotation_grant = rotation_pick & ~rotation_lower;
 
-  assign push = grant_found;
+  // A forced departure comes late from its window's address match and takes
+  // only the final selects, which withhold the voluntary grant of its cycle.
+  assign forced_waiting = dep_forced != '0;
+  assign dep_grant      = forced_waiting ? dep_forced : rotation_grant;
+  assign push           = forced_waiting || rotation_found;
 
-  // One-hot select of the granted entry
+  // Departing words
+  // A forced departure can only come from the window that takes an event
+  // in this cycle, so the registered dep_candidate selects its word early.
   always_comb begin
-    grant_event = '0;
+    rotation_event = '0;
+    forced_event   = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      if (dep_grant[entry]) begin
-        grant_event = grant_event | {dep_word_addr[entry], dep_bits[entry]};
-      end
+      rotation_event = rotation_event | ({dep_word_addr[entry], dep_bits[entry]} & {EventBits{rotation_grant[entry]}});
+      forced_event   = forced_event | ({dep_word_addr[entry], dep_bits[entry]} & {EventBits{dep_candidate[entry]}});
     end
   end
 
@@ -72,9 +79,9 @@ module kr_event_queue (
   // voluntary departures by more than their own cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'd7;
-    end else if (push && !forced_waiting) begin
-      last_grant <= grant_index;
+      rotation_mask <= '1;
+    end else if (rotation_found && !forced_waiting) begin
+      rotation_mask <= rotation_lower;
     end
   end
 
@@ -127,7 +134,7 @@ module kr_event_queue (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      write_event <= grant_event;
+      write_event <= forced_waiting ? forced_event : rotation_event;
     end
   end
 
@@ -268,5 +275,16 @@ module kr_event_queue (
 
   assign evt_valid = output_valid;
   assign evt_data  = {21'd0, output_event};
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // At most one operation per cycle reaches the windows
+  assert property (@(posedge clk) disable iff (!rst_n) dep_candidate != '0 |-> $onehot(dep_candidate));
+  assert property (@(posedge clk) disable iff (!rst_n) dep_forced != '0 |-> dep_forced == dep_candidate);
+
+  // Admission keeps room for every grant
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> free_count != '0);
 
 endmodule
