@@ -105,3 +105,9 @@ check-floorplan: $(RESULTS)/3_place.odb
 	scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def \
 		--netlist $(SYNTH)/$(TOP).v \
 		--config flow/config.mk --platform $(PLATFORM)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+include tools/eqcheck.mk
