@@ -58,11 +58,12 @@ a model becomes a testbench case in the run named in its row.
 |       | macro overflow a two-entry write buffer that |          |                                          |                          |                |
 |       | gets no drain cycle.                         |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
-| DR-6  | When two operations on one word are three    | medium   | The forwarded word is captured at the R  | forwarding (spacings of  | fix in design; |
-|       | cycles apart, the second skips the SRAM read |          | edge.                                    | 1 to 6 cycles)           | test written   |
-|       | because the word is buffered. The idle macro |          |                                          |                          |                |
-|       | lets the entry drain, and at M the word is   |          |                                          |                          |                |
-|       | in neither the M register nor the buffer.    |          |                                          |                          |                |
+| DR-6  | When two operations on one word are three    | medium   | R reads a forwarded buffer word from a   | forwarding (spacings of  | fix in design; |
+|       | cycles apart, the second skips the SRAM read |          | registered slot, and the oldest entry    | 1 to 6 cycles)           | test written   |
+|       | because the word is buffered. The idle macro |          | never drains into the macro that the     |                          |                |
+|       | lets the entry drain, and at M the word is   |          | operation in H targets, so it cannot     |                          |                |
+|       | in neither the M register nor the buffer.    |          | drain at the R edge of an operation that |                          |                |
+|       |                                              |          | forwards from it.                        |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-7  | An event merges into a window entry that     | low      | An event never merges into a leaving     | events                   | fix in design; |
 |       | leaves in the same cycle, so its bits leave  |          | entry and takes a new one instead.       |                          | test written   |
@@ -80,24 +81,24 @@ a model becomes a testbench case in the run named in its row.
 |       | arrives never completes.                     |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-10 | With the event queue and a 30 um column over | high     | The event queue alone sits above the     | first floorplan and      | fix in design; |
-|       | the keep-out, banks 1 to 3 got 7.9 um        |          | keep-out, the CSR block moves to the     | placement (channel       | run pending    |
-|       | channels (74% full) and the CSR block had no |          | north-west corner, the east strip above  | density, layout picture) |                |
+|       | the keep-out, banks 1 to 3 got 7.9 um        |          | keep-out, the AXI4-Lite pins move to the | placement (channel       | placed at 6    |
+|       | channels (74% full) and the CSR block had no |          | north-west corner, the east strip above  | density, layout picture) | entries        |
 |       | row.                                         |          | the spine narrows to 26 um, and the bank |                          |                |
 |       |                                              |          | channels are 16 um.                      |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-11 | The replay buffer in a 36 um east strip left | high     | The replay buffer sits in the south-east | first floorplan and      | fix in design; |
-|       | 2.75 um on its pin side for 521 pins and     |          | (x 231 to 291) with a channel on its pin | placement (pin access,   | run pending    |
-|       | about 1,300 hold buffers.                    |          | side.                                    | hold buffers)            |                |
+|       | 2.75 um on its pin side for 521 pins and     |          | (x 231 to 291) with a channel on its pin | placement (pin access,   | placed at 6    |
+|       | about 1,300 hold buffers.                    |          | side.                                    | hold buffers)            | entries        |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
-| DR-12 | The spine is about 67% full with 8 coalescer | medium   | COALESCE_ENTRIES is set between 1 and 8  | first floorplan and      | fix in design; |
-|       | entries per bank and cannot hold 16.         |          | (about 6 expected) and never above 8.    | placement (spine         | run pending    |
-|       |                                              |          |                                          | density)                 |                |
+| DR-12 | The spine is about 67% full with 8 coalescer | medium   | COALESCE_ENTRIES is set from the         | first floorplan and      | fix in design; |
+|       | entries per bank and cannot hold 16.         |          | measured cell counts, to 2, and never    | placement (spine         | set to 2       |
+|       |                                              |          | above 8.                                 | density)                 |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
-| DR-13 | The size estimate left out about 15,600 hold | medium   | Growth is taken as about 40%, the        | first floorplan and      | fix in design; |
-|       | buffers on the 3,128 SRAM inputs and the     |          | outline estimate is about 291 x 208 um,  | placement (cell counts)  | run pending    |
-|       | scan hold repair, so 8 entries reach about   |          | SRAM clock pins are hung on the register |                          |                |
-|       | 87,000 placed cells and the outline was too  |          | tree after CTS, and COALESCE_ENTRIES is  |                          |                |
-|       | small.                                       |          | set from the first placed count.         |                          |                |
+| DR-13 | The size estimate left out about 15,600 hold | medium   | The outline is derived from the          | first floorplan and      | fix in design; |
+|       | buffers on the 3,128 SRAM inputs and the     |          | synthesized area, SRAM clock pins are    | placement (cell counts)  | placed at 6    |
+|       | scan hold repair, so 8 entries reach about   |          | hung on the register tree after CTS, and |                          | entries        |
+|       | 87,000 placed cells and the outline was too  |          | COALESCE_ENTRIES is set from the first   |                          |                |
+|       | small.                                       |          | placed count.                            |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-14 | One source point per bump on a 40 um array   | medium   | Each bump is modelled as its 16 um pad   | first sign-off ir check  | fix in design; |
 |       | at 3.3 W/mm2 gives about 3.4% drop in M9     |          | footprint on the M9 straps, an M8 and an | (drop map)               | run pending    |
@@ -106,9 +107,9 @@ a model becomes a testbench case in the run named in its row.
 |       |                                              |          | below.                                   |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-1  | Replays waited at A for an MSHR, a replay    | high     | Replays are admitted on response,        | misses, protocol models  | fix in design; |
-|       | entry and a free way that only their own     |          | write-buffer and event-queue room only,  | (deadlock)               | test written   |
-|       | completion frees. With four misses to one    |          | and ignore the match with their own      |                          |                |
-|       | set holding all its ways, the first fill's   |          | MSHR.                                    |                          |                |
+|       | entry and a free way that only their own     |          | write-buffer and event-queue room and a  | (deadlock, tag port)     | test written   |
+|       | completion frees. With four misses to one    |          | free tag port only, and ignore the match |                          |                |
+|       | set holding all its ways, the first fill's   |          | with their own MSHR.                     |                          |                |
 |       | replay can never be admitted and the block   |          |                                          |                          |                |
 |       | hangs.                                       |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
@@ -126,8 +127,8 @@ a model becomes a testbench case in the run named in its row.
 |       | old write after a core reset.                |          | with the acknowledge toggle.             |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-4  | With writeback credits delayed, a fill       | high     | The writeback buffer has two entries,    | victim (delayed          | fix in design; |
-|       | sequence can overwrite a dirty line that is  |          | and a fill sequence starts only when an  | writeback credits),      | test written   |
-|       | still waiting in the writeback buffer.       |          | entry is free.                           | protocol models (data)   |                |
+|       | sequence can overwrite a dirty line that is  |          | and a fill sequence reads its victim     | writeback credits),      | test written   |
+|       | still waiting in the writeback buffer.       |          | only when an entry is free.              | protocol models (data)   |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 
 -----------------

@@ -27,7 +27,7 @@ Port                Dir  Width  Clock    Meaning
 ``csr_rst_n``       in   1      -        Register reset, active low, asynchronous at the port
 ``req_valid``       in   1      clk      Request valid
 ``req_data``        in   256    clk      Request (section 3.1)
-``req_ready``       out  1      clk      Block takes a request at this edge
+``req_ready``       out  1      clk      Block can take a request at this edge (section 5.1)
 ``rsp_valid``       out  1      clk      Response valid
 ``rsp_data``        out  128    clk      Response (section 3.2)
 ``rsp_ready``       in   1      clk      Receiver takes the response
@@ -188,6 +188,25 @@ Every accepted request, inside the window or outside it, receives exactly
 one response. Responses, events, misses and writebacks are caused only by
 accepted requests.
 
+``req_ready`` is driven from a flip-flop and is decided one cycle ahead, so
+it never depends on ``req_valid`` of the same cycle. The block lowers it in
+advance, as if every request taken but not yet looked up were to miss.
+``req_ready`` therefore falls before all miss entries, all replay entries or
+all four ways of a set are in use, and while any set has all four ways
+reserved for fills, every request waits, whatever its set. It is also low
+during tag clearing after a core reset, and while a request waits in the
+input skid register because the block could not move it on when it was
+taken. A port user can rely on the following:
+
+* No request is lost, and requests are served in acceptance order
+  (section 7).
+* ``req_ready`` rises again once fills complete, provided the fabric keeps
+  the rules of section 5.2 and the response and event links drain.
+* On a cache-resident workload the throughput of section 9 is met.
+
+How many misses or parked requests the block accepts before ``req_ready``
+falls, and in which cycle it falls or rises, are not part of this interface.
+
 5.2 Miss, fill and writeback links
 ==================================
 
@@ -230,9 +249,15 @@ sends a fill without a fill credit.
 ==================================
 
 A fill is stray when its ``fill_id`` names a miss entry that is not waiting
-for a fill (it is idle, or it has not sent its miss, or it has already
-received its fill). A stray fill is dropped, its fill credit is returned on
-``fill_credit`` and STRAY_FILLS counts it. The cache is not changed.
+for a fill. A miss entry waits for a fill from the edge at which it raises
+``miss_valid`` for its miss until its fill is received, so a fill is stray
+when its entry is idle, has not yet raised its miss or has already received
+its fill. The fill is checked in the cycle after its transfer. A stray fill
+is dropped when it reaches the head of the two-entry fill buffer and no fill
+is being installed, and its fill credit is then returned on
+``fill_credit``. With nothing ahead of it, ``fill_credit`` rises at the
+second edge after the transfer. STRAY_FILLS counts it, and the cache is not
+changed.
 
 A pulse on ``miss_credit`` or ``wb_credit`` that would raise the block's
 credit count above its start value is ignored and EXCESS_CREDITS counts it.
@@ -251,13 +276,15 @@ the window does not touch the cache. It is answered with status 1 and old
 word 0, causes no event and no miss, and is counted in WINDOW_ERRORS. A
 window with WINDOW_BASE above WINDOW_LIMIT holds no address.
 
-A request is checked once, at the edge at which it is accepted, against the
+A request is checked once, in the cycle after its acceptance, against the
 window registers in the ``clk`` domain. A register write takes effect at one
-``clk`` edge between its AXI4-Lite handshake and its write response, so a
-request accepted in that interval may be checked against the old or the new
-value. A window that changes in two writes (low and high halves) holds a mixed
-value between them. Changing the window does not change the cache. Lines
-outside the new window stay cached and are written back when evicted.
+``clk`` edge between its last AXI4-Lite handshake and its write response. A
+request accepted up to the edge of that handshake is checked against the old
+value, one accepted from the edge at which the write response becomes valid
+against the new value, and one accepted in between against either. A window
+that changes in two writes (low and high halves) holds a mixed value between
+them. Changing the window does not change the cache. Lines outside the new
+window stay cached and are written back when evicted.
 
 -------------------------------
 7 Ordering and shared resources
@@ -276,11 +303,12 @@ Meeting point                  Outcome
 One word                       Operations take effect and are answered in acceptance order. The old word of each response is exactly the word after all earlier operations on it, so old words are sequential. This holds across hits, misses, replays, forwarding inside a bank and evictions.
 One line                       Responses to requests on one line leave in acceptance order. A request to a line that is being fetched parks behind the earlier ones, and the parked requests replay in acceptance order before any later request to that line.
 Different lines                Responses may leave in any order. A hit overtakes an earlier request that waits for a fill, and fills may return in any order.
-One set                        Up to four lines of one set can wait for fills at once (one reserved way each). A further request to that set, hit or miss, waits at the input with ``req_ready`` low until a way is free again. Lines of one set complete in the order in which their fills are installed.
-Line being evicted             The victim line stays valid and hits until its fill is installed. A later request to it misses and reads the line again, and that miss is sent only after the victim's writeback has been transferred.
-Miss entries or replay buffer  With all 16 miss entries busy, or all 64 replay entries holding parked requests, every new request waits at the input, because any request could miss. Nothing is lost, and requests resume as fills complete.
+One set                        Up to four lines of one set can wait for fills at once (one reserved way each). While a set has all four ways reserved, every request, to any set, waits at the input with ``req_ready`` low until one of its fills completes. Lines of one set complete in the order in which their fills are installed.
+Line being evicted             The victim line stays valid and hits until the fill for the new line starts to be installed. A later request to it misses and reads the line again, and that miss is sent only after the victim's writeback has been transferred.
+Miss entries or replay buffer  Shortly before all 16 miss entries or all 64 replay entries are in use, every new request waits at the input, because any request could miss. Nothing is lost, and requests resume as fills complete.
 One bank macro                 Operations to one bank (one word of the line) in consecutive cycles all proceed. When a bank's six-entry write buffer is claimed, the next request to that bank waits at the input for a cycle or more.
-Writeback buffer full          When writeback credits are withheld, fills wait in the block's two-entry fill buffer, fill credits stop, and requests that need a miss entry wait at the input. Hits ahead of them continue. Nothing is lost.
+Writeback buffer full          When writeback credits are withheld and both writeback entries are held, the next fill waits to be installed, and every request, hit or miss, waits at the input until a writeback credit returns. Later fills wait in the fill buffer and fill credits stop. Nothing is lost.
+Fill being installed           While a fill is installed and its parked requests replay, every new request waits at the input (Kagu-RAU Specification, section 5.3).
 Response queue full            With ``rsp_ready`` low, the block stops accepting requests (``req_ready`` low) once its response entries are claimed. Nothing is lost and order is kept.
 Event queue full               With ``evt_ready`` low, the windows and the 256-entry event queue fill, then the block stops accepting requests. No event is lost or altered.
 Window errors                  A request outside the window is answered through the same pipeline as a hit, in acceptance order with hits. It needs no miss entry or way, so it never waits for a fill of its own.
@@ -384,8 +412,8 @@ Address  Name             Access  Reset       Fields
 0x014    WINDOW_BASE_HI   RW      0x00000000  bits [7:0] line address [39:32]
 0x018    WINDOW_LIMIT_LO  RW      0xFFFFFFFF  Line address [31:0] of the highest line inside the window
 0x01C    WINDOW_LIMIT_HI  RW      0x000000FF  bits [7:0] line address [39:32]
-0x020    EVENT_AGE        RW      0x00000100  bits [15:0] cycles after allocation at which a window entry leaves
-0x030    COUNTER_CLEAR    WO      -           Writing 1 to bit 0 clears every counter. Reads 0
+0x020    EVENT_AGE        RW      0x00000100  bits [15:0] cycles after allocation from which a window entry may leave
+0x030    COUNTER_CLEAR    WO      -           Writing 1 to bit 0 (``axil_wstrb`` bit 0 set) clears every counter. Reads 0
 0x040    REQUESTS         RO      0           Requests accepted on the request link
 0x044    HITS             RO      0           Operations executed on a present line, replays included
 0x048    MISSES           RO      0           Requests parked (new miss, or line already being fetched)
@@ -404,11 +432,16 @@ empty.
 
 The counters are 32 bits and wrap. A counter includes a transfer or
 operation no later than 4 ``clk`` cycles after it happens, so counters read
-while the block is idle are exact. A counter clear acts at one ``clk`` edge
-between the write handshake and the write response, and counts of that edge
-are cleared with the rest. When the block is idle, and was also idle at the
-last clear, REQUESTS equals HITS plus WINDOW_ERRORS, and MISSES is at least
-the number of miss transfers.
+once the block has been idle for 4 cycles are exact. EXCESS_CREDITS takes
+one count per cycle, and an excess credit on both links in the same cycle
+is counted over two cycles. A counter clear acts at one ``clk`` edge between
+the last write handshake and the write response. Counts that reach a counter
+before that edge are cleared, and a count that reaches it at that edge is
+kept, so the counter then reads 1. Because of the counting delay, a transfer
+made in the last 4 cycles before the clear edge may fall on either side.
+When the block is idle, and was also idle at the last clear, REQUESTS equals
+HITS plus WINDOW_ERRORS, and MISSES is at least the number of miss
+transfers.
 
 Writing a RO register is ignored and answered OKAY. A read of COUNTER_CLEAR
 returns 0 with OKAY. An address not in the table (0x008, 0x00C, 0x024 to
@@ -420,13 +453,18 @@ returns 0 with OKAY. An address not in the table (0x008, 0x00C, 0x024 to
 -------------------
 
 The register port is an AXI4-Lite slave on ``csr_clk``. It serves one
-access at a time. The write address and write data may arrive in either
-order or together, and the write is performed once both have been taken. A
-read and a write are never in progress together. When both are offered at
-once the slave serves one and then the other, and the order is free. After
-the address (and data) handshake, the response becomes valid within 8
-``csr_clk`` cycles while the core is not in reset. The response holds until
-``axil_bready`` or ``axil_rready`` takes it.
+access at a time, and its ready outputs are registered. A ready rises one
+``csr_clk`` cycle after the slave sees the matching valid, so a handshake
+takes place at the second edge after valid rises at the earliest.
+``axil_arready`` is high for one cycle. ``axil_awready`` and ``axil_wready``
+rise together once either write valid is seen, and each stays high until
+its own handshake. The write address and write data may therefore arrive in
+either order or together, and the write is performed once both have been
+taken. A read and a write are never in progress together. When both wait,
+the slave alternates between reads and writes, starting with the write after
+a register reset. The response becomes valid one ``csr_clk`` cycle after
+the last handshake and holds until ``axil_bready`` or ``axil_rready`` takes
+it.
 
 Every access that the master makes is performed at most once, and no access
 is performed that the master did not make. The registers live in the ``clk``
@@ -437,7 +475,9 @@ cycle spans two ``clk`` edges.
 No handshake is taken while the register domain is in reset, nor after the
 first ``csr_clk`` edge at which the core domain is in reset until the core
 domain leaves reset (``axil_awready``, ``axil_wready`` and ``axil_arready``
-are 0). Resets are described in section 12.
+are 0). A ready raised before the core reset is still high at that first
+edge, so a handshake can be taken there. That access completes with SLVERR.
+Resets are described in section 12.
 
 ---------
 12 Resets
@@ -486,13 +526,13 @@ at the first edge with ``req_ready`` high. Fills and credits take effect
 from edge 3'. A fill at edge 3' is stray, and a credit at edge 3' is excess.
 
 The register port keeps running. An access that has completed its
-handshakes but not its response when the core reset arrives completes with
-SLVERR (read data 0), or with its normal response if that was already on its
-way. Either response is correct, and exactly one is given. New handshakes
-are refused as given in section 11, and an access offered from edge 3' on
-is taken within 4 ``csr_clk`` cycles. After the reset, every register reads its reset value until
-written, and no earlier write reappears, whatever the number of accesses
-made before the reset.
+handshakes but not its response when the core reset arrives is either
+performed before the core domain enters reset, and then answered normally,
+or dropped, and then answered SLVERR with read data 0. Exactly one response
+is given. New handshakes are refused as given in section 11, and an access
+offered from edge 3' on is taken within 4 ``csr_clk`` cycles. After the
+reset, every register reads its reset value until written, and no earlier
+write reappears, whatever the number of accesses made before the reset.
 
 12.3 Register reset alone
 =========================

@@ -7,8 +7,8 @@ Kagu-RAU is the remote masked-atomic unit of the graph-analytics NIC, one per
 64-bit mask, and test-and-set, on 64-bit words of a 46-bit address space.
 The words are held in a 64 KB write-back line cache of 256 sets and 4 ways
 with 64-byte lines. The block is implemented flat in ASAP7 without SLVT cells
-at 1.125 GHz, with 41 SRAM macros and about 80,000 placed instances
-(estimate), and is signed off as one level named ``kagu_rau``.
+at 1.125 GHz, with 41 SRAM macros, and is signed off as one level named
+``kagu_rau``.
 
 What is seen at the ports and registers is given in Kagu-RAU Interface. This
 document gives the design behind it, from the pipeline to the physical plan
@@ -31,26 +31,26 @@ address window, the event age and the counters.
 
 The units and their modules are listed below.
 
-==================  ====================================================================
+==================  ==========================================================================
 Module              Function
-==================  ====================================================================
-``kr_ingress``      Request port register, window check, stage A and admission
-``kr_tag``          Tag macros, pseudo-LRU bits, way compare, tag clearing after reset
+==================  ==========================================================================
+``kr_ingress``      Skid, A, replay and T registers, window check, input rule and admission
+``kr_tag``          Tag macros, way compare, dirty bits, pseudo-LRU, victim choice, tag clearing
 ``kr_bank``         Read-modify-write pipeline of one bank, write buffer and forwarding
 ``kr_coalescer``    Coalescing window of one bank
-``kr_event_queue``  Departure arbiter and 256 x 128 event FIFO
-``kr_miss``         MSHRs, replay buffer, fill buffer, writeback buffer and fill sequence
-``kr_response``     Response queue at the west edge
+``kr_event_queue``  Departure arbiter and 256-entry event queue
+``kr_miss``         MSHRs, replay buffer, fill and writeback buffers, fill sequence, credits
+``kr_response``     Response pipeline and response queue
 ``kr_csr``          Configuration registers and counters (``clk`` domain)
 ``kr_axil``         AXI4-Lite slave (``csr_clk`` domain)
 ``kagu_rau``        Top level
-==================  ====================================================================
+==================  ==========================================================================
 
 The SRAMs, the clock gates and the reset synchronizers are reached through
 the wrappers ``kr_ram_256x64``, ``kr_ram_256x34``, ``kr_regfile_128x64``,
 ``kr_ram_64x256``, ``kr_clock_gate`` and ``kr_sync2``. The top parameter
-``COALESCE_ENTRIES`` (1 to 8) sets the entries of each coalescing window.
-Its value is chosen by the rule of section 14.2.
+``COALESCE_ENTRIES`` (1 to 8) sets the entries of each coalescing window. It
+is 2, chosen by the rule of section 14.2.
 
 -----------
 2 Pipeline
@@ -63,79 +63,147 @@ rising edges of ``clk`` counted from the edge that accepts the request
 ====  =====  =============================================================================================
 Edge  Stage  Action
 ====  =====  =============================================================================================
-0     A      Request captured into the A register at the west edge (request handshake)
-1     T      Admitted, with tag macros read and pseudo-LRU bits and MSHR match sampled
-2     H      Way compare (between edges 1 and 2), operation registered in the target bank's H register
-3     R      Data macro of the hit way samples the read, or the forwarded word is captured
+0     A      Request captured in the A register, or in the skid register while A is held. Window check in the next cycle
+1     T      Admitted from A, with the tag macros read and the MSHR table and pseudo-LRU bits sampled
+2     H      Way compare (between edges 1 and 2), operation registered in its bank's H register, or parked
+3     R      Data macro of the hit way samples the read, unless the word is forwarded
 4     M      Old and new words registered in the bank (M register)
-5     W      New word enters the bank write buffer, response registered in the response queue, event registered in the bank
+5     W      New word enters the bank write buffer, response enters the response queue, event registered in the bank
 6     \-     Coalescer merges or allocates the event, earliest edge at which the response is accepted
 ====  =====  =============================================================================================
 
 The hit latency is therefore 6 cycles against the 7-cycle limit. The spare
 cycle is kept for one transport register if placement needs it. The way
-compare at H and the route to the farthest bank (about 290 um) share one
-cycle, which is the longest path of the block (section 14.3).
+compare at H and the route to the farthest bank share one cycle, which is
+the longest planned path of the block (section 14.3).
 
-The A stage holds up to two requests. ``req_ready`` comes from a flip-flop,
-so the second entry takes the request that arrives in the cycle in which the
-first is refused. Requests leave A in arrival order. A request outside the
-window is marked at A and passes T to W without touching the tag or data
-macros, so its response leaves in order with the hits around it.
+2.1 Input registers
+===================
+
+The ingress holds four request registers: the skid register, A, the replay
+register P and T. ``req_ready`` is a flip-flop output decided one cycle ahead
+(section 3.1). A request taken while A cannot move on waits in the skid
+register, and ``req_ready`` stays low while the skid register is full.
+Requests leave the skid register and A in arrival order. P holds the next
+replay read from the replay buffer, and a replay in P goes to T ahead of the
+request in A.
+
+The window check runs in the cycle after acceptance, against the window
+registers of that cycle, and its result stays with the request. This keeps
+the two 40-bit compares off the port path. A window write takes effect at
+one ``clk`` edge (section 9), so requests accepted near that edge may be
+checked against either value. A request outside the window passes T to W in
+the response pipeline without a hit, a miss or a bank operation, and its
+response leaves in order with the hits around it.
+
+2.2 Tag port
+============
 
 The tag macros are single-port and have no write mask, so every tag write
-writes the whole entry (tag, valid and dirty). A lookup uses the port in
-every cycle in which a request is admitted. The first hit on a clean line
+writes the whole entry (tag, valid and dirty). The port serves, in order of
+priority, the tag clearing after reset, a dirty-bit write, the fill sequence
+and the lookup of the candidate entering T. The first hit on a clean line
 writes its dirty bit, because every operation writes its word. The write is
-decided at H and performed at the next edge, and A admits nothing at that
-edge. Tag, pseudo-LRU, MSHR and way-reservation updates made at H are
-visible to the request in T in the same cycle. Two requests to one missing
-line therefore never allocate two MSHRs, two misses never reserve one way,
-and a dirty bit is written once.
+decided by the way compare and performed at edge 3, and A admits nothing at
+that edge. The operation right behind it has read the entry before the
+write, so it skips a write that is already pending.
+
+Tag, pseudo-LRU, MSHR and way-reservation updates made at H are visible to
+the request in T in the same cycle. Two requests to one missing line
+therefore never allocate two MSHRs, two misses never reserve one way, and a
+dirty bit is written once.
 
 The pseudo-LRU state is a 3-bit tree per set, held in flip-flops and updated
-at H on every hit and at every tag install. A miss chooses its victim among
-the ways of its set that no MSHR has reserved, an invalid one first and
-otherwise by pseudo-LRU.
+at H on every hit, replays included. Installing a fill leaves it unchanged. A
+miss chooses its victim among the ways of its set that no MSHR has reserved,
+the lowest invalid one first, and otherwise by walking the tree over the
+unreserved ways.
 
-The response queue has 16 entries and drives ``rsp_valid`` and ``rsp_data``
-from its output register.
+2.3 Response queue
+==================
+
+The response queue holds 8 responses: the output register, which drives
+``rsp_valid`` and ``rsp_data``, and seven entries behind it. A response goes
+straight to the output register when nothing waits.
 
 ------------
 3 Admission
 ------------
 
-Every stall happens at A, and nothing is ever held in T to W. A request is
-admitted at edge 1 only when everything that it could need downstream is
-reserved for it, counting the claims of the operations already in T to W and
-of the operations whose event has not yet settled. The conditions for a new
-request are the following:
+Every stall happens at the input or at A, and nothing is ever held in T to
+W. The input rule decides ``req_ready``, and admission decides which request
+enters T.
 
-* A response-queue entry is free. The entry is released again if the request
-  parks.
-* As if it missed, a free MSHR, a free replay entry and an unreserved way in
-  its set are available. These claims last until the way compare at H.
-* The write buffer of its bank has room: ``wbuf_count`` plus the operations
-  to that bank in T to W is below 6.
-* The event queue has room: ``free_count >= reserved + 2``, where
-  ``reserved`` counts the admitted operations whose event has not settled.
-* No fill sequence is running, and the tag port is not taken by a dirty-bit
-  write at this edge.
+3.1 Input rule
+==============
 
-An event settles when it is merged into or allocated in a window (edge 6),
-when the operation parks, or when the operation turns out to set no bits.
-Each unsettled operation can force at most one entry out of its window, and
-the ``+ 2`` covers the request being admitted and one voluntary departure
-granted at the same edge. At every edge the free queue entries are then at
-least the number of unsettled operations, so a forced departure always
-finds room.
+``req_ready`` is set for the next edge when tag clearing has finished, the
+skid register will be empty, and the conditions below still hold if every
+request taken but not yet looked up misses. These claims are a new request
+in T, the requests in A and in the skid register, and the request taken at
+this edge. The conditions are the following:
 
-Replays are admitted ahead of new requests and need only a response-queue
-entry, write-buffer room in their bank and event-queue room. A replay ignores
-the match with its own MSHR, because its line is installed and it always
-hits. It needs no MSHR, replay entry or way, which are what its own
-completion frees. A request outside the window needs only a response-queue
-entry.
+* The claims are fewer than the free MSHRs and fewer than the free replay
+  entries.
+* No set holds four or more busy MSHRs and claims together.
+* The set of the request taken at this edge holds fewer than three, counted
+  the same way.
+
+Any request could miss, so a set whose ways are all reserved stops the input
+for every set. The input also stops some requests before the MSHRs, the
+replay entries or the ways of a set are used up. How many is not part of the
+interface. A request that passes the input rule can still wait at A.
+
+3.2 Admission at A
+==================
+
+The candidate for T is the replay in P when P is full, and otherwise the
+request in A. It enters T at the next edge when all of its conditions hold.
+The conditions are listed below.
+
+======================================================  ======  ==================  ===================
+Condition                                               Replay  New, inside window  New, outside window
+======================================================  ======  ==================  ===================
+No dirty-bit write at this edge                         yes     yes                 yes
+A free response-queue entry                             yes     yes                 yes
+No fill sequence running                                \-      yes                 yes
+Tag port not held by the fill sequence                  yes     \-                  \-
+Write-buffer room in its bank                           yes     yes                 \-
+Event-queue room (section 3.3)                          yes     yes                 \-
+A free MSHR and a free replay entry                     \-      yes                 \-
+An unreserved way in its set                            \-      yes                 \-
+======================================================  ======  ==================  ===================
+
+A response entry is claimed at admission and given back when the request
+parks. The MSHR, replay-entry and way checks assume that the request misses.
+They count a new request in T as a claim of its own, so two MSHRs and two
+replay entries must be free when T holds one, and a way is needed beyond the
+one it may reserve in the same set. Write-buffer room means that the buffered
+words of the bank and the operations to that bank in T to M number five or
+fewer, so one more word fits in the six entries.
+
+A replay ignores the match with its own MSHR, because its line is installed
+and it always hits. It needs no MSHR, replay entry or way, which are what its
+own completion frees. Replays wait for the tag port, both for a dirty-bit
+write and while the fill sequence holds it, because the first replay of a
+fill sets the dirty bit of the new line and the lookup of the next replay
+would otherwise use the port in the same cycle (section 15.2).
+
+3.3 Event-queue reservation
+===========================
+
+Each admitted cache operation can force one entry out of its window at
+edge 6. ``reserved`` counts the cache operations from T until their event
+reaches the window at edge 6, and an operation that parks gives its claim
+back. A cache operation is admitted only while
+``free_count >= reserved + 2``. The two extra entries cover the request being
+admitted and one voluntary departure granted at the same edge, so a forced
+departure always finds room.
+
+Voluntary departures are allowed by ``allow_voluntary``, which is registered
+and therefore one cycle old. It is set while
+``free_count >= reserved + 4``, two entries more than admission needs, to
+cover the admission and the departure of the cycle by which it lags.
 
 These rules make every downstream resource a credit held at A. No bank,
 window or queue can overflow, and the replays of a completed fill can always
@@ -146,29 +214,44 @@ enter, so the miss handling cannot hang.
 --------------------------------
 
 Each bank has H, R and M registers, a six-entry write buffer and four
-``kr_ram_256x64`` macros, one per way. An operation reads the macro of its
-way at R. The old and new words are registered at M, and the new word enters
-the write buffer at W. A buffered word drains into its macro in a cycle in
-which that macro is not read and has no victim read or fill write. One word
-drains per cycle per bank, the oldest whose macro is free, so two buffered
-writes to one word drain in order.
+``kr_ram_256x64`` macros, one per way. A word is named in the bank by its set
+and way. An operation reads the macro of its way at R, its old and new words
+are registered at M, and the new word enters the write buffer at W.
 
-A bank never rereads its SRAM for back-to-back operations on one word. A
-word is identified in the bank by its set and way, and the forwarding works
-as follows:
+The write buffer is a ring that holds at most one entry per word. A word that
+is already buffered is merged into its entry in place, and any other word is
+appended at the tail. Only the oldest entry drains, at an edge at which all
+of the following hold:
 
-* One cycle apart, the operation at M passes its new word straight to the
-  operation behind it (the M-to-M loop, one cycle).
-* Two or more cycles apart, the operation captures at its own R edge the
-  youngest matching word among the M register and the write buffer, and skips
-  the macro read. A buffered entry may then drain at that edge, because the
-  word has already been captured.
+* Its macro is not the one that the operation in H targets, even when that
+  operation forwards its word and skips the read.
+* Its macro has no victim read, and the bank has no fill write.
+* The word leaving M does not merge into it.
 
-The forward compare, the select and the masked modify close in one cycle.
+With A closed and the pipeline empty, a buffer empties within six cycles.
+
+A bank never rereads its SRAM for back-to-back operations on one word. The
+forward compare runs at H on registered keys against the operations in R and
+M and the buffer entries, and its result is registered as select bits for R.
+The old word is then taken as follows:
+
+* One cycle apart, the operation ahead is in M during R, and its new word is
+  taken straight from the M register (the M-to-M loop).
+* Two cycles apart, the operation ahead leaves M at the R edge, and R reads
+  the buffer entry that this word enters at that edge (section 15.2).
+* Three or more cycles apart, R reads the word from its buffer entry, named
+  by a registered one-hot select.
+* Otherwise the macro is read at R.
+
+Because the oldest entry never drains into the macro that the operation in H
+targets, an entry cannot drain at the R edge of an operation that forwards
+from it. The M-to-M loop holds only a 2:1 select and the masked modify.
+
 With random addresses a bank receives one operation in eight cycles, so the
-write-buffer condition at A costs well under 1% of throughput. A burst to one
-way macro of one bank fills the buffer after six operations, and A then
-leaves gaps in which entries drain.
+write-buffer condition at A costs well under 1% of throughput. A burst to
+one way macro of one bank leaves the oldest entry no drain cycle, so the
+buffer fills after six different words, and A then leaves gaps in which
+entries drain.
 
 ------------------------------------------
 5 Misses, fills and writebacks
@@ -179,64 +262,90 @@ leaves gaps in which entries drain.
 
 The miss unit has 16 MSHRs. Each holds a line address, its reserved victim
 way and an ordered list of parked requests in the replay buffer (64 entries
-of 256 bits, one ``kr_ram_64x256`` macro, with the list links in
-flip-flops). A request whose line is absent, or whose line matches a busy
-MSHR, parks at H behind the earlier requests to that line. A new MSHR
-chooses its victim way at H and sends a miss when a miss credit is available
-and no writeback of the same line waits in the writeback buffer. Among MSHRs
-ready to send, the lowest index goes first. The victim line stays valid and
-can still be hit until the fill sequence invalidates it.
+of 256 bits, one ``kr_ram_64x256`` macro). The list links are held in
+flip-flops (64 x 6 bits), so a park writes only its own buffer entry. A
+request whose line is absent, or whose line matches a busy MSHR, parks at H
+in the lowest free replay entry, behind the earlier requests to that line. A
+new line takes the lowest idle MSHR and the victim way chosen at H. The
+victim line stays valid and can still be hit until the fill sequence for the
+new line starts.
 
-A fill is taken into a two-entry fill buffer at the east edge. A fill whose
-identifier names an MSHR that is not waiting for a fill is stray. It is
-dropped, its fill credit is returned and it is counted. A miss or writeback
-credit that would lift the count above its start value is ignored and
-counted. The writeback buffer has two entries of a line address and 512
-bits, and its oldest entry leaves on the writeback link when a writeback
-credit is available.
+MSHRs that wait to send are picked, lowest index first, into a candidate
+register. The candidate is sent when a miss credit is available and no
+writeback of the same line waits in the writeback buffer. The MSHRs behind it
+wait meanwhile.
 
-5.2 Fill sequence
+5.2 Fill buffer, stray fills and credits
+========================================
+
+A fill is taken into a two-entry fill buffer at the east edge. In the cycle
+after its transfer it is checked against the MSHR that ``fill_id`` names,
+and the result travels with it through the buffer. An MSHR waits for a fill
+from the edge at which ``miss_valid`` rises for its miss until its fill is
+checked, and a fill that finds its MSHR in any other state is stray. A stray
+fill is counted at once. It leaves from the head of the fill buffer when no
+fill sequence runs, and its entry is then freed and its credit returned, at
+the second edge after its transfer when nothing is ahead of it. It does not
+change the cache.
+
+A miss or writeback credit that would lift the count above its start value
+is ignored and counted. The excess credits of the two links share one count
+pulse per cycle, so a second excess credit in the same cycle is counted a
+cycle later.
+
+The writeback buffer has two entries of a line address and 512 bits. Its
+oldest entry leaves on the writeback link when a writeback credit is
+available, at most one transfer every two cycles.
+
+5.3 Fill sequence
 =================
 
-Fills are installed one at a time, in fill-buffer order, by a fixed sequence.
-The sequence starts when a fill is at the head of the fill buffer, no other
-sequence is running and a writeback-buffer entry is free. The entry is
-reserved for the sequence whether or not the victim is dirty. The steps are
-given below, with V the edge at which the victim tag is read.
+Fills are installed one at a time, in fill-buffer order, by a fixed
+sequence. A sequence starts at the edge after the check (edge S) when the
+fill is at the head of the buffer and no other sequence runs. A admits no
+new request after edge S. The sequence then waits, with two registered
+samples, until T to M are empty with no dirty-bit write or park pending, no
+bank holds a buffered word of the victim's set and way (``query_match``), and
+a writeback-buffer entry is free. The victim tag is read at edge V, at least
+three edges after S, and seven when a request entered T at edge S. The steps
+from V are listed below.
 
-#. A stops admitting new requests and replays.
-#. The sequence waits until T to W are empty and no bank reports a buffered
-   word of the victim's set and way (``query_match``). With A closed, the
-   buffers drain within six cycles.
-#. Edge V: the tag macro of the victim way reads the victim's set.
-#. Edge V+1: the victim's tag entry is written invalid, and its tag, valid
-   and dirty bits are registered.
-#. Edge V+2: if the victim was valid and dirty, the eight banks read the
-   victim line from the macros of its way (``victim_read``).
-#. Edge V+3: the banks register the victim words, and write the fill words
-   into the same macros (``fill_write``).
-#. Edge V+4: the victim line and its address enter the reserved
-   writeback-buffer entry (if it was dirty), the tag is installed valid and
-   clean, the pseudo-LRU bits are updated, and the fill-buffer entry is freed
-   and its credit returned on ``fill_credit``.
-#. From V+4 the parked requests are read from the replay buffer in order and
-   admitted one per cycle, ahead of new requests, under the replay rules of
-   section 3.
-#. A admits new requests again after the last replay has entered T. The MSHR
-   and its reserved way are freed when that replay passes H, and the release
-   is visible to the request behind it in T.
+======  ========================================  ==================================================  ====================================================
+Edge    Tag port                                  Banks                                               Miss unit and replays
+======  ========================================  ==================================================  ====================================================
+V       Victim way reads the victim's set         \-                                                  \-
+V+1     Victim entry written invalid, its tag,    Victim line read from the macros of its way         First replay read from the replay buffer
+        valid and dirty bits registered           (``victim_read``)
+V+2     Tag installed valid and clean             Victim words registered, fill words written into    Fill-buffer entry freed, ``fill_credit`` high for
+                                                  the same macros (``fill_write``)                    one cycle. First replay in P
+V+3     Lookup of the first replay                \-                                                  Victim line enters the writeback buffer if it was
+                                                                                                      valid and dirty. First replay enters T
+V+6     \-                                        \-                                                  Second replay enters T, one cycle late for the
+                                                                                                      dirty-bit write of the first
+V+8 on  \-                                        \-                                                  Later replays enter T every two cycles
+======  ========================================  ==================================================  ====================================================
 
-A fill takes about ten cycles of the front end, and a cache-resident workload
-has none in steady state. Because T to W and the buffered words of the
-victim are empty before the victim is read, no operation on the victim can
-write after the eviction, and no late dirty-bit write can rewrite the new
-tag entry. Because A to H are empty before the first replay, no request can
-park on the MSHR after its list has been read, and park writes never collide
-with replay reads in the replay buffer. Because the writeback-buffer entry
-is reserved before the victim tag is touched, a dirty victim can never
-overwrite a line that is still waiting for a writeback credit.
+Replays follow one another every two cycles because a replay-buffer read is
+issued only when P can take its word at the next edge. The MSHR and its
+reserved way are freed, and the sequence ends, at the edge at which the last
+replay enters H. A admits new requests from the next edge. From the fill's
+transfer to the first new admission a sequence takes about 9 to 13 cycles
+plus 2 per replay, depending on the drain, and longer while a victim word is
+still buffered or both writeback entries are held.
 
-5.3 Link ordering
+Because T to M and the buffered words of the victim are empty before the
+victim is read, no operation on the victim can write after the eviction, and
+no late dirty-bit write can rewrite the new tag entry. Because no new request
+is admitted after edge S and the park register is empty before the first
+replay is read, no request can park on the MSHR after its list has been read, and
+park writes never collide with replay reads in the single-port replay buffer.
+Because the victim is read only when a writeback entry is free, and one
+sequence runs at a time, a dirty victim never overwrites a line that is still
+waiting for a writeback credit. While both writeback entries are held, a fill
+at the head of the fill buffer keeps A closed until a writeback credit
+returns.
+
+5.4 Link ordering
 =================
 
 The host fabric returns, for a miss, line data that includes every writeback
@@ -250,34 +359,57 @@ with the block's core reset and discards the reads that it holds.
 6 Events
 -----------
 
+6.1 Coalescing windows
+======================
+
 Each bank registers at W the newly set bits of its operation with the word
-address, when they are nonzero (``evt_valid``). Its coalescing window has
-``COALESCE_ENTRIES`` entries, each with a word address, a 64-bit set of bits
-and a 16-bit saturating age. At edge 6 the event is handled as follows:
+address, when they are nonzero. The bank rebuilds the word address from the
+tag, the set and its own bank number. Its coalescing window has
+``COALESCE_ENTRIES`` entries, each with a word address, 64 bits and a 16-bit
+age. A registered one-hot pointer names the oldest entry. At edge 6 an
+arriving event is handled as follows:
 
-* It merges by OR into the entry with its word address, unless that entry
-  leaves in the same cycle. The address match and the merge close in one
-  cycle.
-* Otherwise it takes a free entry.
-* Otherwise (window full) the oldest entry makes a forced departure in the
-  same cycle and the event takes its place.
+* It merges by OR into the entry of its word, unless that entry is the
+  oldest and is offered for a voluntary departure in the same cycle. The
+  departure is then forced, and the event takes the freed entry as a new one.
+* Otherwise it takes the lowest free entry.
+* Otherwise (window full) the oldest entry makes a forced departure and the
+  event takes its place.
 
-An entry also leaves voluntarily, oldest first, when its age reaches
-EVENT_AGE or when the pipeline is idle (``flush``: A to W hold no request and
-no replay is pending). Voluntary departures are allowed only while
-``free_count >= reserved + 2`` (``allow_voluntary``), so an aged or idle
-departure of one bank can never take the entry reserved for a forced
-departure of another. The arbiter grants one departure per cycle, a forced
-departure always in the cycle it is asked, and otherwise round-robin over
-the banks. At most one operation per cycle reaches the windows, so forced
-departures never exceed the arbiter's rate.
+Only the oldest entry leaves. It is offered for a voluntary departure
+(``dep_valid``) while ``allow_voluntary`` is set and either it has aged or
+``flush`` is set. A forced departure (``dep_forced``) is asked in the two
+cases above, and only in the cycle of an arriving event. The age
+counts cycles since allocation and saturates at 65535. An entry has aged
+from EVENT_AGE cycles after its allocation, and the aged flag is registered,
+so a new EVENT_AGE applies one cycle after it is written. ``flush`` is a
+registered flag, set while the block holds no request (skid, A, P, T to
+M), dirty-bit write, response, busy MSHR, fill, writeback or buffered word.
 
-The event queue is a 256 x 128 FIFO built from four ``kr_regfile_128x64``
-macros (two wide, two deep) with a registered output stage, which drives the
-event link. ``free_count`` counts its free entries including the output
-register. No event is dropped, and the events of one word leave in the order
-of their operations. What this guarantees at the event link is given in
-Kagu-RAU Interface, section 8.
+6.2 Departure arbiter
+=====================
+
+A forced departure comes from the window that takes the event of the cycle,
+so there is at most one per cycle. It is granted in the cycle it is asked,
+and no voluntary departure is granted in that cycle. Voluntary departures
+are granted round-robin over the banks, one per cycle, from requests held in
+registers, and forced grants leave the rotation unchanged. No event is
+dropped, and the events of one word leave in the order of their operations.
+What this guarantees at the event link is given in Kagu-RAU Interface,
+section 8.
+
+6.3 Event queue
+===============
+
+The event queue is a 256-entry FIFO of 107-bit events built from four
+``kr_regfile_128x64`` macros (two wide, two deep). A granted event is
+registered in a write stage before the macros. The read side has a read
+stage, an output register that drives the event link, and two skid
+registers, so that a read is issued without waiting for ``evt_ready``. An
+event that leaves its window at edge G is written at G+1 and read at G+2,
+and ``evt_valid`` rises at G+3. The queue takes and gives one event per cycle. ``free_count``
+counts the free entries from grant to transfer, with the registers
+included.
 
 -------------
 7 Memories
@@ -331,11 +463,11 @@ section 12.
 
 A reset of each domain alone does the following:
 
-* A core reset alone clears the cache (tag clearing, 256 cycles, with
-  ``req_ready`` low), the miss unit, the windows, the queues, the
-  configuration and the counters. Dirty lines are lost. The AXI4-Lite slave
-  refuses new accesses until the core leaves reset, and an access already
-  accepted completes with SLVERR unless its acknowledge had crossed before.
+* A core reset alone clears the cache (tag clearing, with ``req_ready``
+  low), the miss unit, the windows, the queues, the configuration and the
+  counters. Dirty lines are lost. The AXI4-Lite slave stops taking accesses
+  until the core leaves reset, and an access that the reset drops completes
+  with SLVERR (section 9).
 * A CSR reset alone abandons the AXI4-Lite access in progress and keeps the
   configuration and counters. The core runs on.
 
@@ -346,12 +478,23 @@ ports carry the 100 MHz scan clock and ``scan_en`` is 1. The clock gates take
 ``scan_en`` as their test enable, so every flip-flop is clocked while
 shifting.
 
-Clock gates (``kr_clock_gate``) gate each bank, each coalescer entry group
-and the CSR block. A bank is enabled by any operation, write-buffer entry,
-fill or victim access in that bank, and by reset. A coalescer group is
-enabled by an arriving event, a departing entry or reset. Every enable is a
-function of registered state only, with no combinational path from an input
-port.
+The clock gates (``kr_clock_gate``) and their enables are listed below.
+
+=========================  =====  =====================================================================================
+Gated registers            Gates  Enable
+=========================  =====  =====================================================================================
+Bank, with its macros      8      Reset, the bank select of the request in T, an operation in H, R or M, a buffered word, a victim read or fill write
+Coalescer storage          8      An event arriving at the window
+Event-queue storage        1      Queue not empty, or reset
+Fill-buffer lines          2      The entry loads
+Writeback-buffer lines     2      The entry loads
+Configuration, counters    1      Reset, a register write or a count pulse
+=========================  =====  =====================================================================================
+
+Every enable is a function of registered state only, with no combinational
+path from an input port. The bank select of the request in T is registered
+and stands in for the hit, which settles too late for the gate, so a bank is
+also clocked for a request that misses.
 
 ----------------
 9 CSR crossing
@@ -372,87 +515,100 @@ synchronizer. An access crosses as follows:
    ``ack_seen``, and sets ``ack_seen``.
 
 A strobe one ``csr_clk`` cycle long would be seen at two ``clk`` edges, and
-the toggle makes a write act exactly once.
+the toggle makes a write act once. The access is performed at the ``clk``
+edge after the last handshake. Registers are decoded by word, and the port
+behaviour is given in Kagu-RAU Interface, section 11.
 
 While either domain is in reset, ``kr_csr`` copies ``req_toggle`` into
-``req_seen`` without performing an access, and ``kr_axil`` copies
-``ack_toggle`` into ``ack_seen``. A reset of one domain alone can therefore
-neither make a phantom access (after an odd number of accesses the toggles
-would otherwise differ) nor repeat an old write after a core reset. An
-access in flight when the core reset arrives completes with SLVERR, unless
-its acknowledge crossed before ``kr_axil`` saw the reset. ``kr_axil`` flips
-``req_toggle`` at the edge of the last handshake, so an access whose
-handshakes precede a CSR reset is always performed before ``kr_csr`` sees
-that reset. The reset state of each domain is passed to the other as a
-timed signal (``core_in_reset`` and ``csr_in_reset``). Each reset must be
-held for at least 8 ``csr_clk`` cycles, so that the other domain always sees
-it.
+``req_seen`` without performing an access and answers SLVERR with read data
+0. ``kr_csr`` holds its view of the CSR reset one ``clk`` cycle longer, so
+the copy also sees the reset value of ``req_toggle`` after a synchronized
+CSR reset only one ``csr_clk`` cycle long. ``kr_axil`` copies ``ack_toggle``
+into ``ack_seen`` whenever no access waits for its answer. A reset of one
+domain alone can therefore neither make a phantom access (after an odd
+number of accesses the toggles would otherwise differ) nor repeat an old
+write after a core reset. Each access is either performed and answered
+normally, or dropped by a core reset and answered SLVERR, or abandoned
+without a response by a CSR reset.
+
+The reset state of each domain is passed to the other as a timed signal
+(``core_in_reset`` and ``csr_in_reset``). ``kr_axil`` raises no ready while
+either domain is in reset. Its readies are registered, so a handshake can
+still be taken at the first ``csr_clk`` edge at which it sees the core in
+reset, and that access is dropped. The minimum reset width of Kagu-RAU
+Interface, section 12.1, makes sure that each domain sees the other's reset.
+
+Each unit registers its count pulses, and ``kr_csr`` registers them again,
+so that the clock-gate enable comes from flip-flops. A counter clear loads
+each counter with the pulse of its own cycle, so a count that arrives at the
+clear edge is kept.
 
 --------------
 10 Floorplan
 --------------
 
-The die is a rectangle, 1.4:1 wide, at 62% starting utilization of standard
-cells and macros over the core. With about 10,900 um2 of synthesized
-standard cells (estimate) and 26,650 um2 of macros it is about 291 x 208 um.
-The outline is fixed at RTL freeze from the synthesized area. With A the
-synthesized cell area plus the macro area, the width is the square root of
-1.4 A / 0.62 and the height is the width divided by 1.4, and the coordinates
-below scale with them. The chip's process-and-voltage monitor
-needs a 25 x 25 um keep-out with no cells and M1 to M4 blocked, centered at
-0.35 of the width and 0.55 of the height, which is about x 89 to 114 and
-y 102 to 127. Only 81 um remain above it, less than two stacked data macros
-(84 um), so the north band leaves a macro-free column over it.
+The die is a rectangle, 1.4:1 wide. Its core is the area of the synthesized
+cells and macros divided by 0.62, inside a margin of 2.16 um, and the outline
+is derived again from each netlist. The first placement, at 6 entries, gave
+a die of 305.424 x 218.160 um and a core of 64,388 um2, 62.0% full at
+floorplan and 66% after placement. The final netlist at 2 entries gives a
+smaller outline.
 
-The floorplan follows the data flow from the request ports in the west to
-the fabric ports in the east. Its regions, for the estimated outline, are
-listed below.
+The chip's process-and-voltage monitor needs a 25 x 25 um keep-out with no
+cells and M1 to M4 blocked, centered at 0.35 of the width and 0.55 of the
+height. On the first die it spans x 94.5 to 119.5 um and y 107.5 to
+132.5 um. Rows that touch it are cut. About 83 um remain above it, less than
+two stacked data macros (84 um), so the north band leaves a macro-free column
+over it.
 
-==================  ===========================  ======================================================================
-Region              Position (um)                Contents
-==================  ===========================  ======================================================================
-West strip          x 0 to 33                    Request, response and event port registers, A stage and admission, response queue and tag stage. Tag macros in one column (R0, pins facing the tag logic)
-North-west corner   x 0 to 33, above the tags    AXI4-Lite slave and CSR block
-South band          x 33 to 231, y 2 to 86       Banks 4 to 7, two macros on each side of each bank's 16 um channel, pins facing the channel (R0 and MY)
-South-east          x 231 to 291, y 2 to 86      Replay buffer with a channel on its pin side, miss unit
-Spine               y 86 to 122                  Request broadcast, response and event return, coalescers beside their banks, lower part of the keep-out
-North band          y 122 to 206                 Bank 0 at x 33 to 82, keep-out column at x 87 to 116, banks 1 to 3 at x 116 to 265
-Keep-out column     x 87 to 116, above keep-out  Event-queue macros (2 x 2, facing a 12 um channel) and the event arbiter
-East strip          x 265 to 291, above spine    Fill, writeback and miss port registers
-==================  ===========================  ======================================================================
+The macros follow the data flow from the request ports in the west to the
+fabric ports in the east. Their regions were planned on a 291 x 208 um die.
+The x positions scale with the die width, and the macros stand on the bottom
+or top edge of the core. The regions are listed below.
 
-A bank is 16.72 + 16 + 16.72 = 49.4 um wide and two macros (84 um) high,
-so four banks fill the 198 um of the south band and three fill the 149 um
-east of the keep-out column. Each bank's read-modify-write logic and the hold
-buffers of its SRAM inputs sit in its channel (about 50% full). The 512-bit
-fill and writeback buses are split into eight 64-bit slices, and each slice
-runs over its band on M6 to its bank, so no 512-bit bus crosses the spine.
-Macros take R0 or MY only, so their M4 pins face a channel, with at least
-2 um of halo on the pin side. Back-to-back macros may abut. The spine holds
-the coalescers at about 50% for ``COALESCE_ENTRIES`` up to 8, and the entry
-count is never raised above 8.
+==================  ============================  =========================================================================
+Region              Position on the plan (um)     Macros
+==================  ============================  =========================================================================
+South band          x 33 to 231, bottom           Banks 4 to 7, one 49.5 um slot each
+North band          x 33 to 82 and 116 to 265,    Bank 0 west of the keep-out column, banks 1 to 3 east of it
+                    top
+West strip          column ending at x 33,        Tag macros, one per way, pins facing the tag logic
+                    bottom
+Keep-out column     x 87 to 116, top              Event-queue macros, two columns of two facing a channel
+South-east corner   core corner                   Replay buffer, pins facing west toward the miss unit
+==================  ============================  =========================================================================
 
-Request, response and event pins sit on the west edge, fill, writeback and
-miss pins on the east edge, and AXI4-Lite, clocks, resets and scan pins on
-the north edge. Port registers sit within 20 um of their pins. Signals route
-on M1 to M7, and M8 and M9 carry only power.
+In each bank slot, ways 0 and 1 stand on the west side and ways 2 and 3 on
+the east side, with the bank's channel between them. Macros take R0 or MY
+only, so their M4 pins face a channel, with a halo of 2 um. Each 64-bit
+slice of the fill and writeback lines runs to its own bank.
+
+The logic places freely, apart from the port registers, which are held in
+20 um strips along their edge. Placing whole units in regions was tried and
+made timing worse (worst slack -390 ps against -141 ps), so the units are not
+bounded. Request, response and event pins sit on the west edge, fill,
+writeback and miss pins on the east edge above the spine, AXI4-Lite pins at
+the west end of the north edge, and clocks, resets and scan pins along the
+north edge. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 -------------------------------
 11 Power grid and IR drop
 -------------------------------
 
-The grid has M1 and M2 rails, M5, M6 and M7 straps, a macro grid that reaches
-the macros' M4 pins, and a wide M8 and M9 mesh with an M8 and an M9 strap
-through every bump site. Macro power is about 115 mW and logic power about
-80 mW, about 195 mW or 3.2 W/mm2 over the estimated outline (estimates).
+The grid has M1 and M2 rails, M5, M6 and M7 straps, a macro grid of M5
+straps over each SRAM, which reach its M4 pins, and a mesh of 1.6 um M8 and
+M9 straps on a 40 um pitch. Macro power is about 115 mW and logic power
+about 80 mW, about 195 mW or 3.2 W/mm2 over the planned outline (estimates).
 
 The IR analysis feeds each rail at the NIC's bump sites over the block, a
-40 um array per rail. Each bump is taken as its 16 um pad footprint on the
-M9 straps under it, not as one point and not over every strap. The static
-drop must stay within 3% of the supply (18.9 mV at 0.63 V) on each rail from
-the bump to every cell. The block is one level, and the limit is shared
-between the parts of the grid, since their drops add. The budgets are
-listed below.
+40 um array per rail. VDD bumps stand at x = 20 + 40i and y = 20 + 40j, and
+VSS bumps at x = 40 + 40i and y = 40 + 40j, from the die origin, so an M8
+and an M9 strap of each rail run through every bump site. Each bump is taken
+as its 16 um pad footprint on the M9 straps under it, not as one point and
+not over every strap. The static drop must stay within 3% of the supply
+(18.9 mV at 0.63 V) on each rail from the bump to every cell. The block is
+one level, and the limit is shared between the parts of the grid, since
+their drops add. The budgets are listed below.
 
 =======================  =======  ==========
 Part of the grid         Budget   At 0.63 V
@@ -462,32 +618,34 @@ M7 to the cells          1.4%     8.8 mV
 Total, each rail         3.0%     18.9 mV
 =======================  =======  ==========
 
-The supply current is about 310 mA (estimate), shared by about 38 bump sites
-per rail over the estimated outline, about 8 mA per bump.
+The supply current is about 310 mA (estimate). The first die holds 40 VDD
+and 35 VSS bump sites, about 8 mA per bump.
 
 -----------------------
 12 Clock structure
 -----------------------
 
-The ``clk`` tree serves about 18,000 flip-flops from the north edge. The SRAM
-clock pins are taken off before the tree is built and hung on the register
-tree after it, at the buffer that clocks the registers feeding each macro,
-so the macros are clocked with those registers and need fewer hold buffers.
-The ``csr_clk`` tree is balanced to the ``clk`` tree at the registers that
-cross between the domains. The clock gates are ICGx*_ASAP7_75t_R or
-ICGx*_ASAP7_75t_L cells with their test enable tied to ``scan_en``.
+The ``clk`` tree serves the ``clk`` flip-flops (about 22,800 at 6 entries)
+from the north edge. The SRAM clock pins are taken off before the tree is
+built and hung on the register tree after it, at the buffer that clocks the
+registers feeding each macro, so the macros are clocked with those registers
+and need fewer hold buffers. The ``csr_clk`` tree is balanced to the ``clk``
+tree at the registers that cross between the domains. The clock gates are
+ICGx2_ASAP7_75t_R cells with their test enable tied to ``scan_en``.
 
 -----------
 13 Scan
 -----------
 
-The design has full scan with 16 chains, stitched by placement, with no
-lockup latches. No chain crosses a clock domain, so the ``csr_clk`` flip-flops
-form a chain of their own and the ``clk`` flip-flops share the other 15.
-The longest chain then holds about 1,200 flip-flops, and a load takes about
-12 us at the 100 MHz shift clock. The ``scan_out`` ports are tied to 0 in the
-RTL and connected when the chains are stitched. No SLVT cell, filler or tap
-appears in any netlist, and no SLVT implant shape appears in the GDS.
+The design has full scan with 16 chains, stitched after global placement,
+with no lockup latches. No chain crosses a clock domain. The ``clk``
+flip-flops are split into 15 chains of equal count, in vertical strips from
+west to east, and the ``csr_clk`` flip-flops form chain 15. At the first
+placement the ``clk`` chains held about 1,520 flip-flops each and the
+``csr_clk`` chain 95, so a load took about 15 us at the 100 MHz shift clock.
+The ``scan_out`` ports are tied to 0 in the RTL and connected when the
+chains are stitched. No SLVT cell, filler or tap appears in any netlist, and
+no SLVT implant shape appears in the GDS.
 
 -----------------------------
 14 Size and timing budgets
@@ -496,41 +654,29 @@ appears in any netlist, and no SLVT implant shape appears in the GDS.
 14.1 Size
 =========
 
-The size estimate by unit is given below for ``COALESCE_ENTRIES`` of 8 and 6.
-All figures are estimates until the first synthesis.
+Trial synthesis at 1, 2 and 6 entries and the first placement at 6 entries
+gave the cell counts below. The placed counts at 1 and 2 entries are
+estimates for the final count, taken as the synthesized count times the
+growth measured at 6 entries (1.163). The run records name the runs.
 
-==========================================  =======================  =========  =========
-Unit                                        Module                   8 entries  6 entries
-==========================================  =======================  =========  =========
-Ingress, admission and window check         ``kr_ingress``           2,000      2,000
-Tag stage with pseudo-LRU and tag clearing  ``kr_tag``               4,500      4,500
-Data bank, 8 copies                         ``kr_bank``              17,600     17,600
-Coalescing window, 8 copies                 ``kr_coalescer``         23,200     17,400
-Event queue and arbiter                     ``kr_event_queue``       2,000      2,000
-Miss unit with replay, fill and writeback   ``kr_miss``              7,000      7,000
-Response queue                              ``kr_response``          1,500      1,500
-CSR and AXI4-Lite slave                     ``kr_csr``, ``kr_axil``  3,000      3,000
-Total synthesized                           ``kagu_rau``             61,000     55,200
-==========================================  =======================  =========  =========
+=======  =================  ==========================
+Entries  Synthesized cells  Placed cells
+=======  =================  ==========================
+1        63,725             about 74,100 (estimate)
+2        69,056             about 80,300 (estimate)
+6        89,549             104,178 (first placement)
+=======  =================  ==========================
 
-Placement adds cells that synthesis does not make. The 3,128 SRAM inputs
-need about five hold buffers each (15,600 cells), and scan hold repair, the
-clock tree and repeaters add about 10,000 more. The growth is therefore
-about 25,600 cells, about 42% at 8 entries, and the block reaches about
-86,600 placed cells at 8 entries and about 80,800 at 6. The synthesized count
-stays far below the sign-off capacity of about 110,000 cells in one level.
+Each entry adds about 5,100 to 5,300 synthesized cells. Every count stays
+below the sign-off capacity of about 110,000 cells in one level.
 
 14.2 Choice of COALESCE_ENTRIES
 ===============================
 
-``COALESCE_ENTRIES`` moves the total by about 2,900 synthesized cells per
-entry, and by about 3,400 placed cells once scan repair and repeaters are
-added (estimate). It starts at 6. The first synthesis and placement at 6
-entries give the placed count ``P6`` and the growth of the logic, and with
-them the placed cells per entry ``k``. The entry count is then set to the
-value E from 1 to 8 for which ``P6 + k (E - 6)`` comes nearest 80,000 placed
-cells. A value above 8 is not taken, because the spine cannot hold more
-entries.
+``COALESCE_ENTRIES`` is set to the value from 1 to 8 whose placed count,
+the synthesized count times the growth of the first placement, comes nearest
+80,000 cells. Two entries come nearest, so ``COALESCE_ENTRIES`` is 2. A value
+above 8 is not taken, because the spine cannot hold more entries.
 
 14.3 Timing
 ===========
@@ -554,9 +700,13 @@ Period                                889
 Margin                                127
 ====================================  ==========
 
-The forwarding loop (compare, select and masked modify, M to M) is about
-470 ps and the coalescer loop (address match and merge) under 500 ps at 16
-entries. Both stay single-cycle without fast cells.
+The forwarding loop is a 2:1 select and the masked modify from the M
+register back to it, about 215 ps with the clock to output, because the
+forward compare runs at H and is registered. The departure loop (address
+match, forced departure and grant) is about 714 ps in the synthesis
+estimate, because the voluntary requests come from registers. After repair, the
+first placement at 6 entries had a worst setup slack of -109 ps. Timing is
+closed on the final netlist.
 
 The port budgets are counted from the mean clock arrival at the registers,
 and the reverse signal of each link takes the budget of its edge. With the
@@ -580,16 +730,17 @@ Inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF.
 -----------------------
 
 The miss handling is the part of the block whose ordering and replay rules
-must be right before the RTL exists, so it is model-checked in Murphi at the
-smallest size at which requests collide. Two models are used. The message
-model holds the miss, fill and writeback links, the MSHRs, the buffers, the
-credits and the core reset, and any message that a state does not expect is
-an error. The pipeline model follows stages A to W cycle by cycle with the
-tag, MSHR, replay and write-buffer tables, and has only the stalls and
-bypasses stated in this document. ``make model`` runs both, outside CI.
+had to be right before the RTL existed, so it is model-checked in Murphi at
+the smallest size at which requests collide. Two models are used. The
+message model holds the miss, fill and writeback links, the MSHRs, the
+buffers and the credits, and any message that a state does not expect is an
+error. The pipeline model steps stages A to W one ``clk`` edge per rule with
+the tag, MSHR, replay and write-buffer tables, and has only the stalls and
+bypasses stated in this document. ``make -C model`` runs both on four
+threads, outside CI.
 
-15.1 Protocol model results
-===========================
+15.1 Properties
+===============
 
 The models check the following properties:
 
@@ -600,6 +751,46 @@ The models check the following properties:
   operations on it, and a writeback carries the last value of its line.
 * Order. Operations on one word and the replays of one line keep acceptance
   order, and no miss is sent while a writeback of its line waits.
+* Overflow. No replay, write, response, event, fill or writeback buffer
+  overflows.
 * Deadlock. Every accepted request is answered and every MSHR is freed.
 
-No results are recorded yet.
+15.2 Results
+============
+
+Both models pass. Their main sizes and runs are listed below.
+
+========  ===================================================================  ==========  ===========  ========
+Model     Main sizes                                                           States      Rules fired  Run time
+========  ===================================================================  ==========  ===========  ========
+Message   One set of 3 lines and 2 ways, 2 MSHRs, 2 replay entries,            2,116,861   7,682,096    27-46 s
+          1 writeback entry, 4 data values
+Pipeline  One set of 3 lines and 2 ways, 2 MSHRs, 2 replay entries, 2 write    23,255,823  103,341,518  227 s
+          buffer and 2 response entries, 1 coalescing entry, 1-bit words
+========  ===================================================================  ==========  ===========  ========
+
+The pipeline model leaves out window errors, more than one bank, the link
+credits and the resets, which the message model or the testbench cover. Each
+model was also run with one of its rules removed, and each such run stopped
+with a counterexample.
+
+The models settled four points that the plan left open or had wrong. The
+design answers them as listed below.
+
+=====================================================  =====================================================
+Finding                                                Design
+=====================================================  =====================================================
+A replay admitted right after the dirty-bit write of   No candidate is admitted at the edge of a dirty-bit
+the previous replay looked up the tag port in the      write, and replays also wait while the fill sequence
+cycle of that write. The replay rule of R2-1, as       holds the tag port (section 3.2).
+first written, missed it.
+Two operations on one word two cycles apart read a     R reads the buffer entry that the word leaving M
+stale word unless the word leaving M at the R edge     enters at that edge (section 4).
+is forwarded.
+A request behind the last replay could park on a       The MSHR is freed at the edge at which the last
+replaying MSHR unless the release is seen at once.     replay enters H, and A admits new requests only
+                                                       from the next edge (section 5.3).
+Whether a fill names an idle MSHR must be decided      The fill is checked once, in the cycle after its
+once, when it arrives.                                 transfer, and the result travels with it
+                                                       (section 5.2).
+=====================================================  =====================================================
