@@ -169,7 +169,7 @@ module kagu_rau #(
   logic              cnt_window_error;
   logic              cnt_event;
   logic              cnt_stray_fill;
-  logic              cnt_excess_credit;
+  logic [1:0]        cnt_excess_credit;
 
   // ---------------------------------------------------------------------------
   // Resets

@@ -38,7 +38,7 @@ module kr_csr (
   input  logic        cnt_event,
   input  logic        cnt_writeback,
   input  logic        cnt_stray_fill,
-  input  logic        cnt_excess_credit
+  input  logic [1:0]  cnt_excess_credit
 );
 
   // ---------------------------------------------------------------------------
@@ -139,25 +139,35 @@ module kr_csr (
   // Gated configuration and counters
   // ---------------------------------------------------------------------------
 
-  logic [Counters-1:0] count_pulse;
-  logic                write_now;
-  logic                block_enable;
-  logic                block_clk;
+  logic [Counters-2:0]      count_pulse;
+  logic [1:0]               excess_step;
+  logic [Counters-1:0][1:0] count_step;
+  logic                     write_now;
+  logic                     block_enable;
+  logic                     block_clk;
 
-  // Pulses are registered first so that the gate enable comes from flops
+  // Counts are registered first so that the gate enable comes from flops
   always_ff @(posedge clk) begin
-    count_pulse <= {cnt_excess_credit,
-                    cnt_stray_fill,
+    count_pulse <= {cnt_stray_fill,
                     cnt_writeback,
                     cnt_event,
                     cnt_window_error,
                     cnt_miss,
                     cnt_hit,
                     cnt_request};
+    excess_step <= cnt_excess_credit;
+  end
+
+  // Steps of 0 or 1, and 0 to 2 for EXCESS_CREDITS
+  always_comb begin
+    for (int index = 0; index < Counters - 1; index++) begin
+      count_step[index] = {1'b0, count_pulse[index]};
+    end
+    count_step[Counters-1] = excess_step;
   end
 
   assign write_now    = perform && req_write;
-  assign block_enable = !core_rst_n || write_now || count_pulse != '0;
+  assign block_enable = !core_rst_n || write_now || count_pulse != '0 || excess_step != '0;
 
   kr_clock_gate u_block_gate (
     .clk         (clk),
@@ -195,7 +205,7 @@ module kr_csr (
     end
   end
 
-  // Counters. A pulse in the cycle of a clear is counted after the clear.
+  // Counters. A step in the cycle of a clear is counted after the clear.
   logic clear_now;
 
   assign clear_now = write_now && word == AddrCounterClear && req_wstrb[0] && req_wdata[0];
@@ -205,9 +215,9 @@ module kr_csr (
       if (!core_rst_n) begin
         counter[index] <= 32'd0;
       end else if (clear_now) begin
-        counter[index] <= 32'(count_pulse[index]);
-      end else if (count_pulse[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+        counter[index] <= 32'(count_step[index]);
+      end else if (count_step[index] != '0) begin
+        counter[index] <= counter[index] + 32'(count_step[index]);
       end
     end
   end

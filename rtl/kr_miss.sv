@@ -71,7 +71,7 @@ module kr_miss (
   output logic             empty,
   output logic             cnt_miss,
   output logic             cnt_stray_fill,
-  output logic             cnt_excess_credit
+  output logic [1:0]       cnt_excess_credit
 );
 
   localparam int Entries     = 16;
@@ -528,6 +528,9 @@ module kr_miss (
   end
 
   // Head of the buffer
+  // A fill starts its sequence only with a writeback entry free, so that
+  // A stays open while writeback credits are withheld. Until the victim
+  // is captured only writebacks leave, so the entry stays free.
   assign stray       = sequence_state == SequenceIdle
                     && fill_entry_valid[0]
                     && fill_checked[0]
@@ -535,7 +538,8 @@ module kr_miss (
   assign fill_accept = sequence_state == SequenceIdle
                     && fill_entry_valid[0]
                     && fill_checked[0]
-                    && fill_legit[0];
+                    && fill_legit[0]
+                    && wb_room;
   assign fill_pop    = stray || sequence_state == SequenceInstall;
 
   always_ff @(posedge clk) begin
@@ -583,8 +587,7 @@ module kr_miss (
       query_sample <= sequence_state == SequenceDrain && query_match == '0;
       drain_done   <= sequence_state == SequenceDrain
                    && quiet_sample
-                   && query_sample
-                   && wb_room;
+                   && query_sample;
     end
   end
 
@@ -801,20 +804,13 @@ module kr_miss (
   // Excess credits
   // ---------------------------------------------------------------------------
 
-  // Both links can report an excess credit in one cycle, and the counter
-  // takes one per cycle, so the rest waits here.
-  logic [2:0] excess_waiting;
-  logic [2:0] excess_total;
-
-  assign excess_total = excess_waiting + 3'(miss_excess) + 3'(wb_excess);
-
+  // Both links can bring an excess credit in one cycle, so the count
+  // carries 0 to 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      excess_waiting    <= '0;
-      cnt_excess_credit <= 1'b0;
+      cnt_excess_credit <= '0;
     end else begin
-      excess_waiting    <= excess_total - 3'(excess_total != '0);
-      cnt_excess_credit <= excess_total != '0;
+      cnt_excess_credit <= 2'(miss_excess) + 2'(wb_excess);
     end
   end
 
