@@ -88,6 +88,8 @@ module kr_ingress (
   logic     s_valid_next;
   logic     s_fresh;
   logic     a_fresh;
+  logic     input_room;
+  logic     replay_admit;
 
   assign a_free       = !a_valid || a_leaving;
   assign s_valid_next = !a_free && (s_valid || accept);
@@ -134,7 +136,6 @@ module kr_ingress (
   logic [2:0] claims;
   logic       claims_alike;
   logic       port_full;
-  logic       input_room;
 
   assign claim_t      = t_new;
   assign claim_a      = a_valid;
@@ -328,7 +329,6 @@ module kr_ingress (
   // ---------------------------------------------------------------------------
 
   logic bank_ok;
-  logic replay_admit;
   logic cache_ok;
   logic miss_ok;
   logic replay_ok;
