@@ -415,7 +415,7 @@ ruleset leave : boolean do
     -- Fill sequence
     switch fill_phase
     case FillIdle:
-      if fill_count > 0 then
+      if fill_count > 0 & wb_count < WB_ENTRIES then
         fill_phase := FillDrain;
         fill_mshr := fill_buffer[0].id;
       endif;
