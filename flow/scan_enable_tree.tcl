@@ -73,7 +73,7 @@ proc drive_groups {entries size master level source} {
 
         set name "scan_enable_${level}_$count"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm Y] connect $net
         [$buffer findITerm A] connect $source
         foreach entry $group {
