@@ -307,7 +307,7 @@ One set                        Up to four lines of one set can wait for fills at
 Line being evicted             The victim line stays valid and hits until the fill for the new line starts to be installed. A later request to it misses and reads the line again, and that miss is sent only after the victim's writeback has been transferred.
 Miss entries or replay buffer  Shortly before all 16 miss entries or all 64 replay entries are in use, every new request waits at the input, because any request could miss. Nothing is lost, and requests resume as fills complete.
 One bank macro                 Operations to one bank (one word of the line) in consecutive cycles all proceed. When a bank's six-entry write buffer is claimed, the next request to that bank waits at the input for a cycle or more.
-Writeback buffer full          When writeback credits are withheld and both writeback entries are held, the next fill waits to be installed, and every request, hit or miss, waits at the input until a writeback credit returns. Later fills wait in the fill buffer and fill credits stop. Nothing is lost.
+Writeback buffer full          When writeback credits are withheld and both writeback entries are held, the next fill waits in the fill buffer until a writeback credit returns. Requests go on meanwhile, and those to the waiting line park behind it. Later fills wait in the fill buffer and fill credits stop. Nothing is lost.
 Fill being installed           While a fill is installed and its parked requests replay, every new request waits at the input (Kagu-RAU Specification, section 5.3).
 Response queue full            With ``rsp_ready`` low, the block stops accepting requests (``req_ready`` low) once its response entries are claimed. Nothing is lost and order is kept.
 Event queue full               With ``evt_ready`` low, the windows and the 256-entry event queue fill, then the block stops accepting requests. No event is lost or altered.
@@ -432,9 +432,7 @@ empty.
 
 The counters are 32 bits and wrap. A counter includes a transfer or
 operation no later than 4 ``clk`` cycles after it happens, so counters read
-once the block has been idle for 4 cycles are exact. EXCESS_CREDITS takes
-one count per cycle, and an excess credit on both links in the same cycle
-is counted over two cycles. A counter clear acts at one ``clk`` edge between
+once the block has been idle for 4 cycles are exact. An excess credit on both links in the same cycle raises EXCESS_CREDITS by two at one edge. A counter clear acts at one ``clk`` edge between
 the last write handshake and the write response. Counts that reach a counter
 before that edge are cleared, and a count that reaches it at that edge is
 kept, so the counter then reads 1. Because of the counting delay, a transfer

@@ -289,9 +289,7 @@ the second edge after its transfer when nothing is ahead of it. It does not
 change the cache.
 
 A miss or writeback credit that would lift the count above its start value
-is ignored and counted. The excess credits of the two links share one count
-pulse per cycle, so a second excess credit in the same cycle is counted a
-cycle later.
+is ignored and counted. The excess credits of both links are counted in the same cycle, so EXCESS_CREDITS can rise by two at one edge.
 
 The writeback buffer has two entries of a line address and 512 bits. Its
 oldest entry leaves on the writeback link when a writeback credit is
@@ -301,12 +299,10 @@ available, at most one transfer every two cycles.
 =================
 
 Fills are installed one at a time, in fill-buffer order, by a fixed
-sequence. A sequence starts at the edge after the check (edge S) when the
-fill is at the head of the buffer and no other sequence runs. A admits no
+sequence. A sequence starts at the edge after the check (edge S) when the fill is at the head of the buffer, no other sequence runs and a writeback-buffer entry is free. A admits no
 new request after edge S. The sequence then waits, with two registered
 samples, until T to M are empty with no dirty-bit write or park pending, no
-bank holds a buffered word of the victim's set and way (``query_match``), and
-a writeback-buffer entry is free. The victim tag is read at edge V, at least
+bank holds a buffered word of the victim's set and way (``query_match``). The victim tag is read at edge V, at least
 three edges after S, and seven when a request entered T at edge S. The steps
 from V are listed below.
 
@@ -339,11 +335,8 @@ no late dirty-bit write can rewrite the new tag entry. Because no new request
 is admitted after edge S and the park register is empty before the first
 replay is read, no request can park on the MSHR after its list has been read, and
 park writes never collide with replay reads in the single-port replay buffer.
-Because the victim is read only when a writeback entry is free, and one
-sequence runs at a time, a dirty victim never overwrites a line that is still
-waiting for a writeback credit. While both writeback entries are held, a fill
-at the head of the fill buffer keeps A closed until a writeback credit
-returns.
+Because a sequence starts only when a writeback entry is free, and one sequence runs at a time, a dirty victim never overwrites a line that is still
+waiting for a writeback credit. While both writeback entries are held, a fill waits at the head of the fill buffer with A open, so hits go on until a writeback credit returns.
 
 5.4 Link ordering
 =================
