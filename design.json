@@ -65,7 +65,9 @@
    "+test=events",
    "+test=csr",
    "+test=resets",
-   "+test=mix +seed=1"
+   "+test=mix +seed=1",
+   "+test=mix +seed=2",
+   "+test=mix +seed=3"
   ]
  },
  "spec": "doc/specification.rst",

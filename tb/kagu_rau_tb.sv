@@ -276,7 +276,7 @@ module kagu_rau_tb;
   bit          last_r_core_reset = 1'b0;
 
   // ===========================================================================
-  // Helpers
+  // Common functions
   // ===========================================================================
   function automatic bit [63:0] random64();
     return stimulus.random64();
@@ -1157,7 +1157,6 @@ module kagu_rau_tb;
       while (!cycle[0]) tick();
     endtask
 
-
     // Register accesses are posted to one server process per direction, so
     // that a read and a write can be offered together.
     task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobes = 4'hF);
@@ -1838,6 +1837,7 @@ module kagu_rau_tb;
       int        bank;
       int        other_bank;
       int        entries;
+      int        held;
       int        reported[$];
       int        expected;
       int        found;
@@ -1904,32 +1904,80 @@ module kagu_rau_tb;
       end
       $display("kagu_rau_tb: coalescing window of %0d entries", entries);
 
-      // aging: each event leaves about EVENT_AGE cycles after its operation
+      // aging: each event leaves about EVENT_AGE cycles after its operation,
+      // in every bank and with several entries held at once
+      held = (entries > 5) ? 5 : entries - 1;
+      if (held < 1) held = 1;
       write_register(EVENT_AGE_ADDRESS, 24);
-      tick(400);
-      probe_event_word.delete();
-      probe_event_cycle.delete();
-      probe_accept.delete();
-      words.delete();
-      for (int index = 0; index < 12; index++) begin
-        word = {lines[index], 3'(bank)};
-        words.push_back(word);
-        bits = unset_bits(word);
-        stimulus.queue_exact(2'(1 + below(3)), word, bits, bits, 0);
-        tick(44);
-      end
-      foreach (words[index]) begin
-        found = -1;
-        foreach (probe_event_word[slot]) begin
-          if (probe_event_word[slot] == words[index]) found = slot;
+      for (int probe = 0; probe < 8; probe++) begin
+        stimulus.bank_focus = (probe + 4) % 8;
+        probe_bank = probe;
+        tick(80);
+        probe_event_word.delete();
+        probe_event_cycle.delete();
+        probe_accept.delete();
+        words.delete();
+        for (int index = 0; index < held; index++) begin
+          word = {lines[(probe * 3 + index) % 24], 3'(probe)};
+          words.push_back(word);
+          bits = unset_bits(word);
+          opcode = 2'(1 + below(3));
+          stimulus.queue_exact(opcode, word, bits, bits, 0);
+          tick(3);
         end
-        if (found < 0 || !probe_accept.exists(words[index]))
-          fail($sformatf("no event for word %011h with EVENT_AGE 24", words[index]));
-        if (probe_event_cycle[found] - probe_accept[words[index]] < 24 ||
-            probe_event_cycle[found] - probe_accept[words[index]] > 64)
-          fail($sformatf("event for word %011h left %0d cycles after its operation with EVENT_AGE 24",
-                         words[index], probe_event_cycle[found] - probe_accept[words[index]]));
+        tick(90);
+        foreach (words[index]) begin
+          found = -1;
+          foreach (probe_event_word[slot]) begin
+            if (probe_event_word[slot] == words[index]) found = slot;
+          end
+          if (found < 0 || !probe_accept.exists(words[index]))
+            fail($sformatf("no event for word %011h with EVENT_AGE 24", words[index]));
+          if (probe_event_cycle[found] - probe_accept[words[index]] < 24 ||
+              probe_event_cycle[found] - probe_accept[words[index]] > 64)
+            fail($sformatf("event for word %011h left %0d cycles after its operation with EVENT_AGE 24",
+                           words[index], probe_event_cycle[found] - probe_accept[words[index]]));
+        end
       end
+
+      // merging: operations on words held in their window leave as one event
+      // each once the block falls idle
+      write_register(EVENT_AGE_ADDRESS, 32'hFFFF);
+      for (int probe = 0; probe < 8; probe++) begin
+        stimulus.bank_focus = (probe + 4) % 8;
+        probe_bank = probe;
+        stimulus.traffic_on = 1'b1;
+        tick(20);
+        probe_event_word.delete();
+        probe_event_cycle.delete();
+        words.delete();
+        for (int index = 0; index < held; index++) words.push_back({lines[(probe * 5 + index) % 24], 3'(probe)});
+        repeat (3) begin
+          foreach (words[index]) begin
+            bits = unset_bits(words[index]);
+            stimulus.queue_exact(2'd1, words[index], bits, bits, 0);
+          end
+          tick(10);
+        end
+        tick(30);
+        if (probe_event_word.size() != 0)
+          fail($sformatf("event for word %011h left a window that was neither full nor aged", probe_event_word[0]));
+        stimulus.traffic_on = 1'b0;
+        wait_answers();
+        tick(150);
+        foreach (words[index]) begin
+          found = 0;
+          foreach (probe_event_word[slot]) begin
+            if (probe_event_word[slot] == words[index]) found++;
+          end
+          if (found != 1)
+            fail($sformatf("%0d events for word %011h, whose operations all found its entry in the window",
+                           found, words[index]));
+        end
+      end
+      stimulus.bank_focus = other_bank;
+      probe_bank = bank;
+      stimulus.traffic_on = 1'b1;
 
       // second operations on a word around the cycle its entry ages out
       write_register(EVENT_AGE_ADDRESS, 6);

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// kr_tb_fabric.sv  Host fabric model of the miss, fill and writeback links
+// kr_tb_fabric.sv  Fabric model of the miss, fill and writeback links
 // -----------------------------------------------------------------------------
 class kr_tb_fabric;
 
