@@ -822,9 +822,11 @@ module kagu_rau_tb;
     aw_start = aw_count;
     w_start = w_count;
     b_start = b_count;
-    axil_awaddr = address;
-    axil_wdata = data;
-    axil_wstrb = strobes;
+    // A channel that is not yet valid, or already taken, carries noise, so
+    // that only the payload of the handshake edge can reach a register.
+    axil_awaddr = (order != 2) ? address : 12'($urandom);
+    axil_wdata = (order != 1) ? data : $urandom;
+    axil_wstrb = (order != 1) ? strobes : 4'($urandom);
     axil_awvalid = (order != 2);
     axil_wvalid = (order != 1);
     axil_bready = (delay == 0) && chance(50);
@@ -837,15 +839,31 @@ module kagu_rau_tb;
         axil_bready = 1'b0;
         return;
       end
-      if (aw_count != aw_start) axil_awvalid = 1'b0;
-      if (w_count != w_start) axil_wvalid = 1'b0;
+      if (aw_count != aw_start && axil_awvalid) begin
+        axil_awvalid = 1'b0;
+        axil_awaddr = 12'($urandom);
+      end
+      if (w_count != w_start && axil_wvalid) begin
+        axil_wvalid = 1'b0;
+        axil_wdata = $urandom;
+        axil_wstrb = 4'($urandom);
+      end
       if (order == 1 && aw_count != aw_start && w_count == w_start && !axil_wvalid) begin
-        if (gap == 0) axil_wvalid = 1'b1;
-        else gap--;
+        if (gap == 0) begin
+          axil_wvalid = 1'b1;
+          axil_wdata = data;
+          axil_wstrb = strobes;
+        end else begin
+          gap--;
+        end
       end
       if (order == 2 && w_count != w_start && aw_count == aw_start && !axil_awvalid) begin
-        if (gap == 0) axil_awvalid = 1'b1;
-        else gap--;
+        if (gap == 0) begin
+          axil_awvalid = 1'b1;
+          axil_awaddr = address;
+        end else begin
+          gap--;
+        end
       end
       if (aw_count != aw_start && w_count != w_start) begin
         taken = write_taken_cycle;
@@ -893,6 +911,7 @@ module kagu_rau_tb;
         return;
       end
       if (ar_count != ar_start) begin
+        if (axil_arvalid) axil_araddr = 12'($urandom);
         axil_arvalid = 1'b0;
         taken = read_taken_cycle;
         if (delay == 0) axil_rready = 1'b1;
@@ -1383,6 +1402,55 @@ module kagu_rau_tb;
       end
     endtask
 
+    // With one line of a set still waiting for its fill, the set holds a
+    // single reserved way, so hits to other sets are taken and answered.
+    task automatic set_release_probe();
+      bit [39:0] held[$];
+      bit [39:0] members[$];
+      bit [39:0] present[$];
+      int        set;
+      int        ahead;
+      int        which;
+      longint    start;
+
+      set = below(256);
+      for (int index = 0; index < 4; index++) present.push_back(stimulus.fresh_line((set + 128 + index) % 256));
+      preload(present);
+      for (int entry = 0; entry < 16; entry++) begin
+        ahead = (entry < 12) ? entry : 12;
+        which = entry - ahead;
+        tick(8);
+        held.delete();
+        members.delete();
+        for (int index = 0; index < ahead; index++) held.push_back(stimulus.fresh_line((set + 1 + index) % 256));
+        for (int index = 0; index < 4; index++) members.push_back(stimulus.fresh_line(set));
+        held.push_back(members[which]);
+        foreach (held[index]) fabric.held_lines[held[index]] = 1'b1;
+        for (int index = 0; index < ahead; index++) stimulus.queue_word(stimulus.random_word(held[index]), 0);
+        foreach (members[index]) stimulus.queue_word(stimulus.random_word(members[index]), 0);
+
+        // the three later lines of the set complete
+        start = cycle;
+        while (stimulus.directed.size() > 0 || (req_valid && !req_taken) || model.outstanding() > ahead + 1) begin
+          tick();
+          if (cycle - start > 600)
+            fail($sformatf("three fills of set %0d not answered behind %0d held misses", set, ahead));
+        end
+
+        // hits to other sets overtake the held lines
+        for (int index = 0; index < 8; index++) stimulus.queue_word(stimulus.random_word(present[index % 4]), 0);
+        start = cycle;
+        while (stimulus.directed.size() > 0 || (req_valid && !req_taken) || model.outstanding() > ahead + 1) begin
+          tick();
+          if (cycle - start > 200)
+            fail($sformatf("hits stalled with %0d held misses and one line of set %0d waiting for its fill",
+                           ahead, set));
+        end
+        foreach (held[index]) fabric.release_line(held[index], cycle + 2 + index);
+        wait_answers();
+      end
+    endtask
+
     // ---------------------------------------------------------------------------
     // Cache-resident random workload and its throughput
     // ---------------------------------------------------------------------------
@@ -1414,6 +1482,7 @@ module kagu_rau_tb;
       tick(16000);
       rate = real'(response_total - first_count) / real'(cycle - first_cycle);
       $display("FIGURE atomics_per_cycle %0.3f", rate);
+      if (rate < 0.95) fail($sformatf("%0.3f requests per cycle on a cache-resident workload, below 0.95", rate));
       drain();
       no_miss_expected = 1'b0;
       read_expect(MISSES_ADDRESS, 0);
@@ -1498,6 +1567,11 @@ module kagu_rau_tb;
       expect_accepts(4, 120, "six missing lines of one set");
       fabric.hold_fills = 1'b0;
       wait_answers();
+
+      // four lines of one set behind held misses, so that one of the four
+      // takes each miss entry in turn; its fill is held while the other
+      // three complete, and hits must then go on
+      set_release_probe();
 
       // more than 64 requests parked on eight lines
       fabric.hold_fills = 1'b1;
@@ -1718,6 +1792,20 @@ module kagu_rau_tb;
           stimulus.directed_exclusive = 1'b1;
           wait_answers();
         end
+      end
+
+      // Six words of one bank from an idle block claim at most the six
+      // write-buffer entries, so they are taken in consecutive cycles.
+      for (bank = 0; bank < 8; bank++) begin
+        tick(16);
+        accepted_before = accept_total;
+        start = cycle + 2;
+        for (int index = 0; index < 6; index++) stimulus.queue_word({lines[index], 3'(bank)}, start + index);
+        while (cycle < start + 5) tick();
+        if (accept_total - accepted_before != 6)
+          fail($sformatf("%0d of six requests to bank %0d accepted in six cycles from idle",
+                         accept_total - accepted_before, bank));
+        wait_answers();
       end
 
       // stride-64 burst to one bank and way, then one word and one line at
@@ -2059,14 +2147,14 @@ module kagu_rau_tb;
                    12'h064, 12'h080, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
       foreach (unmapped[index]) begin
         read_check(unmapped[index]);
-        data = 32'(random64());
+        data = $urandom;
         strobes = 4'(below(16));
         write_register(unmapped[index], data, strobes);
       end
       repeat (8) begin
         address = 12'(12'h060 + below(32'hFA0));
         read_check(address);
-        write_register(address, 32'(random64()), 4'hF);
+        write_register(address, $urandom, 4'hF);
       end
       read_all_registers();
 
@@ -2076,7 +2164,7 @@ module kagu_rau_tb;
       for (int strobe_pattern = 0; strobe_pattern < 16; strobe_pattern++) begin
         foreach (writable[index]) begin
           address = writable[index] | 12'(below(4));
-          data = 32'(random64());
+          data = $urandom;
           write_register(address, data, 4'(strobe_pattern));
           read_check(writable[index]);
         end
@@ -2085,10 +2173,10 @@ module kagu_rau_tb;
       write_register(EVENT_AGE_ADDRESS, 32'h100);
 
       // read-only registers ignore writes
-      write_register(ID_ADDRESS, 32'(random64()));
+      write_register(ID_ADDRESS, $urandom);
       write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
       for (address = REQUESTS_ADDRESS; address <= EXCESS_CREDITS_ADDRESS; address += 4)
-        write_register(address, 32'(random64()));
+        write_register(address, $urandom);
       read_all_registers();
 
       // a read and a write offered together
