@@ -4,7 +4,7 @@ Run record: mutant survivors
 
 The sign-off mutant check ran twice with the default draw. Run
 ``mutants-1`` judged the testbench of commit ``516aaa8`` and run
-``mutants-2`` the testbench of the commit that follows ``3d40be5``.
+``mutants-2`` the testbench of commit ``94c7370``.
 
 ====================  =====================  =========================
 Run                   All modules (bar 26)   Control logic (bar 14)
