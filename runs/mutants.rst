@@ -1,6 +1,6 @@
-==========================
+============================
 Run record: mutant survivors
-==========================
+============================
 
 The sign-off mutant check ran twice with the default draw. Run
 ``mutants-1`` judged the testbench of commit ``516aaa8`` and run
