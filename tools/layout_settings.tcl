@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# layout_settings.tcl  laypnr settings ahead of the placement repair
+# layout_settings.tcl  laypnr settings for placement, clock tree and route
 # -----------------------------------------------------------------------------
 
 # High effort costs about twice the repair time; the ends that can meet are

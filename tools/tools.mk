@@ -24,5 +24,12 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	$(LAYOUT_SETTINGS)
 
-# laypnr's own settings, sourced ahead of the placement repair
-LAYOUT_SETTINGS = PRE_DETAIL_PLACE_TCL=$(CURDIR)/tools/layout_settings.tcl
+# One session on a script of OpenROAD commands: views and checks
+LAYOUT_SESSION = $(LAYOUT_TOOL) -threads 8 -no_init -exit
+
+# laypnr's own settings, sourced ahead of the placement repair, and by the
+# clock tree and route steps through TOOL_SETTINGS_TCL; its repair of the
+# routed design, sourced after detailed routing through TOOL_ROUTED_REPAIR_TCL
+LAYOUT_SETTINGS = PRE_DETAIL_PLACE_TCL=$(CURDIR)/tools/layout_settings.tcl \
+	TOOL_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
+	TOOL_ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl

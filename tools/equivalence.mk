@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eqcheck.mk  Equivalence of a netlist against the RTL
+# equivalence.mk  Equivalence of a netlist against the RTL
 # -----------------------------------------------------------------------------
 
 # Included at the end of the makefile, after TOP, RTL_FILES, PLATFORM and
@@ -47,9 +47,9 @@ EQCHECK_VIA ?= $(if $(filter $(EQCHECK_PLACED) $(RESULTS)/%,$(NETLIST)),$(RESULT
 # Hints: the stages folder of the synthesis run that wrote the netlist
 EQCHECK_HINTS ?=
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(NETLIST) $(EQCHECK_VIA) $(PLATFORM)/config.mk
+equivalence: $(NETLIST) $(EQCHECK_VIA) $(PLATFORM)/config.mk
 	@tools/eqcheck/run_eqcheck --top $(TOP) --netlist $(NETLIST) $(if $(EQCHECK_VIA),--via $(EQCHECK_VIA)) \
 		--work $(EQCHECK_DIR)/$(notdir $(basename $(NETLIST))) \
 		$(foreach library,$(EQCHECK_LIBS),--lib $(library)) \

@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# routed_repair.tcl  laypnr repair on extracted parasitics after routing
+# -----------------------------------------------------------------------------
+
+# Clock pins first: routed leaves come out slower than their estimate, and
+# sign-off holds clock-pin slew to 60 ps at typical (about 67 ps at SS)
+repair_clock_tree \
+    -max_slew 55 \
+    -max_skew 40 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+
+# The last incremental global route detours some nets after the repair there,
+# and extraction differs from the global-route estimate; this repair times the
+# routed wires, mends setup and hold, and routes the changes again
+repair_routed_timing \
+    -setup_margin 10 \
+    -hold_margin 10 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+
+# Markers that the repairs' routing left
+finish_route
