@@ -9,11 +9,12 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM  = build/platform/asap7
 SYNTH     = build/synth
 RESULTS   = build/flow/results/asap7/$(TOP)/base
+REPORTS   = build/flow/reports/asap7/$(TOP)/base
 STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt route gds views route-check check-floorplan FORCE
 
 all: place
 
@@ -98,6 +99,114 @@ build/flow/place.png: $(STAMPS)/place_picture.sha
 	DEF=$(RESULTS)/3_place.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM) $(PICTURE) flow/picture.tcl
 
 # =============================================================================
+# Clock trees: SRAM clocks, CSR balance, repair at both corners
+# =============================================================================
+
+LAYOUT_CONFIG = flow/config.mk flow/config_route.mk tools/tools.mk
+
+INPUTS_cts = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc \
+	flow/clock_prepare.tcl flow/clock_finish.tcl flow/timing_summary.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT) do-cts
+
+# =============================================================================
+# Global route: judged here before detailed routing starts
+# =============================================================================
+
+INPUTS_grt = $(RESULTS)/4_cts.odb $(LAYOUT_CONFIG) flow/route_prepare.tcl flow/route_global.tcl flow/timing_summary.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(LAYOUT) do-5_1_grt
+
+# =============================================================================
+# Detailed route and filler cells
+# =============================================================================
+
+INPUTS_route = $(RESULTS)/5_1_grt.odb $(LAYOUT_CONFIG) flow/route_detail.tcl flow/route_fill.tcl flow/timing_summary.tcl \
+	tools/routed_repair.tcl tools/layout_settings.tcl
+
+route: $(RESULTS)/5_route.odb build/flow/route.png build/flow/route_small.png
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+INPUTS_route_picture = $(RESULTS)/5_route.def flow/picture.tcl
+
+$(STAMPS)/route_picture.sha: $(RESULTS)/5_route.odb
+
+build/flow/route.png: $(STAMPS)/route_picture.sha
+	DEF=$(RESULTS)/5_route.def IMAGE=$@ WIDTH=1400 PLATFORM_DIR=$(PLATFORM) $(PICTURE) flow/picture.tcl
+
+build/flow/route_small.png: build/flow/route.png
+	DEF=$(RESULTS)/5_route.def IMAGE=$@ WIDTH=600 PLATFORM_DIR=$(PLATFORM) $(PICTURE) flow/picture.tcl
+
+# =============================================================================
+# Final database, parasitics and GDS with the SRAMs as black boxes
+# =============================================================================
+
+INPUTS_final = $(RESULTS)/5_route.odb $(LAYOUT_CONFIG) flow/final_prepare.tcl flow/final_timing.tcl \
+	flow/timing_summary.tcl scripts/check_gds_vt
+
+gds: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LAYOUT) do-gds
+	scripts/check_gds_vt $@
+
+# =============================================================================
+# Hand-off views: abstract, timing per corner, netlist, parasitics, constraints
+# =============================================================================
+
+VIEWS = build/flow/views
+
+INPUTS_views = $(RESULTS)/6_final.gds $(LAYOUT_CONFIG) flow/views.tcl constraints/kagu_rau_func.sdc
+
+views: $(VIEWS)/$(TOP).lef
+
+$(STAMPS)/views.sha: $(RESULTS)/6_final.gds
+
+# Each corner's timing model is written in a session of its own, with only
+# that corner's libraries read
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=fast RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+		$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 || (tail -20 $(VIEWS)/views_fast.log; false)
+	VIEW_CORNER=slow RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+		$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 || (tail -20 $(VIEWS)/views_slow.log; false)
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+
+# =============================================================================
+# Continuous-integration gate on the routed design
+# =============================================================================
+
+ROUTE_CHECK = build/flow/route_check
+
+route-check: $(RESULTS)/5_route.odb
+	rm -rf $(ROUTE_CHECK)
+	mkdir -p $(ROUTE_CHECK)
+	for mode in func shift; do \
+		CHECK_MODE=$$mode RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK) PLATFORM_DIR=$(PLATFORM) \
+			$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/facts_$$mode.log 2>&1; \
+	done
+	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK) --modes func shift --pending signoff/pending
+
+# =============================================================================
 # Floorplan and scan targets
 # =============================================================================
 
@@ -110,4 +219,22 @@ check-floorplan: $(RESULTS)/3_place.odb
 # Equivalence
 # =============================================================================
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_CONFIG = signoff/kagu_rau.toml
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early check-floorplan equivalence
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-flow: place
+
+ci-early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early

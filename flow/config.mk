@@ -88,3 +88,9 @@ export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
 
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+# =============================================================================
+# Clock tree, routing and finishing
+# =============================================================================
+
+include $(FLOW_DIR)/config_route.mk

@@ -26,8 +26,11 @@ foreach layer {M1 M2 M3 M4} {
 
 # Rows are cut at the keep-out, so taps and fillers stay out of it too. A row
 # whose rail only touches the keep-out goes as well, since that rail loses its
-# vias there.
+# vias there. Rows stop half a micron short of its sides: a rail that ended at
+# the side took an M2 to M5 via stack whose M4 pad stood 38 nm from the M4
+# blockage, under the 72 nm that wide metal needs.
 set rail_reach [expr {$dbu / 20}]
+set rail_clear [expr {$dbu / 2}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] + $rail_reach <= $bottom || [$box yMin] - $rail_reach >= $top
@@ -43,11 +46,11 @@ foreach row [$block getRows] {
     set end_x [$box xMax]
     odb::dbRow_destroy $row
 
-    set west_sites [expr {($left - $origin_x) / $site_width}]
+    set west_sites [expr {($left - $rail_clear - $origin_x) / $site_width}]
     if {$west_sites > 0} {
         odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
     }
-    set east_x [expr {$origin_x + (($right - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_x [expr {$origin_x + (($right + $rail_clear - $origin_x + $site_width - 1) / $site_width) * $site_width}]
     set east_sites [expr {($end_x - $east_x) / $site_width}]
     if {$east_sites > 0} {
         odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width

@@ -14,6 +14,10 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 
+# Stacked macros stand a row apart. Abutting, the lowest pin of the upper one
+# lay 48 nm from the lower one's metal and could not be reached cleanly.
+set stack_gap 0.54
+
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -31,8 +35,29 @@ proc index_after {word name} {
     return $index
 }
 
+# The pin column of every macro stands where the banks' columns stand against
+# the M5 tracks (offset 12 nm, pitch 48 nm), which routed clean: with a track
+# over the pins the router reaches them by a via whose M4 landing lies too near
+# the macro's own supply stripes. An R0 macro moves west and an MY macro east,
+# by 48 to 95 nm, so two macros back to back stand at least 96 nm apart, more
+# than the 72 nm that their wide M4 needs.
 proc place {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch [expr {round(0.048 * $dbu)}]
+    set pin_edge [expr {round(0.018 * $dbu)}]
+    set pin_width [expr {round(0.024 * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {round($x * $dbu)}]
+    if {$orient eq "R0"} {
+        set column [expr {$left - $pitch}]
+        set column [expr {$column - (($column - $pin_edge) % $pitch + $pitch) % $pitch}]
+        set left $column
+    } else {
+        set column [expr {$left + $width - $pin_width + $pitch}]
+        set column [expr {$column + ($pitch - ($column - $pin_edge) % $pitch) % $pitch}]
+        set left [expr {$column - $width + $pin_width}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {double($left) / $dbu}] $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -70,9 +95,9 @@ foreach inst $data_macros {
     set left [expr {[dict get $slot_left $bank] * $scale_x}]
     set right [expr {([dict get $slot_left $bank] + $slot_width) * $scale_x - $width}]
     if {$bank >= 4} {
-        set y [expr {$core_bottom + ($way % 2) * $height}]
+        set y [expr {$core_bottom + ($way % 2) * ($height + $stack_gap)}]
     } else {
-        set y [expr {$core_top - (2 - $way % 2) * $height}]
+        set y [expr {$core_top - $height - (1 - $way % 2) * ($height + $stack_gap)}]
     }
     if {$way < 2} {
         place $inst $left $y MY
@@ -85,14 +110,23 @@ foreach inst $data_macros {
 # Tag RAMs
 # =============================================================================
 
-# One column at the east side of the west strip, pins toward the tag logic
+# One column at the east side of the west strip, pins toward the tag logic.
+# Ways 0 and 1 stand on the bottom edge and ways 2 and 3 on the top edge, so
+# the spine stays open on every layer. Stacked four high, the column closed
+# M2 to M4 across the whole west side, and every request, response and event
+# wire had to cross it on M6.
 set tag_macros [macros_of fakeram7_256x34]
 foreach inst $tag_macros {
     set way [index_after way [$inst getName]]
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    place $inst [expr {33.0 * $scale_x - $width}] [expr {$core_bottom + $way * $height}] R0
+    if {$way < 2} {
+        set y [expr {$core_bottom + $way * ($height + $stack_gap)}]
+    } else {
+        set y [expr {$core_top - $height - (3 - $way) * ($height + $stack_gap)}]
+    }
+    place $inst [expr {33.0 * $scale_x - $width}] $y R0
 }
 
 # =============================================================================
@@ -101,7 +135,10 @@ foreach inst $tag_macros {
 
 # Two columns of two above the keep-out, facing their own channel: the low
 # halves of the words on the west, the high halves on the east, and the two
-# address halves stacked
+# address halves stacked. The low column abuts the back of bank 0's east
+# column and the high column that of bank 1, so the channel is 17 um wide:
+# the register files' pins stand 0.144 um apart, and in a 12.7 um channel the
+# router found no clean way into a third of them.
 set queue_macros [macros_of fakeregfile_128x64]
 foreach inst $queue_macros {
     set name [$inst getName]
@@ -109,11 +146,11 @@ foreach inst $queue_macros {
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set y [expr {$core_top - (1 + $half) * $height}]
+    set y [expr {$core_top - $height - $half * ($height + $stack_gap)}]
     if {[string match *high* $name]} {
         place $inst [expr {116.0 * $scale_x - $width}] $y R0
     } else {
-        place $inst [expr {87.0 * $scale_x}] $y MY
+        place $inst [expr {82.5 * $scale_x}] $y MY
     }
 }
 

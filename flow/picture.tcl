@@ -12,7 +12,7 @@ foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256
 read_def $::env(DEF)
 
 # Cells and macros over the grid's upper layers only
-save_image -width 1400 \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1400}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false} \
