@@ -173,7 +173,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 
 VIEWS = build/flow/views
 
-INPUTS_views = $(RESULTS)/6_final.gds $(LAYOUT_CONFIG) flow/views.tcl constraints/kagu_rau_func.sdc
+INPUTS_views = $(RESULTS)/6_final.gds $(LAYOUT_CONFIG) flow/views.tcl flow/libraries.tcl constraints/kagu_rau_func.sdc
 
 views: $(VIEWS)/$(TOP).lef
 
