@@ -544,8 +544,8 @@ The die is a rectangle, 1.4:1 wide. Its core is the area of the synthesized
 cells and macros divided by 0.62, inside a margin of 2.16 um, and the outline
 is derived again from each netlist. The first placement, at 6 entries, gave
 a die of 305.424 x 218.160 um and a core of 64,388 um2, 62.0% full at
-floorplan and 66% after placement. The final netlist at 2 entries gives a
-smaller outline.
+floorplan and 66% after placement. The netlist at 2 entries gives a die of
+295.056 x 210.600 um (62,139 um2), 68.1% full after routing.
 
 The chip's process-and-voltage monitor needs a 25 x 25 um keep-out with no
 cells and M1 to M4 blocked, centered at 0.35 of the width and 0.55 of the
@@ -565,15 +565,20 @@ Region              Position on the plan (um)     Macros
 South band          x 33 to 231, bottom           Banks 4 to 7, one 49.5 um slot each
 North band          x 33 to 82 and 116 to 265,    Bank 0 west of the keep-out column, banks 1 to 3 east of it
                     top
-West strip          column ending at x 33,        Tag macros, one per way, pins facing the tag logic
-                    bottom
-Keep-out column     x 87 to 116, top              Event-queue macros, two columns of two facing a channel
+West strip          column ending at x 33         Tag macros of ways 0 and 1 at the bottom and of ways 2 and 3 at the
+                                                  top, pins facing the tag logic
+Keep-out column     from x 82.5, top              Event-queue macros, two columns of two facing a 17 um channel
 South-east corner   core corner                   Replay buffer, pins facing west toward the miss unit
 ==================  ============================  =========================================================================
 
 In each bank slot, ways 0 and 1 stand on the west side and ways 2 and 3 on
 the east side, with the bank's channel between them. Macros take R0 or MY
-only, so their M4 pins face a channel, with a halo of 2 um. Each 64-bit
+only, so their M4 pins face a channel, with a halo of 2 um. Every macro's
+pin column is aligned to the same track offset, so no M5 track runs over a
+pin column. Stacked macros stand one row (0.54 um) apart, and the backs of
+neighbouring macros at least 96 nm apart. The tag column was first one stack
+of four, which walled off M2 to M4 on the west side and overflowed global
+routing, so it is split with the spine between its halves. Each 64-bit
 slice of the fill and writeback lines runs to its own bank.
 
 The logic places freely, apart from the port registers, which are held in
@@ -582,7 +587,8 @@ made timing worse (worst slack -390 ps against -141 ps), so the units are not
 bounded. Request, response and event pins sit on the west edge, fill,
 writeback and miss pins on the east edge above the spine, AXI4-Lite pins at
 the west end of the north edge, and clocks, resets and scan pins along the
-north edge. Signals route on M2 to M7, and M8 and M9 carry only power.
+north edge. Signals route on M2 to M7, and M8 and M9 carry only power. Rows
+stop 0.5 um short of the keep-out, so no rail via lies near its M4 blockage.
 
 -------------------------------
 11 Power grid and IR drop
