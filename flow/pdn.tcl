@@ -27,8 +27,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# Bump mesh. The bumps of each rail stand on a 40 um array, VDD at 20 + 40 k
-# and VSS at 40 + 40 k from the die origin in both directions, so an M8 and an
+# Bump mesh. The bumps of each rail stand on a 40 um array, VSS at 20 + 40 k
+# and VDD at 40 + 40 k from the die origin in both directions, so an M8 and an
 # M9 strap of each rail runs through every bump site. Offsets place the
 # strap's centre line and count from the core origin.
 set block [ord::get_db_block]
