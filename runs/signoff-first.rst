@@ -51,10 +51,28 @@ against the built tree, whose gate clocks arrive about 210 ps early.
 3 Sign-off
 ==========
 
-The verdicts of ``signoff-full-1`` are listed in ``signoff/pending`` where
-they failed, and in the README's table of targets. The static drop missed the
-3% limit on both rails: VDD 3.54% at (52.6, 9.5) um in the south-west corner,
-and VSS 3.35% at an event-queue register file over the keep-out. Structure
-and crossings failed on reserved port bits and on the synchronous CSR
-transfer, which the configuration now lists (reserved bits under
-``[[allow]]``, ``clk`` and ``csr_clk`` as related clocks).
+The run was started with four cores and had not ended when this record was
+written: the DRC deck had judged 32 of its windows, and gatesim, clocks, sdc,
+constrained, exceptions, macros, goals, faults and record had not reported.
+The early check of the same constraints on the placed design passed (sdc,
+constrained and exceptions), and the first partial run (``signoff-route-1``)
+passed macros. The verdicts that were read are given below.
+
+=====================================================  =========================================
+Checks                                                 Verdict
+=====================================================  =========================================
+lock, design, bench, coverage, size, placement, grid   PASS
+lvs, equiv, rtl, routing                               PASS
+slack (36 items), corners, parasitics, electrical      PASS
+power                                                  PASS, 227 mW (estimate)
+ir                                                     FAIL, VDD 3.54%, VSS 3.35%
+structure, crossings                                   FAIL, then PASS in ``signoff-logic-2``
+antenna, frozen, rebuilt                               N/A
+=====================================================  =========================================
+
+The static drop missed the 3% limit on both rails: VDD 3.54% at
+(52.6, 9.5) um in the south-west corner, and VSS 3.35% at an event-queue
+register file over the keep-out. Structure and crossings failed on reserved
+port bits and on the synchronous CSR transfer. The configuration now lists
+the reserved bits under ``[[allow]]`` and ``clk`` and ``csr_clk`` as related
+clocks, and run ``signoff-logic-2`` passed both checks on the same database.

@@ -20,10 +20,11 @@ SRAM macros.
 The picture is the routed database of run `route-10`, drawn by `flow/picture.tcl` at 600 pixels.
 
 **Status: not signed off.** The block is routed at full size with scan,
-clock gates and a clean router check, and a whole sign-off run has been made
-on it (`signoff-full-1`). The static IR drop misses its limit, and the other
-open items stand in `signoff/pending` with their figures. The RTL is not yet
-frozen.
+clock gates and a clean router check. A whole sign-off run on it
+(`signoff-full-1`) passed timing, routing, LVS, equivalence and the testbench,
+and failed the static IR drop; its DRC and gate-level checks had not reported
+when this was written (`runs/signoff-first.rst`). The open items stand in
+`signoff/pending` with their figures. The RTL is not yet frozen.
 
 ## Targets
 
