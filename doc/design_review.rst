@@ -18,40 +18,42 @@ The findings are listed below. DR-1 to DR-14 come from the first review and
 R2-1 to R2-4 from the second. The column "Covered by" names the testbench
 run (``+test=NAME``) or the flow run that covers the case, and the protocol
 model property that checks it where there is one. A counterexample found by
-a model becomes a testbench case in the run named in its row.
+a model becomes a testbench case in the run named in its row. "Test passes"
+means that every run of the testbench passed in sign-off run
+``signoff-full-1``, and the drop figure of DR-14 comes from the same run.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | ID    | Failing case                                 | Severity | Fix                                      | Covered by               | Status         |
 +=======+==============================================+==========+==========================================+==========================+================+
 | DR-1  | With all 16 MSHRs busy, a 17th missing line  | high     | Every stall is at A. A request is        | misses, protocol models  | fix in design; |
-|       | is held in H. The replays of the next fill   |          | admitted only with a response entry, an  | (deadlock)               | test written   |
+|       | is held in H. The replays of the next fill   |          | admitted only with a response entry, an  | (deadlock)               | test passes    |
 |       | cannot pass T behind it, and the MSHR is     |          | MSHR, a replay entry, a free way,        |                          |                |
 |       | freed only by those replays, so the block    |          | write-buffer room and event-queue room   |                          |                |
 |       | hangs. A full set or a full replay buffer    |          | reserved for it.                         |                          |                |
 |       | does the same.                               |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-2  | An AND on the victim line waits in the write | high     | The fill sequence closes A, waits until  | victim, protocol models  | fix in design; |
-|       | buffer and drains onto the newly filled      |          | T to W and the buffered words of the     | (data)                   | test written   |
+|       | buffer and drains onto the newly filled      |          | T to W and the buffered words of the     | (data)                   | test passes    |
 |       | line. A hit between eviction and tag install |          | victim are empty, reads and invalidates  |                          |                |
 |       | returns the new line's word, and a late      |          | the victim tag, reads the victim, writes |                          |                |
 |       | dirty-bit write rewrites the installed tag   |          | the fill, installs the tag, replays and  |                          |                |
 |       | entry.                                       |          | reopens A.                               |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-3  | Of two back-to-back requests to one missing  | high     | MSHR allocations and way reservations    | misses, protocol models  | fix in design; |
-|       | line, the second samples the MSHR table      |          | made at H are visible to the request in  | (ownership)              | test written   |
+|       | line, the second samples the MSHR table      |          | made at H are visible to the request in  | (ownership)              | test passes    |
 |       | before the first has allocated, so the line  |          | T in the same cycle.                     |                          |                |
 |       | gets two MSHRs and two ways. Two misses to   |          |                                          |                          |                |
 |       | one set can also reserve the same way.       |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-4  | Requests to the filling line that are in A   | medium   | The fill sequence drains A to H before   | victim, protocol models  | fix in design; |
-|       | or T park after the replay list has been     |          | the first replay. A reopens after the    | (deadlock)               | test written   |
+|       | or T park after the replay list has been     |          | the first replay. A reopens after the    | (deadlock)               | test passes    |
 |       | read, so they never replay and their replay  |          | last replay enters T, and the MSHR is    |                          |                |
 |       | entries leak. Their park writes also collide |          | freed when that replay passes H.         |                          |                |
 |       | with replay reads in the single-port replay  |          |                                          |                          |                |
 |       | buffer.                                      |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-5  | With rsp_ready low, operations already past  | high     | Response-queue, event-queue and          | backpressure, forwarding | fix in design; |
-|       | A reach a full response queue. With          |          | write-buffer room are reserved at A. The | (one-way bursts)         | test written   |
+|       | A reach a full response queue. With          |          | write-buffer room are reserved at A. The | (one-way bursts)         | test passes    |
 |       | evt_ready low and the windows full, a bank   |          | write buffer has six entries, and forced |                          |                |
 |       | cannot stop operations already past its      |          | departures take the arbiter first.       |                          |                |
 |       | port. Five operations in a row to one way    |          |                                          |                          |                |
@@ -59,22 +61,22 @@ a model becomes a testbench case in the run named in its row.
 |       | gets no drain cycle.                         |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-6  | When two operations on one word are three    | medium   | R reads a forwarded buffer word from a   | forwarding (spacings of  | fix in design; |
-|       | cycles apart, the second skips the SRAM read |          | registered slot, and the oldest entry    | 1 to 6 cycles)           | test written   |
+|       | cycles apart, the second skips the SRAM read |          | registered slot, and the oldest entry    | 1 to 6 cycles)           | test passes    |
 |       | because the word is buffered. The idle macro |          | never drains into the macro that the     |                          |                |
 |       | lets the entry drain, and at M the word is   |          | operation in H targets, so it cannot     |                          |                |
 |       | in neither the M register nor the buffer.    |          | drain at the R edge of an operation that |                          |                |
 |       |                                              |          | forwards from it.                        |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-7  | An event merges into a window entry that     | low      | An event never merges into a leaving     | events                   | fix in design; |
-|       | leaves in the same cycle, so its bits leave  |          | entry and takes a new one instead.       |                          | test written   |
+|       | leaves in the same cycle, so its bits leave  |          | entry and takes a new one instead.       |                          | test passes    |
 |       | with the old contents or are lost.           |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-8  | A CSR write strobe one csr_clk cycle long is | low      | Each access crosses as a toggle that the | csr                      | fix in design; |
-|       | seen at two clk edges, so a counter clear    |          | clk domain compares with the last value  |                          | test written   |
+|       | seen at two clk edges, so a counter clear    |          | clk domain compares with the last value  |                          | test passes    |
 |       | loses the counts made between them.          |          | it has seen.                             |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-9  | After a core reset alone, a fill for a read  | medium   | The fabric's link logic resets with the  | resets, protocol models  | fix in design; |
-|       | issued before the reset is installed by an   |          | core and discards its reads. A stray     | (messages)               | test written   |
+|       | issued before the reset is installed by an   |          | core and discards its reads. A stray     | (messages)               | test passes    |
 |       | idle or reallocated MSHR, a repeated credit  |          | fill is dropped, credited and counted,   |                          |                |
 |       | lifts a counter above its start value, and   |          | an excess credit is ignored and counted, |                          |                |
 |       | an AXI4-Lite access accepted as the reset    |          | and the access completes with SLVERR.    |                          |                |
@@ -101,33 +103,33 @@ a model becomes a testbench case in the run named in its row.
 |       | small.                                       |          | placed count.                            |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-14 | One source point per bump on a 40 um array   | medium   | Each bump is modelled as its 16 um pad   | first sign-off ir check  | fix in design; |
-|       | at 3.3 W/mm2 gives about 3.4% drop in M9     |          | footprint on the M9 straps, an M8 and an | (drop map)               | run pending    |
+|       | at 3.3 W/mm2 gives about 3.4% drop in M9     |          | footprint on the M9 straps, an M8 and an | (drop map)               | 3.54%, open    |
 |       | alone.                                       |          | M9 strap run through every bump site,    |                          |                |
 |       |                                              |          | and the budget is 1.6% above M7 and 1.4% |                          |                |
 |       |                                              |          | below.                                   |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-1  | Replays waited at A for an MSHR, a replay    | high     | Replays are admitted on response,        | misses, protocol models  | fix in design; |
-|       | entry and a free way that only their own     |          | write-buffer and event-queue room and a  | (deadlock, tag port)     | test written   |
+|       | entry and a free way that only their own     |          | write-buffer and event-queue room and a  | (deadlock, tag port)     | test passes    |
 |       | completion frees. With four misses to one    |          | free tag port only, and ignore the match |                          |                |
 |       | set holding all its ways, the first fill's   |          | with their own MSHR.                     |                          |                |
 |       | replay can never be admitted and the block   |          |                                          |                          |                |
 |       | hangs.                                       |          |                                          |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-2  | With the event queue full, a window full and | high     | One queue entry is reserved for the      | backpressure             | fix in design; |
-|       | T to W empty, the check 0 >= 0 admits a      |          | request being admitted and for each      |                          | test written   |
+|       | T to W empty, the check 0 >= 0 admits a      |          | request being admitted and for each      |                          | test passes    |
 |       | request whose forced departure then finds no |          | earlier operation until its event        |                          |                |
 |       | room. An aged departure of another bank can  |          | settles (free entries >= reserved + 2).  |                          |                |
 |       | also take the last free entry ahead of a     |          | Aged and idle departures are allowed     |                          |                |
 |       | forced one.                                  |          | only with room beyond the reservations.  |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-3  | A reset of one domain alone leaves the       | medium   | While either domain is in reset, the clk | resets (each reset alone | fix in design; |
-|       | toggle different from its last seen value    |          | domain copies the request toggle into    | after odd and even       | test written   |
+|       | toggle different from its last seen value    |          | domain copies the request toggle into    | after odd and even       | test passes    |
 |       | after an odd number of accesses, which       |          | its last seen value without an access,   | access counts)           |                |
 |       | performs a phantom CSR access, or repeats an |          | and the csr_clk domain does the same     |                          |                |
 |       | old write after a core reset.                |          | with the acknowledge toggle.             |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | R2-4  | With writeback credits delayed, a fill       | high     | The writeback buffer has two entries,    | victim (delayed          | fix in design; |
-|       | sequence can overwrite a dirty line that is  |          | and a fill sequence reads its victim     | writeback credits),      | test written   |
+|       | sequence can overwrite a dirty line that is  |          | and a fill sequence reads its victim     | writeback credits),      | test passes    |
 |       | still waiting in the writeback buffer.       |          | only when an entry is free.              | protocol models (data)   |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 
