@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module kagu_rau #(
-  parameter int COALESCE_ENTRIES = 2
+  parameter int COALESCE_ENTRIES = 1
 ) (
   input  logic         clk,
   input  logic         csr_clk,
