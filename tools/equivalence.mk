@@ -21,28 +21,29 @@ EQCHECK_LIBS   = $(foreach flavour,LVT RVT,$(foreach group,$(EQCHECK_GROUPS),\
                  $(foreach macro,$(EQCHECK_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 
 # =============================================================================
-# Placed netlist
+# Layout netlists
 # =============================================================================
 
 EQCHECK_PLACED = $(EQCHECK_DIR)/netlists/3_place.v
+EQCHECK_ROUTED = $(EQCHECK_DIR)/netlists/5_route.v
 
 # Written anew on each call, since it takes a second and a stale copy would
 # be proved in place of the layout
-$(EQCHECK_PLACED): $(RESULTS)/3_place.odb tools/eqcheck/write_netlist.tcl FORCE
+$(EQCHECK_DIR)/netlists/%.v: $(RESULTS)/%.odb tools/eqcheck/write_netlist.tcl FORCE
 	mkdir -p $(@D)
-	DATABASE=$(RESULTS)/3_place.odb NETLIST=$@ $(LAYOUT_TOOL) -exit tools/eqcheck/write_netlist.tcl \
-		> $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; false)
+	DATABASE=$(RESULTS)/$*.odb NETLIST=$@ $(LAYOUT_TOOL) -exit tools/eqcheck/write_netlist.tcl \
+		> $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 
 # =============================================================================
 # Check
 # =============================================================================
 
 # The last netlist of the flow unless NETLIST names another
-NETLIST ?= $(EQCHECK_PLACED)
+NETLIST ?= $(EQCHECK_ROUTED)
 
 # A layout netlist is proved through the netlist that the layout read, which
 # pairs with it register by register; any other is proved directly
-EQCHECK_VIA ?= $(if $(filter $(EQCHECK_PLACED) $(RESULTS)/%,$(NETLIST)),$(RESULTS)/1_2_yosys.v)
+EQCHECK_VIA ?= $(if $(filter $(EQCHECK_PLACED) $(EQCHECK_ROUTED) $(RESULTS)/%,$(NETLIST)),$(RESULTS)/1_2_yosys.v)
 
 # Hints: the stages folder of the synthesis run that wrote the netlist
 EQCHECK_HINTS ?=
