@@ -14,8 +14,8 @@ export DESIGN_NICKNAME = kagu_rau
 export PLATFORM        = asap7
 export PLATFORM_DIR    = $(PROJECT_DIR)/build/platform/asap7
 
-# LVT first, so flops, clock buffers, taps and fillers come in LVT; RVT stays
-# free for sizing
+# LVT first, so taps and clock buffers come in LVT. Synthesis and repair
+# choose either flavour for logic and flops, and fillers come in both.
 export ASAP7_USE_VT = LVT RVT
 export CORNER       = WC
 export CORNERS      = slow fast

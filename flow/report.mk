@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# report.mk  Vt and implementation reports of the final layout
+# -----------------------------------------------------------------------------
+
+# Included by the makefile after TOP, PLATFORM and RESULTS are set and
+# tools/tools.mk is read. REPORT_RESULTS names another run's final files.
+
+REPORT_DIR     ?= build/report
+REPORT_RESULTS ?= $(RESULTS)
+REPORT_GDS     ?= $(REPORT_RESULTS)/6_final.gds
+REPORT_CORNERS  = slow fast
+
+.PHONY: vt-report implementation-report
+
+# Both reports are written anew on each call: they take under a minute, and a
+# stale table would stand for a layout that has changed since
+
+# =============================================================================
+# Vt mix of the final netlist and GDS
+# =============================================================================
+
+vt-report:
+	mkdir -p $(REPORT_DIR)
+	scripts/vt_report $(REPORT_RESULTS)/6_final.v --def $(REPORT_RESULTS)/6_final.def \
+		--platform $(PLATFORM) --output $(REPORT_DIR)/vt.rst
+	scripts/check_gds_vt $(REPORT_GDS)
+
+# =============================================================================
+# Utilization and clock trees, one run a corner
+# =============================================================================
+
+implementation-report: vt-report
+	for corner in $(REPORT_CORNERS); do \
+		rm -f $(REPORT_DIR)/clock_facts_$$corner.txt; \
+		FACTS_CORNER=$$corner RESULTS_DIR=$(REPORT_RESULTS) PLATFORM_DIR=$(PLATFORM) \
+			FACTS_FILE=$(REPORT_DIR)/clock_facts_$$corner.txt \
+			$(LAYOUT_SESSION) flow/clock_facts.tcl > $(REPORT_DIR)/clock_facts_$$corner.log 2>&1 \
+			|| { tail -20 $(REPORT_DIR)/clock_facts_$$corner.log; exit 1; }; \
+	done
+	scripts/implementation_report --vt $(REPORT_DIR)/vt.rst --corners $(REPORT_CORNERS) \
+		--facts $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_facts_$(corner).txt) \
+		--output $(REPORT_DIR)/implementation.rst
