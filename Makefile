@@ -220,6 +220,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 # =============================================================================
 
 include tools/equivalence.mk
+include flow/report.mk
+include tools/simulation.mk
 
 # =============================================================================
 # Continuous integration
@@ -229,12 +231,41 @@ SIGNOFF_CONFIG = signoff/kagu_rau.toml
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan equivalence
+ci: ci-function ci-flow ci-early check-floorplan route-check equivalence
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-flow: place
+ci-flow: route
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The feed points follow the routed die; the committed file must match them
+BUMPS = signoff/kagu_rau_bumps.toml
+
+bumps-check: $(RESULTS)/6_final.gds
+	scripts/bump_sources $(RESULTS)/6_final.def build/bumps.toml
+	diff -u $(BUMPS) build/bumps.toml
+
+# The whole sign-off and the project's own checks. Every step runs even after
+# a failure, so one call measures every open item, and the target fails at
+# the end if any of them failed.
+OWN_CHECKS = bumps-check route-check equivalence scan-shift reset-check implementation-report
+
+.PHONY: signoff bumps-check
+
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+SIGNOFF_JOBS ?= 8
