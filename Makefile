@@ -261,11 +261,14 @@ OWN_CHECKS = bumps-check route-check equivalence scan-shift reset-check implemen
 
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be
+# committed after a change that moves them
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=

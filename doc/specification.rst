@@ -50,7 +50,7 @@ The SRAMs, the clock gates and the reset synchronizers are reached through
 the wrappers ``kr_ram_256x64``, ``kr_ram_256x34``, ``kr_regfile_128x64``,
 ``kr_ram_64x256``, ``kr_clock_gate`` and ``kr_sync2``. The top parameter
 ``COALESCE_ENTRIES`` (1 to 8) sets the entries of each coalescing window. It
-is 2, chosen by the rule of section 14.2.
+is 1, chosen by the rule of section 14.2.
 
 -----------
 2 Pipeline
@@ -544,8 +544,10 @@ The die is a rectangle, 1.4:1 wide. Its core is the area of the synthesized
 cells and macros divided by 0.62, inside a margin of 2.16 um, and the outline
 is derived again from each netlist. The first placement, at 6 entries, gave
 a die of 305.424 x 218.160 um and a core of 64,388 um2, 62.0% full at
-floorplan and 66% after placement. The netlist at 2 entries gives a die of
-295.056 x 210.600 um (62,139 um2), 68.1% full after routing.
+floorplan and 66% after placement. The netlist at 2 entries gave a die of
+295.056 x 210.600 um (62,139 um2), 68.1% full after routing. The frozen
+netlist at 1 entry gives a die of 292.356 x 208.980 um (61,096 um2), 67.7%
+full after routing with the macros counted.
 
 The chip's process-and-voltage monitor needs a 25 x 25 um keep-out with no
 cells and M1 to M4 blocked, centered at 0.35 of the width and 0.55 of the
@@ -654,17 +656,19 @@ no SLVT implant shape appears in the GDS.
 =========
 
 Trial synthesis at 1, 2 and 6 entries and the first placement at 6 entries
-gave the cell counts below. The placed counts at 1 and 2 entries are
-estimates for the final count, taken as the synthesized count times the
-growth measured at 6 entries (1.163). The run records name the runs.
+gave the first estimates below, taken as the synthesized count times the
+growth of the first placement (1.163). The routed runs then measured the
+growth to the final layout, which includes the clock trees and about 9,000
+hold buffers. The run records name the runs.
 
-=======  =================  ==========================
-Entries  Synthesized cells  Placed cells
-=======  =================  ==========================
-1        63,725             about 74,100 (estimate)
-2        69,056             about 80,300 (estimate)
-6        89,549             104,178 (first placement)
-=======  =================  ==========================
+=======  =================  ==========================  ======================
+Entries  Synthesized cells  Placed cells, first         Placed cells, routed
+                            estimate
+=======  =================  ==========================  ======================
+1        63,947             about 74,400                85,947
+2        69,056             about 80,300                92,760
+6        89,549             104,178 (first placement)   \-
+=======  =================  ==========================  ======================
 
 Each entry adds about 5,100 to 5,300 synthesized cells. Every count stays
 below the sign-off capacity of about 110,000 cells in one level.
@@ -672,10 +676,14 @@ below the sign-off capacity of about 110,000 cells in one level.
 14.2 Choice of COALESCE_ENTRIES
 ===============================
 
-``COALESCE_ENTRIES`` is set to the value from 1 to 8 whose placed count,
-the synthesized count times the growth of the first placement, comes nearest
-80,000 cells. Two entries come nearest, so ``COALESCE_ENTRIES`` is 2. A value
-above 8 is not taken, because the spine cannot hold more entries.
+``COALESCE_ENTRIES`` is set to the value from 1 to 8 whose placed count comes
+nearest 80,000 cells. The first estimate pointed to 2 entries. The routed
+count at 2 entries was 92,760, a growth of 1.343 from synthesis, so 1 entry
+comes nearest and ``COALESCE_ENTRIES`` is 1. A value above 8 is not taken,
+because the spine cannot hold more entries. With one entry a window holds one
+word, so events to the same word merge only while that word is the newest of
+its bank. The throughput target does not depend on merging, since the event
+link takes one event per cycle.
 
 14.3 Timing
 ===========
