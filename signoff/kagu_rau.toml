@@ -5,6 +5,10 @@
 include = ["signoff/kagu_rau.limits.toml", "signoff/kagu_rau_bumps.toml"]
 design  = "design.json"
 
+# The timing audit visits each of the 1,779 ports twice, which took longer
+# than the default time-out of an hour in signoff-full-2
+patience = 3
+
 # csr_clk is clk divided by two outside the block, with rising edges aligned,
 # and every path between the two is timed
 related_clocks = [["clk", "csr_clk"]]
