@@ -93,7 +93,7 @@ means that every run of the testbench passed in sign-off run
 |       | about 1,300 hold buffers.                    |          | side.                                    | hold buffers)            | entries        |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-12 | The spine is about 67% full with 8 coalescer | medium   | COALESCE_ENTRIES is set from the         | first floorplan and      | fix in design; |
-|       | entries per bank and cannot hold 16.         |          | measured cell counts, to 2, and never    | placement (spine         | set to 2       |
+|       | entries per bank and cannot hold 16.         |          | measured cell counts, to 1, and never    | placement (spine         | set to 1       |
 |       |                                              |          | above 8.                                 | density)                 |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
 | DR-13 | The size estimate left out about 15,600 hold | medium   | The outline is derived from the          | first floorplan and      | fix in design; |
@@ -102,8 +102,8 @@ means that every run of the testbench passed in sign-off run
 |       | 87,000 placed cells and the outline was too  |          | COALESCE_ENTRIES is set from the first   |                          |                |
 |       | small.                                       |          | placed count.                            |                          |                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+----------------+
-| DR-14 | One source point per bump on a 40 um array   | medium   | Each bump is modelled as its 16 um pad   | first sign-off ir check  | fix in design; |
-|       | at 3.3 W/mm2 gives about 3.4% drop in M9     |          | footprint on the M9 straps, an M8 and an | (drop map)               | 3.54%, open    |
+| DR-14 | One source point per bump on a 40 um array   | medium   | Each bump is modelled as its 16 um pad   | sign-off ir check        | fix in design; |
+|       | at 3.3 W/mm2 gives about 3.4% drop in M9     |          | footprint on the M9 straps, an M8 and an | (signoff-full-2)         | 1.52%, passes  |
 |       | alone.                                       |          | M9 strap run through every bump site,    |                          |                |
 |       |                                              |          | and the budget is 1.6% above M7 and 1.4% |                          |                |
 |       |                                              |          | below.                                   |                          |                |

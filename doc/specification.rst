@@ -597,30 +597,35 @@ stop 0.5 um short of the keep-out, so no rail via lies near its M4 blockage.
 -------------------------------
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps, a macro grid of M5
-straps over each SRAM, which reach its M4 pins, and a mesh of 1.6 um M8 and
-M9 straps on a 40 um pitch. Macro power is about 115 mW and logic power
-about 80 mW, about 195 mW or 3.2 W/mm2 over the planned outline (estimates).
+straps over each SRAM, which reach its M4 pins, and a mesh on M8 and M9.
+Each of the two mesh layers holds 1.9 um straps of both rails 4 um apart,
+VSS centred at 4 + 8k um and VDD at 8k um from the die origin. The 2 um
+width limit of the deck sets the strap width. Macro power is about 115 mW and
+logic power about 113 mW (run ``signoff-full-2``, estimates), 228 mW or
+3.7 W/mm2 over the die.
 
 The IR analysis feeds each rail at the NIC's bump sites over the block, a
-40 um array per rail. VDD bumps stand at x = 20 + 40i and y = 20 + 40j, and
-VSS bumps at x = 40 + 40i and y = 40 + 40j, from the die origin, so an M8
+40 um array per rail. VSS bumps stand at x = 20 + 40i and y = 20 + 40j, and
+VDD bumps at x = 40 + 40i and y = 40 + 40j, from the die origin, so an M8
 and an M9 strap of each rail run through every bump site. Each bump is taken
-as its 16 um pad footprint on the M9 straps under it, not as one point and
-not over every strap. The static drop must stay within 3% of the supply
-(18.9 mV at 0.63 V) on each rail from the bump to every cell. The block is
-one level, and the limit is shared between the parts of the grid, since
-their drops add. The budgets are listed below.
+as five points 4 um apart along the M9 strap under the centre of its 16 um
+pad, not as one point and not over every strap. The static drop must stay
+within 3% of the supply at the typical corner (21 mV at 0.70 V) on each rail
+from the bump to every cell. The block is one level, so the whole limit is
+its own. The measured drops are listed below.
 
-=======================  =======  ==========
-Part of the grid         Budget   At 0.63 V
-=======================  =======  ==========
-Bump to M7               1.6%     10.1 mV
-M7 to the cells          1.4%     8.8 mV
-Total, each rail         3.0%     18.9 mV
-=======================  =======  ==========
+=======================  ==================  ===================
+Grid                     VDD                 VSS
+=======================  ==================  ===================
+One 1.6 um strap per     3.54% (24.8 mV)     3.35% (23.5 mV)
+rail every 40 um
+Mesh every 8 um          1.52% (10.7 mV)     1.35% (9.5 mV)
+=======================  ==================  ===================
 
-The supply current is about 310 mA (estimate). The first die holds 40 VDD
-and 35 VSS bump sites, about 8 mA per bump.
+The first row is run ``signoff-full-1`` and the second ``signoff-full-2``.
+The supply current is about 325 mA. The die holds 35 bump sites of each
+rail (VDD sites on its top edge count only where the pad lies inside), about
+9 mA per bump.
 
 -----------------------
 12 Clock structure

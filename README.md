@@ -17,14 +17,16 @@ SRAM macros.
 
 ![Routed kagu_rau](doc/images/kagu_rau.png)
 
-The picture is the routed database of run `route-10`, drawn by `flow/picture.tcl` at 600 pixels.
+The picture is the routed database of run `route-14`, drawn by `flow/picture.tcl` at 600 pixels.
 
 **Status: not signed off.** The block is routed at full size with scan,
-clock gates and a clean router check. A whole sign-off run on it
-(`signoff-full-1`) passed timing, routing, LVS, equivalence and the testbench,
-and failed the static IR drop; its DRC and gate-level checks had not reported
-when this was written (`runs/signoff-first.rst`). The open items stand in
-`signoff/pending` with their figures. The RTL is not yet frozen.
+clock gates and a clean router check, and the RTL is frozen (below). The
+second whole sign-off run (`signoff-full-2`, `runs/signoff-second.rst`)
+passed every check that had reported when this was written, DRC, LVS,
+timing, IR drop and the gate-level testbench among them. Its clocks, sdc,
+constrained, exceptions, goals and record checks were still running. No run
+has yet given SIGNOFF PASS. Open items stand in `signoff/pending` with their
+figures.
 
 ## Targets
 
@@ -32,16 +34,27 @@ Each measured figure names the run that gave it (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | setup met in every mode and corner | `signoff-full-1` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-1` |
-| Hold (SS and FF) | 8 ps uncertainty | met; +10.15 ps worst in the flow at FF | `signoff-full-1`, `route-13` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack and sdc checks) | `signoff-full-1` |
-| Static IR drop | 3% per rail | VDD 3.54%, VSS 3.35% (estimate: macro power from the specification) | `signoff-full-1` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `route-13` |
-| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-1` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-1` (bench) |
-| Placed cells | about 80,000 (estimate) | 92,760 at two coalescing entries, plus 9,541 taps | `route-13` |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | setup met in every mode and corner; +10.7 ps worst in the flow at SS | `signoff-full-2`, `route-14` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-2` |
+| Hold (SS and FF) | 8 ps uncertainty | met; +10.1 ps worst in the flow at FF | `signoff-full-2`, `route-14` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack check) | `signoff-full-2` |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.35% at 228 mW (estimate: macro power from the specification) | `signoff-full-2` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `route-14` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-2` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-2` (bench) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 85,947 at one entry (92,760 at two), plus 9,489 taps | `route-14` |
 | SRAM macros | 41 | 41 | all runs |
+| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `route-14` (scan shift) |
+
+## RTL freeze
+
+The RTL is frozen at commit `632adee`, with `COALESCE_ENTRIES` at 1. Its
+synthesized area, macros included, is 36,523 um2 (run `syn-e1`). At 62%
+utilization and a 1.4:1 aspect, inside a 2.16 um margin, this gives a die of
+292.356 x 208.980 um, 61,096 um2 (run `route-14`). A later change of the RTL
+needs a reason from a report, a review or a failing test. Coverage runs in
+CI from the freeze on (99.8% of lines, 99.0% of branches in
+`signoff-full-2`).
 
 ## Building
 
@@ -54,11 +67,15 @@ copies it to `build/platform` without any SLVT cell.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size, the early sign-off check on the placed design, the floorplan and scan check, and equivalence of the last netlist with the RTL |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `signoff/pending`, and equivalence of the routed netlist with the RTL |
+| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, equivalence, scan shift, four-state reset, Vt and implementation reports; it fails if any step fails |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
 | `make route gds views` | clock trees, routing, the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `signoff/pending` |
-| `make equivalence` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the routed netlist with the RTL |
+| `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
+| `make reset-check` | the final netlist and the RTL from unknown state through reset; every control output must be known |
+| `make implementation-report` | the Vt report of the final netlist and GDS, utilization, and insertion delay and skew of both trees at each corner, in `build/report` |
 | `make -C model` | the two protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
@@ -72,7 +89,7 @@ copies it to `build/platform` without any SLVT cell.
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, placement, clock, routing and scan scripts |
-| `scripts/` | platform set-up without SLVT and the floorplan check |
+| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset and Vt checks, and the reports |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | the locked limits, the sign-off configuration and open items |
 | `doc/` | specification, interface and design review |
