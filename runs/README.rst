@@ -34,3 +34,7 @@ Run                  Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  O
 
 A commit followed by ``+`` means the run used scripts that were not yet
 committed at that commit. Placement hold is with ideal clocks.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run made
+with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), which the
+sign-off command writes. Its record check compares each later run with it.
