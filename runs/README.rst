@@ -31,6 +31,7 @@ Run                  Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  O
 ``route-14``         2df49f5   GDS              +10.7     0         +10.1      126 over reserve  0               85,947 cells               ``signoff-second.rst``
 ``signoff-full-2``   2df49f5   sign-off, whole  met       0         met        \-                0 beyond stock  1.52% drop                 ``signoff-second.rst``
 ``signoff-full-3``   98865b7   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
+``signoff-full-4``   71e7771   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
 ===================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

@@ -19,8 +19,17 @@ on the 15-core build machine, with a peak of 9.5 GB. The layout equals that
 of ``route-14`` (same netlist, same figures).
 
 The checkout stood outside the project's folder, so the sign-off command found
-no locked copy to compare and gave lock N/A. Lock passed in ``signoff-full-2``
-on the same files, and passes in CI.
+no locked copy to compare and gave lock N/A. Run ``signoff-full-4`` repeated
+``make signoff SIGNOFF_JOBS=10`` on a clean checkout of commit ``71e7771``,
+which adds the recorded figures, in a folder beside the project's. It rebuilt
+the same layout and gave::
+
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with lock passing (2 items) and record passing (18 figures within 2% of
+``signoff.csv``). Every own check passed again. That call took 1 h 37 min,
+with a peak of 11.2 GB. The sections below give the report of
+``signoff-full-3``, whose figures ``signoff-full-4`` repeated exactly.
 
 2 Sign-off
 ==========

@@ -19,13 +19,12 @@ SRAM macros.
 
 The picture is the routed database of run `route-14`, drawn by `flow/picture.tcl` at 600 pixels.
 
-**Status: SIGNOFF PASS.** `make signoff` on a clean checkout of commit
-`98865b7` rebuilt the block from the RTL to the filled GDS, and the sign-off
-command gave `SIGNOFF PASS kagu_rau: 27 passed` (run `signoff-full-3`,
-`runs/signoff-final.rst`), with every check of the project's own passing
-after it. Its lock check was N/A there, because the checkout stood outside
-the project's folder; lock passed in `signoff-full-2` and passes in CI.
-`signoff/pending` is empty.
+**Status: SIGNOFF PASS.** `make signoff` on a clean checkout rebuilt the
+block from the RTL to the filled GDS, and the sign-off command gave
+`SIGNOFF PASS kagu_rau: 29 passed` (run `signoff-full-4` at commit
+`71e7771`, `runs/signoff-final.rst`), with every check of the project's own
+passing after it. `signoff/pending` is empty. Figures that rest on the
+typical-only SRAM views or the specification's macro power are estimates.
 
 ## Targets
 
@@ -33,17 +32,17 @@ Each measured figure names the run that gave it (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +22.0 ps worst setup slack over every mode and corner | `signoff-full-3`, `route-14` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-3` |
-| Hold (SS and FF) | 8 ps uncertainty | +8.0 ps worst hold slack | `signoff-full-3`, `route-14` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks) | `signoff-full-3` |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.35% at 228 mW (estimate: macro power from the specification) | `signoff-full-3` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `signoff-full-3` (Vt report) |
-| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-3` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-3` (bench) |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +22.0 ps worst setup slack over every mode and corner | `signoff-full-4`, `route-14` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-4` |
+| Hold (SS and FF) | 8 ps uncertainty | +8.0 ps worst hold slack | `signoff-full-4`, `route-14` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks) | `signoff-full-4` |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.35% at 228 mW (estimate: macro power from the specification) | `signoff-full-4` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `signoff-full-4` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-4` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-4` (bench) |
 | Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 85,947 at one entry (92,760 at two), plus 9,489 taps | `route-14` |
 | SRAM macros | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-full-3` (scan shift) |
+| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-full-4` (scan shift) |
 
 ## RTL freeze
 
