@@ -76,3 +76,9 @@ min = 0.95
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 62% utilization at 1.4:1 from the frozen synthesized area
+# (292.356 x 208.980 um)
+[[goal]]
+figure = "die_area_um2"
+max = 61100
