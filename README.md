@@ -72,7 +72,7 @@ copies it to `build/platform` without any SLVT cell.
 | `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `signoff/pending` |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
-| `make reset-check` | the final netlist and the RTL from unknown state through reset; every control output must be known |
+| `make reset-check` | the final netlist and the RTL from unknown state through both resets, then through each reset alone with register reads running; every control output must be known, and a domain's valid and ready outputs 0 while it is in reset |
 | `make implementation-report` | the Vt report of the final netlist and GDS, utilization, and insertion delay and skew of both trees at each corner, in `build/report` |
 | `make -C model` | the two protocol models (outside CI) |
 
