@@ -14,7 +14,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt route gds views route-check check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route gds views route-check check-floorplan FORCE
 
 all: place
 
@@ -126,6 +126,11 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(LAYOUT) do-5_1_grt
+
+# Overflowing gcell edges of the last global route over macros, cells and pins
+congestion-map: $(RESULTS)/5_1_grt.odb
+	scripts/congestion_map --def $(RESULTS)/5_1_grt.def --report $(REPORTS)/congestion.rpt \
+		--lef $(PLATFORM)/lef/fake*.lef --image build/flow/congestion.png
 
 # =============================================================================
 # Detailed route and filler cells

@@ -35,7 +35,19 @@ set clocks [ports_of {clk csr_clk rst_n csr_rst_n}]
 set scan [ports_of {scan_*}]
 
 set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" [expr {86.0 * $scale_y}] $height]
+# East pins start just above the replay buffer in the south-east corner. From
+# the spine upward alone, 1,118 pins and their registers crowded 45 um of the
+# edge, and global routing overflowed along the registers' region.
+set replay_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set replay_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    }
+}
+if {$replay_top == 0.0} {
+    error "pins.tcl: no replay buffer placed"
+}
+set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" [expr {$replay_top + 2.0}] $height]
 
 # AXI4-Lite over the CSR corner, clocks and resets at the middle of the edge
 set_io_pin_constraint -pin_names $axil -region [format "top:0-%.2f" [expr {70.0 * $scale_x}]]

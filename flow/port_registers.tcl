@@ -16,7 +16,17 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
-set spine_bottom [expr {86.0 / 208.0 * double([$die yMax] - [$die yMin]) / $dbu}]
+
+# The east region starts above the replay buffer, as the east pins do
+set east_bottom 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set east_bottom [expr {double([[$inst getBBox] yMax]) / $dbu + 2.0}]
+    }
+}
+if {$east_bottom == 0.0} {
+    error "port_registers.tcl: no replay buffer placed"
+}
 
 proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
@@ -123,7 +133,7 @@ proc edge_region {name box ports} {
 }
 
 set west  [list $core_left $core_bottom [expr {$core_left + $depth}] $core_top]
-set east  [list [expr {$core_right - $depth}] $spine_bottom $core_right $core_top]
+set east  [list [expr {$core_right - $depth}] $east_bottom $core_right $core_top]
 set north [list $core_left [expr {$core_top - $depth}] $core_right $core_top]
 
 edge_region west_ports  $west  {req_* rsp_* evt_*}
