@@ -14,7 +14,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route gds views route-check check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views route-check check-floorplan FORCE
 
 all: place
 
@@ -171,6 +171,19 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(LAYOUT) do-gds
 	scripts/check_gds_vt $@
+
+# The final DEF has lost the keep-out's routing obstructions, which the final
+# report removes, so the picture takes them from the routed DEF
+INPUTS_floorplan_picture = $(RESULTS)/6_final.def $(RESULTS)/5_route.def flow/floorplan_picture.tcl \
+	scripts/floorplan_picture
+
+floorplan-picture: build/flow/floorplan.png
+
+$(STAMPS)/floorplan_picture.sha: $(RESULTS)/6_final.gds
+
+build/flow/floorplan.png: $(STAMPS)/floorplan_picture.sha
+	scripts/floorplan_picture --def $(RESULTS)/6_final.def --routed $(RESULTS)/5_route.def \
+		--platform $(PLATFORM) --image $@
 
 # =============================================================================
 # Hand-off views: abstract, timing per corner, netlist, parasitics, constraints

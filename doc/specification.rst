@@ -583,6 +583,16 @@ of four, which walled off M2 to M4 on the west side and overflowed global
 routing, so it is split with the spine between its halves. Each 64-bit
 slice of the fill and writeback lines runs to its own bank.
 
+The figure below is drawn from the final database by ``make
+floorplan-picture``, with the wiring hidden. Each pin is a tick in the lane
+of its interface, beside the edge where it sits.
+
+.. figure:: images/kagu_rau_floorplan.png
+   :width: 100%
+   :alt: Floorplan of kagu_rau with the macros, the keep-out and the pins labelled
+
+   Floorplan of ``kagu_rau``, final database of run ``route-15``
+
 The logic places freely, apart from the port registers, which are held in
 20 um strips along their edge. Placing whole units in regions was tried and
 made timing worse (worst slack -390 ps against -141 ps), so the units are not

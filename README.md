@@ -15,9 +15,12 @@ windows, and fills and writes back 64-byte lines over credit links. The block
 `kagu_rau` is implemented flat in ASAP7 without SLVT at 1.125 GHz, with 41
 SRAM macros.
 
-![Routed kagu_rau](doc/images/kagu_rau.png)
+![Floorplan of kagu_rau](doc/images/kagu_rau_floorplan.png)
 
-The picture is the routed database of run `route-14`, drawn by `flow/picture.tcl` at 600 pixels.
+The picture is the final database of run `route-15`, drawn by `make
+floorplan-picture` with the wiring hidden. It shows the eight data banks of
+four ways, the tag, event-queue and replay-buffer macros, the monitor
+keep-out and the pins of each interface.
 
 **Status: SIGNOFF PASS.** `make signoff` on a clean checkout rebuilt the
 block from the RTL to the filled GDS, and the sign-off command gave
@@ -73,6 +76,7 @@ copies it to `build/platform` without any SLVT cell.
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
 | `make reset-check` | the final netlist and the RTL from unknown state through both resets, then through each reset alone with register reads running; every control output must be known, and a domain's valid and ready outputs 0 while it is in reset |
+| `make floorplan-picture` | the labelled floorplan of the final database in `build/flow/floorplan.png`, drawn by OpenROAD's viewer and ImageMagick (`magick`); it fails if a macro or the keep-out is missing |
 | `make implementation-report` | the Vt report of the final netlist and GDS, utilization, and insertion delay and skew of both trees at each corner, in `build/report` |
 | `make -C model` | the two protocol models (outside CI) |
 
@@ -87,7 +91,7 @@ copies it to `build/platform` without any SLVT cell.
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, placement, clock, routing and scan scripts |
-| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset and Vt checks, and the reports |
+| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset and Vt checks, the reports and the floorplan picture |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | the locked limits, the sign-off configuration and open items |
 | `doc/` | specification, interface and design review |
