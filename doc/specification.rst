@@ -551,10 +551,10 @@ full after routing with the macros counted.
 
 The chip's process-and-voltage monitor needs a 25 x 25 um keep-out with no
 cells and M1 to M4 blocked, centered at 0.35 of the width and 0.55 of the
-height. On the first die it spans x 94.5 to 119.5 um and y 107.5 to
-132.5 um. Rows that touch it are cut. About 83 um remain above it, less than
-two stacked data macros (84 um), so the north band leaves a macro-free column
-over it.
+height. On the frozen die it spans x 89.825 to 114.825 um and y 102.439 to
+127.439 um. Rows that touch it are cut. About 79 um of core remain above it,
+less than two stacked data macros (84 um), so the north band leaves a
+macro-free column over it.
 
 The macros follow the data flow from the request ports in the west to the
 fabric ports in the east. Their regions were planned on a 291 x 208 um die.
@@ -594,10 +594,15 @@ of its interface, beside the edge where it sits.
    Floorplan of ``kagu_rau``, final database of run ``route-15``
 
 The logic places freely, apart from the port registers, which are held in
-20 um strips along their edge. Placing whole units in regions was tried and
+20 um strips along their edge. The east strip and the east pins start 2 um
+above the replay buffer (y = 51 um). When they started at the spine (y = 86
+um, where the first plan had the replay buffer's top), the 1,118 east pins and
+their registers crowded 45 um of the edge, and global routing overflowed on
+126 gcell edges along the strip's boundary (run ``route-14``). From the
+replay buffer up, 7 edges overflowed, all in the spine (run ``route-15``). Placing whole units in regions was tried and
 made timing worse (worst slack -390 ps against -141 ps), so the units are not
 bounded. Request, response and event pins sit on the west edge, fill,
-writeback and miss pins on the east edge above the spine, AXI4-Lite pins at
+writeback and miss pins on the east edge above the replay buffer, AXI4-Lite pins at
 the west end of the north edge, and clocks, resets and scan pins along the
 north edge. Signals route on M2 to M7, and M8 and M9 carry only power. Rows
 stop 0.5 um short of the keep-out, so no rail via lies near its M4 blockage.
@@ -641,8 +646,7 @@ rail (VDD sites on its top edge count only where the pad lies inside), about
 12 Clock structure
 -----------------------
 
-The ``clk`` tree serves the ``clk`` flip-flops (about 22,800 at 6 entries)
-from the north edge. The SRAM clock pins are taken off before the tree is
+The ``clk`` tree serves the 17,532 ``clk`` flip-flops from the north edge. The SRAM clock pins are taken off before the tree is
 built and hung on the register tree after it, at the buffer that clocks the
 registers feeding each macro, so the macros are clocked with those registers
 and need fewer hold buffers. The ``csr_clk`` tree is balanced to the ``clk``
@@ -657,8 +661,8 @@ The design has full scan with 16 chains, stitched after global placement,
 with no lockup latches. No chain crosses a clock domain. The ``clk``
 flip-flops are split into 15 chains of equal count, in vertical strips from
 west to east, and the ``csr_clk`` flip-flops form chain 15. At the first
-placement the ``clk`` chains held about 1,520 flip-flops each and the
-``csr_clk`` chain 95, so a load took about 15 us at the 100 MHz shift clock.
+``clk`` chains hold 1,168 or 1,169 flip-flops each and the ``csr_clk``
+chain 95, so a load takes about 11.7 us at the 100 MHz shift clock.
 The ``scan_out`` ports are tied to 0 in the RTL and connected when the
 chains are stitched. No SLVT cell, filler or tap appears in any netlist, and
 no SLVT implant shape appears in the GDS.
@@ -680,7 +684,7 @@ hold buffers. The run records name the runs.
 Entries  Synthesized cells  Placed cells, first         Placed cells, routed
                             estimate
 =======  =================  ==========================  ======================
-1        63,947             about 74,400                85,947
+1        63,947             about 74,400                85,115
 2        69,056             about 80,300                92,760
 6        89,549             104,178 (first placement)   \-
 =======  =================  ==========================  ======================

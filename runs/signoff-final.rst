@@ -43,7 +43,7 @@ The checks and their verdicts are listed below.
 =============================================================  =====================================
 Checks                                                         Verdict
 =============================================================  =====================================
-design, bench (16 runs), coverage, mutants, gatesim (24)       PASS
+design, bench (12 runs), coverage, mutants, gatesim (24)       PASS
 size, structure, crossings, equiv, rtl                         PASS
 placement, macros (19), grid, routing, lvs, drc                PASS
 slack (36), corners, parasitics, electrical, clocks (16)       PASS

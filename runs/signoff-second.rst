@@ -24,7 +24,7 @@ of ``route-14``, with ten cores.
 The routed count at two entries was 92,760, 1.343 times the synthesized
 count, against the estimate of 80,000 placed cells. Synthesis at one entry
 gave 63,947 cells, and ``route-14`` placed 85,947, so one entry is the value
-that comes nearest the estimate. The testbench passes all 16 runs at one
+that comes nearest the estimate. The testbench passes all 12 runs at one
 entry with the same figures (1.000 atomics per cycle, hit latency 6).
 
 3 Supply mesh
