@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# report.mk  Vt and implementation reports of the final layout
+# report.mk  Vt, implementation and timing-class reports of the final layout
 # -----------------------------------------------------------------------------
 
 # Included by the makefile after TOP, PLATFORM and RESULTS are set and
@@ -10,7 +10,7 @@ REPORT_RESULTS ?= $(RESULTS)
 REPORT_GDS     ?= $(REPORT_RESULTS)/6_final.gds
 REPORT_CORNERS  = slow fast
 
-.PHONY: vt-report implementation-report
+.PHONY: vt-report implementation-report timing-classes
 
 # Both reports are written anew on each call: they take under a minute, and a
 # stale table would stand for a layout that has changed since
@@ -40,3 +40,16 @@ implementation-report: vt-report
 	scripts/implementation_report --vt $(REPORT_DIR)/vt.rst --corners $(REPORT_CORNERS) \
 		--facts $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_facts_$(corner).txt) \
 		--output $(REPORT_DIR)/implementation.rst
+
+# =============================================================================
+# Worst paths and hold buffers by class
+# =============================================================================
+
+# Three timer sessions side by side, four threads each: setup at SS in func,
+# hold at FF in func and in shift
+TIMING_CLASSES_DIR ?= build/flow/timing_classes
+TIMING_SESSION     ?= sta -no_init -no_splash -exit
+
+timing-classes:
+	scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) \
+		--session "$(TIMING_SESSION)" --output $(TIMING_CLASSES_DIR)
