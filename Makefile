@@ -14,7 +14,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views route-check check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views view-check route-check check-floorplan FORCE
 
 all: place
 
@@ -186,28 +186,51 @@ build/flow/floorplan.png: $(STAMPS)/floorplan_picture.sha
 		--platform $(PLATFORM) --image $@
 
 # =============================================================================
-# Hand-off views: abstract, timing per corner, netlist, parasitics, constraints
+# Hand-off views: GDS, abstract, timing per corner, netlist, parasitics, constraints
 # =============================================================================
 
-VIEWS = build/flow/views
+VIEWS      = build/views
+VIEW_CHECK = build/view_check
+MODES      = func shift
 
-INPUTS_views = $(RESULTS)/6_final.gds $(LAYOUT_CONFIG) flow/views.tcl flow/libraries.tcl constraints/kagu_rau_func.sdc
+INPUTS_views = $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(LAYOUT_CONFIG) \
+	flow/views.tcl flow/views_sdc.tcl flow/libraries.tcl scripts/abstract_pin_clearance scripts/vt_report \
+	$(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc)
 
 views: $(VIEWS)/$(TOP).lef
 
 $(STAMPS)/views.sha: $(RESULTS)/6_final.gds
 
-# Each corner's timing model is written in a session of its own, with only
-# that corner's libraries read
+# Each corner's parasitics and timing model are written in a session of its
+# own, with only that corner's libraries read
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
-	mkdir -p $(VIEWS)
-	VIEW_CORNER=fast RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
-		$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 || (tail -20 $(VIEWS)/views_fast.log; false)
-	VIEW_CORNER=slow RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
-		$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 || (tail -20 $(VIEWS)/views_slow.log; false)
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+			$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	done
+	scripts/abstract_pin_clearance $(VIEWS)/logs/$(TOP)_abstract.lef \
+		--tech $(PLATFORM)/lef/asap7_tech_1x_201209.lef --keepout-def $(RESULTS)/6_final.def \
+		--output $(VIEWS)/$(TOP).lef.new
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	for mode in $(MODES); do \
+		VIEW_MODE=$$mode RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+			$(LAYOUT_SESSION) flow/views_sdc.tcl > $(VIEWS)/logs/views_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS)/logs/views_sdc_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory vt-report REPORT_DIR=$(VIEWS) REPORT_RESULTS=$(RESULTS)
+	mv $(VIEWS)/$(TOP).lef.new $@
+
+# The views against the routed DEF and flat timing; VIEW_CHECK_FLAGS can put
+# a bad copy in place of one view (scripts/check_views --help)
+VIEW_CHECK_FLAGS ?=
+
+view-check: views
+	scripts/check_views --views $(VIEWS) --def $(RESULTS)/6_final.def --platform $(PLATFORM) \
+		--work $(VIEW_CHECK) --modes $(MODES) $(VIEW_CHECK_FLAGS)
 
 # =============================================================================
 # Continuous-integration gate on the routed design
@@ -273,7 +296,7 @@ bumps-check: $(RESULTS)/6_final.gds
 # The whole sign-off and the project's own checks. Every step runs even after
 # a failure, so one call measures every open item, and the target fails at
 # the end if any of them failed.
-OWN_CHECKS = bumps-check route-check equivalence scan-shift reset-check implementation-report
+OWN_CHECKS = bumps-check route-check equivalence scan-shift reset-check implementation-report view-check
 
 .PHONY: signoff bumps-check
 

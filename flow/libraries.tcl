@@ -4,7 +4,7 @@
 
 # The flow's lists for LVT and RVT, and the SRAMs' single view
 proc read_corner_libraries {platform corner} {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     set groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
     foreach flavour {LVT RVT} {

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.tcl  Abstract and timing view of one corner
+# views.tcl  Parasitics, abstract and timing view of one corner
 # -----------------------------------------------------------------------------
 
 # Run once for each corner, each in a session of its own: with two corners
@@ -12,6 +12,7 @@ set results   $::env(RESULTS_DIR)
 set views     $::env(VIEWS_DIR)
 set top       kagu_rau
 set project   [file normalize [file join [file dirname [info script]] ..]]
+set tag       [dict get {slow SS typical TT fast FF} $corner]
 
 # =============================================================================
 # Libraries of this corner
@@ -23,6 +24,20 @@ read_corner_libraries $platform $corner
 
 read_db $results/6_final.odb
 source $platform/setRC.tcl
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# The kit has one set of extraction rules, so every corner gets the same RC
+define_process_corner -ext_model_index 0 $tag
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${top}_$tag.spef
+
+if {$corner eq "typical"} {
+    puts "views.tcl: $tag parasitics written to $views"
+    exit
+}
 
 # =============================================================================
 # Constraints without input drivers
@@ -41,13 +56,13 @@ foreach line [split $text \n] {
         lappend kept $line
     }
 }
-set constraints $views/${top}_views.sdc
+set constraints $views/logs/${top}_model_$tag.sdc
 set channel [open $constraints w]
 puts $channel [join $kept \n]
 close $channel
 read_sdc $constraints
 
-read_spef -corner $corner $results/6_final.spef
+read_spef -corner $corner $views/${top}_$tag.spef
 
 # =============================================================================
 # Views
@@ -55,10 +70,9 @@ read_spef -corner $corner $results/6_final.spef
 
 # write_timing_model takes the source latency into the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+write_timing_model -corner $corner -library_name ${top}_$tag $views/${top}_$tag.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_sdc $views/$top.sdc
+    write_abstract_lef -bloat_occupied_layers $views/logs/${top}_abstract.lef
 }
-puts "views.tcl: $corner views written to $views"
+puts "views.tcl: $tag views written to $views"
