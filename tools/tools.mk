@@ -33,3 +33,6 @@ LAYOUT_SESSION = $(LAYOUT_TOOL) -threads 8 -no_init -exit
 LAYOUT_SETTINGS = PRE_DETAIL_PLACE_TCL=$(CURDIR)/tools/layout_settings.tcl \
 	TOOL_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
 	TOOL_ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
+
+# laypnr's settings for the sessions that write the timing models
+VIEW_SETTINGS = $(CURDIR)/tools/view_settings.tcl
