@@ -194,7 +194,7 @@ VIEW_CHECK = build/view_check
 MODES      = func shift
 
 INPUTS_views = $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(LAYOUT_CONFIG) \
-	flow/views.tcl flow/views_sdc.tcl flow/libraries.tcl scripts/abstract_pin_clearance scripts/vt_report \
+	flow/views.tcl flow/views_sdc.tcl flow/libraries.tcl scripts/abstract_pin_clearance scripts/vt_report $(VIEW_SETTINGS) \
 	$(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc)
 
 views: $(VIEWS)/$(TOP).lef
@@ -208,7 +208,7 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
 	mkdir -p $(VIEWS)/logs
 	for corner in slow typical fast; do \
 		VIEW_CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
-			$(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/logs/views_$$corner.log 2>&1 \
+			VIEW_SETTINGS_TCL=$(VIEW_SETTINGS) $(LAYOUT_SESSION) flow/views.tcl > $(VIEWS)/logs/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
 	scripts/abstract_pin_clearance $(VIEWS)/logs/$(TOP)_abstract.lef \

@@ -25,6 +25,9 @@ read_corner_libraries $platform $corner
 read_db $results/6_final.odb
 source $platform/setRC.tcl
 
+# The layout tool's own settings, so that it times as the sign-off timer does
+source $::env(VIEW_SETTINGS_TCL)
+
 # =============================================================================
 # Parasitics
 # =============================================================================
