@@ -1,0 +1,452 @@
+====================
+Kagu-RAU Integration
+====================
+
+Kagu-RAU (block ``kagu_rau``) is placed four times on the NIC top, once per
+800G port. Each instance is a flat hard block in ASAP7 without SLVT, with 41
+SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
+half that rate), two active-low resets and 16 scan chains. The ports and
+their behaviour are specified in Kagu-RAU Interface.
+
+Layout figures come from the routed database of run ``route-14`` and sign-off
+figures from run ``signoff-full-4``, which signed off that database. Figures
+that rest on the typical-only SRAM views or on the specification's macro
+power are estimates.
+
+---------------------
+1 Outline and layers
+---------------------
+
+1.1 Outline
+===========
+
+The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
+The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
+(58,949 um2). Standard cells and macros fill 67.7% of the core (run
+``route-14``).
+
+1.2 Pins
+========
+
+All 1,779 signal pins stand on the west, east and north edges, and the south
+edge has none. The pins of each interface are listed below. Positions are y
+along the west and east edges and x along the north edge, from the die
+origin (run ``route-14``, counted from the routed DEF by
+``scripts/pin_summary``).
+
+===================  =====  ====  ==========  ========================
+Interface            Edge   Pins  Layers      Range along the edge (um)
+===================  =====  ====  ==========  ========================
+Request              west    258  M4, M6      5.196 to 208.140
+Response             west    130  M4, M6      0.780 to 206.992
+Event                west    130  M4, M6      1.068 to 206.736
+Fill                 east    518  M4, M6      58.956 to 202.188
+Writeback            east    554  M4, M6      50.960 to 207.504
+Miss                 east     46  M4, M6      95.820 to 170.768
+AXI4-Lite            north   106  M5, M7      0.780 to 70.288
+Clocks and resets    north     4  M5, M7      131.600 to 157.968
+Scan                 north    33  M5, M7      6.732 to 290.028
+===================  =====  ====  ==========  ========================
+
+The west edge holds 518 pins, the east edge 1,118 and the north edge 143.
+The three west links share the whole edge, and the east links lie above
+y = 51.0 um, over the replay buffer in the south-east corner. On the north edge ``csr_clk`` (M7)
+stands at x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and
+131.724 um, ``clk`` (M7) at 157.968 um and ``scan_en`` (M7) at 50.832 um.
+
+1.3 Monitor keep-out
+====================
+
+The keep-out of the chip's process-and-voltage monitor is 25 x 25 um,
+centred at 0.35 of the width and 0.55 of the height (x 102.325, y 114.939
+um). It is made of the blockages listed below (run ``route-14``).
+
+=====================  ==================  ==========================================
+Blockage               Layers              Box (um)
+=====================  ==================  ==========================================
+Placement              cells               x 89.825 to 114.825, y 102.439 to 127.439
+Routing obstruction    M1, M2, M3, M4      x 89.825 to 114.825, y 102.439 to 127.439
+=====================  ==================  ==========================================
+
+Rows that touch the keep-out stop 0.5 um short of its sides, so it holds no
+cell, tap or filler. The routed database has no M1 to M4 shape inside it,
+while M5 to M7 signal wires and the M5 to M9 supply straps pass over it. The
+routing obstructions stand in the flow's databases up to detailed routing,
+and the final DEF keeps only the placement blockage.
+
+The abstract leaves the keep-out open on M1 to M4, so the top can place the
+monitor there, and obstructs M5 to M9 over it, which the block's signals and
+straps use. No port of the block reaches the keep-out, and the monitor's own
+connections must leave it on M1 to M4 or be agreed with the block team.
+
+1.4 Layers
+==========
+
+The block uses every layer from M1 to M9, as listed below with the routed
+wire length of each layer (run ``signoff-full-4``). The clock trees route on
+M4 and above.
+
+=====  ==================================================================  =========
+Layer  Use in the block                                                    Wire (um)
+=====  ==================================================================  =========
+M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
+       (0.54 um pitch)
+M2     Rails as on M1, lowest signal layer                                 113,164
+M3     Signals                                                             231,743
+M4     Signals, lowest clock layer, SRAM pins, west and east pins          230,371
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          274,981
+       SRAM straps every 2.7 um, north pins
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            328,436
+       east pins
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       141,906
+       north pins
+M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
+       alternating every 4 um
+M9     Supply only, 72 vertical straps of 1.9 um, 36 per rail,             0
+       which are the VDD and VSS pins
+=====  ==================================================================  =========
+
+The abstract is written with bloated obstructions on the occupied layers.
+Every layer on which the block has a shape, M1 to M9 and the LVT and RVT
+implant layers, is obstructed over the whole outline, apart from the access
+to the signal pins (each pin cut out by one pitch of its layer) and the
+monitor keep-out on M1 to M4. The top therefore routes nothing over the block. Its
+signals reach the edge pins from outside the outline, and its supply meets
+the M9 straps at the bump sites. The 2.1 um gaps between the M8 and M9 straps
+are not offered to the top.
+
+---------
+2 Supply
+---------
+
+2.1 Bump sites and straps
+=========================
+
+Each rail is fed from the NIC's bumps over the block, on a 40 um array per
+rail. The M8 and M9 mesh has 1.9 um straps of both rails 4 um apart, VSS
+centred at 4 + 8k um and VDD at 8k um from the die origin, so a strap of the
+right rail on each layer runs through every bump site. The bump sites are
+listed below (``signoff/kagu_rau_bumps.toml``, generated from the routed
+DEF).
+
+=====  ===================================  =====  ===========
+Rail   Sites (um from the die origin)       Sites  Feed points
+=====  ===================================  =====  ===========
+VDD    x = 40 + 40i, y = 40 + 40j           35     168
+       (x 40 to 280, y 40 to 200)
+VSS    x = 20 + 40i, y = 20 + 40j           35     175
+       (x 20 to 260, y 20 to 180)
+=====  ===================================  =====  ===========
+
+Sign-off takes each bump as points 4 um apart along the M9 strap under the
+centre of its 16 um pad, five per site. The seven VDD sites at y = 200 um
+have four, because the fifth point lies within 2 um of the die edge. The top
+must place every instance with its origin on the 40 um bump array and
+unrotated, so that each bump lands on a strap of its own rail.
+
+2.2 Current and drop
+====================
+
+Sign-off measured 227.7 mW at the typical corner (0.70 V) on the sustained
+workload of the testbench (run ``signoff-full-4``, estimate). Of this,
+34.4 mW is in the standard cells and 193.3 mW is booked on the macros, which
+is the power of their Liberty views (78.1 mW) and the specification's
+estimate (115.2 mW) together. The supply current is 325 mA per rail, or
+9.3 mA per bump site on average over the 35 sites of each rail. The static
+drop is listed below (run ``signoff-full-4``).
+
+=====  ================  ===============  ====================================================
+Rail   Drop              Limit            Worst point (um)
+=====  ================  ===============  ====================================================
+VDD    1.52% (10.7 mV)   3% (21 mV)       (52.569, 8.91), a cell in the channel of bank 4
+                                          at the south edge
+VSS    1.35% (9.47 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
+=====  ================  ===============  ====================================================
+
+The drop is counted from ideal sources at the bump sites to every cell. The
+block is signed off as one level, so the specification gives it the whole
+3%. On the NIC the drop of the top, from the package to each bump site, adds
+to the block's own. The top must therefore either land its bumps directly on
+these sites, with no grid of its own in series, or share the 3% out in the
+NIC's limits. A share counts from the bump. At the present grid the block
+needs at least 1.52% on VDD and 1.35% on VSS, which leaves at most 1.48% and
+1.65% for the path to the bump sites, and the block is then signed off again
+against its share.
+
+---------
+3 Clocks
+---------
+
+3.1 Generation and delivery
+===========================
+
+``csr_clk`` is ``clk`` divided by two outside the block, with every rising
+edge of ``csr_clk`` at a rising edge of ``clk`` and a duty cycle of 50%. The
+block times every path between the two domains, with no synchronizer, and
+was signed off with both clocks ideal and aligned at their pins. The top
+must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
+pins from that tree with matched latency. The crossing paths are inside the
+block and do not appear in the Liberty model. Their worst slack limits the
+skew between the pins to the window below (run ``signoff-full-4``).
+
+=========================================  ==========  =============================================
+``csr_clk`` at its pin against ``clk``     Limit (ps)  Binding path (FF, hold)
+=========================================  ==========  =============================================
+Later by at most                           28.8        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
+Earlier by at most                         59.6        ``u_axil.req_toggle`` to ``u_csr.req_seen``
+=========================================  ==========  =============================================
+
+The window already holds the block's 8 ps hold uncertainty, and the top's
+own uncertainty between the pins must fit inside it. The top must keep the
+window by construction and check it with flat timing (netlist and SPEF of
+the block). In the ``shift`` mode the top must drive both pins from the
+same 100 MHz scan clock, in phase.
+
+3.2 Insertion delay and skew
+============================
+
+The clock trees start at the pins on the north edge. The ``clk`` tree serves
+17,532 registers, 45 SRAM clock pins and 22 clock gates, and the ``csr_clk``
+tree 95 registers. Their insertion delays and skews are listed below. The
+mean arrival is the sign-off figure, midway between the early and late
+arrivals (run ``signoff-full-4``, clocks check). The late arrivals and the
+skews are from the implementation report of the same run.
+
+=======================================================  ========================  ========================
+Figure (ps)                                              ``clk``                   ``csr_clk``
+=======================================================  ========================  ========================
+Mean arrival at the registers, SS / TT / FF              308.5 / 227.2 / 182.0     327.7 / 243.8 / 196.8
+Late arrival at the registers, SS (min / mean / max)     316.1 / 331.6 / 361.6     346.8 / 347.9 / 348.9
+Late arrival at the registers, FF (min / mean / max)     178.9 / 193.3 / 219.9     205.9 / 206.9 / 207.8
+Skew at the registers, SS / FF                           45.5 / 41.0               2.1 / 1.8
+Port registers from the mean, SS (limit)                 25.9 (44.4)               0.8 (88.9)
+=======================================================  ========================  ========================
+
+The worst clock slew at a register is 36.1 ps at the typical corner, against
+a limit of 60 ps.
+
+3.3 Balancing at the top
+========================
+
+The port budgets of section 6 count from the mean arrival of the clock at
+the block's registers, not from the clock pin. They assume an ideal clock at
+the pin plus the block's own insertion delay. The top must therefore clock
+its flip-flops that talk to the block as late as the block's registers, at
+the latency to the block's clock pin plus the mean arrival above (308.5 ps
+at SS and 182.0 ps at FF for ``clk``, 327.7 ps and 196.8 ps for
+``csr_clk``). The Liberty views carry the insertion as the minimum and
+maximum clock-tree-path arcs of the ``clk`` and ``csr_clk`` pins, for the
+top's clock tree to balance against.
+
+A top flip-flop clocked later than the block's registers loses setup slack
+on the block's inputs and hold slack on its outputs, and one clocked earlier
+the reverse. The difference must fit in the port slack of section 6 less the
+top's own uncertainty, at SS and at FF. The insertion falls by 126 ps from
+SS to FF, so a fixed delay matched at one corner does not match the other.
+
+---------
+4 Resets
+---------
+
+``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk``
+domain. Both are active low and asynchronous at the port. Each passes through
+two flip-flops of its own domain without a reset pin, and the domain then
+resets synchronously, so its clock must run while the reset is low. The
+timing seen at the ports is given in Kagu-RAU Interface, section 12, and the
+rules that the top must keep are listed below.
+
+==================  ===========================================================================
+Item                Rule
+==================  ===========================================================================
+Assertion           At any time. The domain is in reset from the third rising edge of its clock,
+                    counting the first edge that samples the port low as the first
+Release             At any time. The third edge, counting the first that samples the port high,
+                    is the first edge of normal operation
+Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
+                    domain sees the reset of the other
+Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 752.9 ps (``rst_n``)
+                    and 760.1 ps (``csr_rst_n``) at SS (run ``signoff-full-4``)
+==================  ===========================================================================
+
+Each reset may be applied alone. Their effects are listed below.
+
+=================  ==========================================================================
+Reset              Effect
+=================  ==========================================================================
+``rst_n`` alone    Clears the cache, the miss entries, the coalescing windows, the queues, the
+                   configuration and the counters. Dirty lines are lost. ``req_ready`` stays
+                   low for tag clearing and rises within 300 ``clk`` cycles. The register port
+                   refuses handshakes until the core leaves reset, and answers an access that
+                   the reset drops with SLVERR
+``csr_rst_n``      Abandons the AXI4-Lite access in progress without a response. The
+alone              configuration, the counters, the cache and the links run on
+Both               As ``rst_n`` alone, with the register port idle
+=================  ==========================================================================
+
+The fabric must reset its side of the miss, fill and writeback links with
+the same ``rst_n``, because the block restarts its credits at 4 (miss) and 2
+(writeback) and expects the fabric's fill credits to restart at 2.
+
+-------
+5 Scan
+-------
+
+The block has full scan with 16 chains and 17,627 flip-flops, stitched after
+placement without lockup latches. No chain crosses a clock domain. The
+chains are listed below (run ``route-14``).
+
+=======  ===========  ==============================  ===========================
+Chains   Clock        Flip-flops each                 Ports
+=======  ===========  ==============================  ===========================
+0 to 14  ``clk``      1,169, or 1,168 in 0, 5 and 10  ``scan_in[0]`` to ``[14]``,
+                                                      ``scan_out[0]`` to ``[14]``
+15       ``csr_clk``  95                              ``scan_in[15]``,
+                                                      ``scan_out[15]``
+=======  ===========  ==============================  ===========================
+
+In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 100 MHz
+scan clock (10 ns period), in phase. ``scan_en`` is also the test enable of
+every clock gate, so every flip-flop is clocked while shifting. A load of
+the longest chain takes 1,169 cycles, 11.69 us. The tester drives and
+strobes the scan ports within 2 ns of the 10 ns period. The shift simulation
+of the final netlist passed every chain with no wrong or unknown bit over
+2,338 cycles (run ``signoff-full-4``). Capture and ATPG were not run.
+
+In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
+modes of the constraints, so its change between shift and capture is not
+timed. Each ``scan_out`` is the output of the last flip-flop of its chain,
+which is a functional register, so in functional operation it follows that
+register and toggles. After reset 15 of the 16 ``scan_out`` bits are unknown
+(reset check of the final netlist, run ``signoff-full-4``). The top must not
+use ``scan_out`` in functional operation other than through its own scan
+enable.
+
+---------------
+6 Port timing
+---------------
+
+6.1 Budgets
+===========
+
+The port budgets are set in the constraints of each mode, counted from the
+mean clock arrival at the block's registers (section 3.3), with a minimum
+delay of 0 at every port. The ``func`` budgets and the worst slack that the
+block keeps beyond them are listed below (run ``signoff-full-4``). The slack
+is the top's margin for clock imbalance on each interface.
+
+=================================================  ===========  ==========  ============  ===========
+Ports                                              Clock        Delay (ps)  Setup SS      Hold FF
+                                                                            slack (ps)    slack (ps)
+=================================================  ===========  ==========  ============  ===========
+``req_valid``, ``req_data`` in                     ``clk``      400         31.4          20.6
+``rsp_ready``, ``evt_ready`` in                    ``clk``      400         50.5          39.8
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         141.5         61.5
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         22.0          13.0
+``wb_credit``, ``miss_credit`` in                  ``clk``      445         64.0          61.1
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         89.1          67.1
+``axil_*`` in                                      ``csr_clk``  710         543.5         10.0
+``axil_*`` out                                     ``csr_clk``  710         786.0         59.2
+``scan_in[0]`` to ``[14]`` in                      ``clk``      178         349.7         11.0
+``scan_out[0]`` to ``[14]`` out                    ``clk``      178         306.5         53.3
+``scan_in[15]`` in                                 ``csr_clk``  356         1,178.9       13.0
+``scan_out[15]`` out                               ``csr_clk``  356         1,243.5       47.6
+=================================================  ===========  ==========  ============  ===========
+
+In the ``shift`` mode every functional ``clk`` port takes 445 ps, the
+AXI4-Lite ports 710 ps and the scan ports 2.0 ns. The setup uncertainty is
+27 ps on ``clk`` and 50 ps on ``csr_clk``, the hold uncertainty 8 ps, and
+the derate 5% (10% on the SRAM macros).
+
+6.2 Drive, load and cells
+=========================
+
+The constraints drive every input, the clocks included, with
+BUFx2_ASAP7_75t_R and load every output with 4 fF. Every port meets a
+buffer before any logic, and every output is driven from a flip-flop. The
+Liberty views are written without the driving cell, so the top times its
+own driver against the pin capacitance.
+
+The block contains LVT and RVT cells only. The final netlist holds 68,569
+RVT cells (79.78%) and 17,378 LVT cells (20.22%), and its 9,489 taps and
+100,743 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
+cell and the GDS holds no SLVT implant shape (run ``signoff-full-4``, Vt
+report). The top must read the kit without SLVT as well.
+
+--------
+7 Views
+--------
+
+7.1 Contents
+============
+
+``make views`` writes the hand-off views of the final database into
+``build/views/``, as listed below.
+
+=========================================  ===============================================================
+File                                       Contents
+=========================================  ===============================================================
+``kagu_rau.gds``                           Merged GDS with filler and decap cells in every row. It has no
+                                           metal fill, since the kit gives no fill rules and its deck no
+                                           density rule. The SRAM macros are references without layout,
+                                           since the kit's SRAMs have none
+``kagu_rau.lef``                           Abstract with the outline, 1,781 pins and bloated obstructions,
+                                           each pin cut out by one pitch and the keep-out open on M1 to M4
+``kagu_rau_SS.lib``, ``kagu_rau_FF.lib``   Timing models at SS (0.63 V, 100 C) and FF
+``kagu_rau.v``                             Verilog netlist of the final database
+``kagu_rau_SS.spef``, ``_TT``, ``_FF``     Parasitics at each corner
+``kagu_rau_func.sdc``, ``_shift.sdc``      Constraints of the ``func`` and ``shift`` modes
+``vt.rst``                                 Vt report of the final netlist and layout
+=========================================  ===============================================================
+
+Each timing model is written in a session of its own, with only the
+libraries of its corner read, from the ``func`` constraints without
+``set_driving_cell``, and carries the block's insertion delay in its arcs.
+The layout tool that writes the models adds a delay where two inputs of one
+gate carry one signal, which the sign-off timer does not, so the models are
+written with that term off (``tools/README.rst``). The SDC files are written
+from the final database with the reference register of each clock named, so
+they read without the sign-off command's helper.
+The three SPEF files hold the same parasitics, because the kit has one set
+of extraction rules.
+
+7.2 Checks
+==========
+
+``make view-check`` holds the views against the routed DEF and flat timing,
+and fails on any item that fails or cannot run. Its items and results are
+listed below.
+
+============================  ========================================================  =========
+Item                          Rule                                                      Result
+============================  ========================================================  =========
+``lef:size``                  Size equals the DEF outline                               see runs
+``lef:pins``                  Every port present, on its layer and at its position      see runs
+``lef:obstruction_cover``     M1 to M7 obstructed over the outline                      see runs
+``lef:pin_access``            Every signal pin reachable on its own layer               see runs
+``liberty:pins/SS``, ``/FF``  Every port with its direction and clock                   see runs
+``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         see runs
+``/FF``                       timing
+``sdc:read/func``,            Reads without a warning                                   see runs
+``/shift``
+``sdc:ports/func``,           Every port constrained                                    see runs
+``/shift``
+============================  ========================================================  =========
+
+7.3 Limits
+==========
+
+The views have the following limits:
+
+* The SRAM macros have typical timing views only, used at SS and FF with a
+  derate of 10%, and their power is an estimate (section 2.2). Every path
+  through a macro is an estimate.
+* The crossing between ``clk`` and ``csr_clk`` and the ``shift`` mode are
+  not in the timing models. Section 3.1 and the ``shift`` constraints cover
+  them.
+* The SDC files are written from the final database with the reference
+  register of each clock named, so they read without any helper but hold
+  only for this netlist.
+* The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
+  pins only. The DRC deck ran on 126 of the 630 windows of the die.
+* The abstract's obstructions are bloated to the whole outline, so the top
+  cannot route over the block, even on M8 and M9 between the straps.

@@ -1,0 +1,73 @@
+..
+   -----------------------------------------------------------------------------
+   closure.rst  Run record: east pin region, DRC draws and the outline goal
+   -----------------------------------------------------------------------------
+
+============================================================
+Run record: east pin region, DRC draws and the outline goal
+============================================================
+
+1 Congestion of route-14
+========================
+
+Global routing of ``route-14`` left 126 gcell edges over the reserve (the
+router's final report lists them as 104 entries), with 0 edges short of
+tracks, before detailed routing cleared them with 0 markers.
+``scripts/congestion_map`` (``make congestion-map``) draws every entry of the
+router's final congestion report over the macros, the placed cells and the
+pins. The map of ``route-14`` is ``images/congestion-route-14.png``.
+
+Every overflowing edge lay on the west or south side of the east port-register
+region, at x = 270 um from y = 86 to 125 um and along y = 86 um from x = 270
+um to the edge. Its summary by 20 um bin was::
+
+      x (um)   y (um) direction   edges
+         280       80 Vertical       25
+         260      100 Horizontal     24
+         260       80 Horizontal     19
+         260       80 Vertical       16
+    east   pins  1118, from   86.41 to  208.14 um along the edge
+
+The 1,118 fill, writeback and miss pins were allowed from y = 86 um up, a
+figure from the first plan, in which the replay buffer reached the spine.
+The replay buffer is 46.8 um tall and its top stands at y = 49 um. The pin
+placer packed the pins into 45 um of the edge beside the spine (183 pins in
+each 10 um from y = 90 to 120 um, about half of the M4 and M6 tracks), and the
+port registers, held within 20 um of the edge, piled against the region's
+corner. Their wires crossed the region's boundary within those 45 um.
+
+2 Fix
+=====
+
+The east pins and the east register region now start 2 um above the replay
+buffer's placed top (``flow/pins.tcl``, ``flow/port_registers.tcl``), at
+y = 51 um. A first attempt, three tracks between pins with the old range,
+moved the pins to the north end of the edge and raised the overflow to 333
+edges, so it was dropped. Run ``route-15`` (commit ``5cbd46b``) is the
+flow from the same netlist with the fix. Its map is
+``images/congestion-route-15.png``. The figures of the two runs are listed
+below, from the flow's own reports (WNS and TNS at SS, hold at FF).
+
+==========================================  ===============  ===============
+Figure                                      ``route-14``     ``route-15``
+==========================================  ===============  ===============
+East pins along the edge (um)               86.4 to 208.1    51.0 to 207.5
+Global route, edges over the reserve        126              7
+Global route, wire length (um)              1,527,426        1,449,594
+Global route, WNS / TNS / hold (ps)         -17.4 / -31 /    +13.8 / 0 /
+                                            -25.1            +10.2
+Detailed route markers                      0                0
+Final WNS / hold (ps)                       +10.7 / +10.1    +42.8 / +12.3
+Placed cells (without taps and fill)        85,947           85,115
+Sign-off setup / hold (ps)                  +22.0 / +8.0     +47.1 / +13.2
+==========================================  ===============  ===============
+
+The sign-off figures of ``route-15`` are from run ``timing-r15``,
+``signoff run --only slack,electrical`` on its database, which passed 36 of
+36 slack items and 13 of 13 electrical items.
+
+The 7 edges left are one track over each, with free tracks on every edge.
+They lie in the spine at x = 201 um, from y = 83 to 125 um, beside the
+channel of bank 7 and below bank 2, where the east-west traffic of the spine
+crosses the column of those channels. They are not at a pin or region
+boundary, and detailed routing clears them, so they were left.
