@@ -599,12 +599,12 @@ above the replay buffer (y = 51 um). When they started at the spine (y = 86
 um, where the first plan had the replay buffer's top), the 1,118 east pins and
 their registers crowded 45 um of the edge, and global routing overflowed on
 126 gcell edges along the strip's boundary (run ``route-14``). From the
-replay buffer up, 7 edges overflowed, all in the spine (run ``route-15``). Placing whole units in regions was tried and
-made timing worse (worst slack -390 ps against -141 ps), so the units are not
-bounded. Request, response and event pins sit on the west edge, fill,
-writeback and miss pins on the east edge above the replay buffer, AXI4-Lite pins at
-the west end of the north edge, and clocks, resets and scan pins along the
-north edge. Signals route on M2 to M7, and M8 and M9 carry only power. Rows
+replay buffer up, 7 edges overflowed, all in the spine (run ``route-15``).
+Placing whole units in regions was tried and made timing worse (worst slack
+-390 ps against -141 ps), so the units are not bounded. Request, response
+and event pins sit on the west edge, fill, writeback and miss pins on the
+east edge above the replay buffer, AXI4-Lite pins at the west end of the
+north edge, and clocks, resets and scan pins along the north edge. Signals route on M2 to M7, and M8 and M9 carry only power. Rows
 stop 0.5 um short of the keep-out, so no rail via lies near its M4 blockage.
 
 -------------------------------

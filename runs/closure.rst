@@ -71,3 +71,30 @@ They lie in the spine at x = 201 um, from y = 83 to 125 um, beside the
 channel of bank 7 and below bank 2, where the east-west traffic of the spine
 crosses the column of those channels. They are not at a pin or region
 boundary, and detailed routing clears them, so they were left.
+
+3 DRC draws
+===========
+
+Sign-off's DRC judges 126 of the die's 630 windows of about 10 um in one
+run. Runs ``drc-seed201`` to ``drc-seed205`` are ``signoff run --only drc
+--seed N -j 2`` with N = 201 to 205, each with its own ``--out``, side by
+side on the GDS of ``route-15``. Each took 78 to 84 min while other runs
+shared the machine. ``scripts/drc_windows`` places each run's windows on
+the die's grid from their clipped layouts and counts the windows that no
+earlier run in its list judged::
+
+    run                          verdict  windows   new beyond stock stock markers
+    drc-seed201                  pass         126   126            0        102657
+    drc-seed202                  pass         126    69            0        107341
+    drc-seed203                  pass         126    57            0         99575
+    drc-seed204                  pass         126    28            0        102355
+    drc-seed205                  pass         126    36            0        101943
+    316 distinct windows of 630 judged in all
+
+No marker lies outside the 15 rules that stock blocks break, in any draw, so
+nothing was left to fix. The draws overlap more than independent uniform
+draws would (about 424 distinct windows expected), so the command's draw is
+not uniform over the die. The windows that no draw judged were not checked.
+``drc_windows`` fails on a run whose DRC check failed or found markers
+beyond the stock rules, and on two windows that fall on one place of the
+grid; both were seen on a doctored copy of ``drc-seed204``.

@@ -69,9 +69,13 @@ copies it to `build/platform` without any SLVT cell.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `signoff/pending`, and equivalence of the routed netlist with the RTL |
-| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, equivalence, scan shift, four-state reset, Vt and implementation reports; it fails if any step fails |
+| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, equivalence, scan shift, four-state reset, Vt and implementation reports, and the view check; it fails if any step fails. `SIGNOFF_FLAGS="--record --release"` gives the release run |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
-| `make route gds views` | clock trees, routing, the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make route gds` | clock trees, global and detailed routing, the final database and the GDS |
+| `make congestion-map` | the overflowing gcell edges of the last global route over macros, cells and pins, in `build/flow/congestion.png` |
+| `make views` | the hand-off views in `build/views` (listed below) |
+| `make view-check` | the views against the routed DEF and the block's flat timing: LEF size, pins, obstructions and keep-out; Liberty pins and each interface's slack at SS and FF within 5 ps of flat timing; each mode's constraints read without a warning and constrain every port |
+| `make timing-classes` | the worst paths at SS and hold at FF by class, the two single-cycle loops and the hold buffers by cause, in `build/flow/timing_classes` |
 | `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `signoff/pending` |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
@@ -82,6 +86,22 @@ copies it to `build/platform` without any SLVT cell.
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
+## Hand-off views
+
+`make views` writes the views of the final database into `build/views`,
+which is not committed. `doc/integration.rst` describes them for the NIC
+top, with the checks of `make view-check` and their limits.
+
+| File | Contents |
+|---|---|
+| `kagu_rau.gds` | the merged GDS with filler and decap cells (no metal fill; the SRAMs are references without layout) |
+| `kagu_rau.lef` | the abstract: outline, pins, obstructions with each pin cut out by one pitch and the monitor keep-out open on M1 to M4 |
+| `kagu_rau_SS.lib`, `kagu_rau_FF.lib` | timing models, each written in a session of its own from the `func` constraints without the driving cell |
+| `kagu_rau.v` | the netlist of the final database |
+| `kagu_rau_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics, each corner extracted in a session of its own |
+| `kagu_rau_func.sdc`, `kagu_rau_shift.sdc` | the constraints of both modes, resolved on the final database |
+| `vt.rst` | the Vt report of the final netlist and GDS |
+
 ## Contents
 
 | Folder | Contents |
@@ -91,8 +111,8 @@ copies it to `build/platform` without any SLVT cell.
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, placement, clock, routing and scan scripts |
-| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset and Vt checks, the reports and the floorplan picture |
+| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset, Vt and view checks, the reports, the timing classes, the congestion map, the DRC window count and the floorplan picture |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | the locked limits, the sign-off configuration and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration datasheet and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
