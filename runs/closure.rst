@@ -41,9 +41,10 @@ corner. Their wires crossed the region's boundary within those 45 um.
 
 The east pins and the east register region now start 2 um above the replay
 buffer's placed top (``flow/pins.tcl``, ``flow/port_registers.tcl``), at
-y = 51 um. A first attempt, three tracks between pins with the old range,
-moved the pins to the north end of the edge and raised the overflow to 333
-edges, so it was dropped. Run ``route-15`` (commit ``5cbd46b``) is the
+y = 51 um. A first attempt (run ``grt-15a``), three tracks between pins
+with the old range, moved the pins to the north end of the edge and raised
+the overflow to 333 edges, with -20.9 ps of setup slack at global route, so
+it was dropped. Run ``route-15`` (commit ``5cbd46b``) is the
 flow from the same netlist with the fix. Its map is
 ``images/congestion-route-15.png``. The figures of the two runs are listed
 below, from the flow's own reports (WNS and TNS at SS, hold at FF).
@@ -91,6 +92,14 @@ earlier run in its list judged::
     drc-seed205                  pass         126    36            0        101943
     316 distinct windows of 630 judged in all
 
+With the default draw of ``signoff-full-5`` (section 4) first in the list,
+the six draws judged 333 distinct windows::
+
+    kagu_rau                     pass         126   126            0        100848
+    drc-seed201                  pass         126    78            0        102657
+    ...
+    333 distinct windows of 630 judged in all
+
 No marker lies outside the 15 rules that stock blocks break, in any draw, so
 nothing was left to fix. The draws overlap more than independent uniform
 draws would (about 424 distinct windows expected), so the command's draw is
@@ -98,3 +107,62 @@ not uniform over the die. The windows that no draw judged were not checked.
 ``drc_windows`` fails on a run whose DRC check failed or found markers
 beyond the stock rules, and on two windows that fall on one place of the
 grid; both were seen on a doctored copy of ``drc-seed204``.
+
+4 Sign-off with the outline goal
+================================
+
+Run ``signoff-full-5`` is ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit ``d85525c``, in a folder beside the project's, with
+an empty home folder. A first call at the same checkout with
+``SIGNOFF_FLAGS="--record --release"`` built the block from the RTL to the
+GDS and the views in 21 min and passed every own check, but the sign-off
+command refused the pair of flags (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``). The second call,
+with ``--record`` alone, reused that build, since no input had changed, and
+took 1 h 38 min with a peak of 9.1 GB. Its layout equals that of
+``route-15`` (the same final DEF, byte for byte). The verdict line was::
+
+    SIGNOFF PASS kagu_rau: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock check passed with the new limits, and the goals check passed all
+three goals::
+
+    die_area_um2                61097 (at most 61100)
+    bench_atomics_per_cycle     1 (at least 0.95)
+    bench_max_hit_latency_cycles  6 (at most 7)
+
+The main figures against ``signoff-full-4`` (``route-14``) are listed below.
+
+=================================================  ================  ================
+Figure                                             signoff-full-4    signoff-full-5
+=================================================  ================  ================
+Worst setup slack over modes and corners (ps)      +22.0             +47.1
+Worst hold slack over modes and corners (ps)       +8.0              +13.2
+Placed cells (without taps and fill)               85,947            85,115
+Standard-cell area (um2)                           12,954            12,805
+Wire length (um)                                   1,320,601         1,244,391
+Power at TT (mW, estimate)                         227.7             227.5
+Static drop, VDD / VSS                             1.52% / 1.35%     1.43% / 1.35%
+DRC markers beyond the stock rules                 0                 0
+``clk`` skew at the registers, SS / FF (ps)        45.5 / 41.0       27.3 / 23.3
+Mutants caught, all / control                      27/30, 19/20      27/30, 19/20
+=================================================  ================  ================
+
+The four mutant survivors are those of ``mutants-2`` (``mutants.rst``).
+Every own check of ``make signoff`` passed after the sign-off command:
+feed points, route check (0 pending), equivalence of the routed netlist
+(EQUIVALENT in 9 + 5 s), scan shift (16 chains, 17,627 flops, 0 wrong or
+unknown bits), the reset check (both resets, each alone, netlist and RTL),
+the Vt and implementation reports (0 SLVT cells, 0 SLVT shapes), and the
+view check (13 of 13 items; the models within 1.52 ps of flat timing at SS
+and 1.47 ps at FF). ``runs/signoff.csv`` now holds this run's figures.
+
+5 Not checked
+=============
+
+The SRAM views are typical only and the macro power is the specification's
+estimate added to the views' own, so slack through the macros, power and
+drop are estimates. The DRC deck judged 333 of the 630 windows over six
+draws with no marker beyond the stock rules, and the rest were not judged.
+The four mutant survivors are argued, not proved, equivalent. Scan capture
+and ATPG were not run.
