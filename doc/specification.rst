@@ -615,9 +615,11 @@ The grid has M1 and M2 rails, M5, M6 and M7 straps, a macro grid of M5
 straps over each SRAM, which reach its M4 pins, and a mesh on M8 and M9.
 Each of the two mesh layers holds 1.9 um straps of both rails 4 um apart,
 VSS centred at 4 + 8k um and VDD at 8k um from the die origin. The 2 um
-width limit of the deck sets the strap width. Macro power is about 115 mW and
-logic power about 113 mW (run ``signoff-full-2``, estimates), 228 mW or
-3.7 W/mm2 over the die.
+width limit of the deck sets the strap width. Sign-off counts 227.5 mW at
+the typical corner (run ``signoff-full-5``, estimate): 193.3 mW on the
+macros, which is the power of their Liberty views and the estimate of
+115.2 mW together, and 34.2 mW in the standard cells, 3.7 W/mm2 over the
+die.
 
 The IR analysis feeds each rail at the NIC's bump sites over the block, a
 40 um array per rail. VSS bumps stand at x = 20 + 40i and y = 20 + 40j, and
@@ -635,9 +637,11 @@ Grid                     VDD                 VSS
 One 1.6 um strap per     3.54% (24.8 mV)     3.35% (23.5 mV)
 rail every 40 um
 Mesh every 8 um          1.52% (10.7 mV)     1.35% (9.5 mV)
+Mesh, final database     1.43% (10.0 mV)     1.35% (9.5 mV)
 =======================  ==================  ===================
 
-The first row is run ``signoff-full-1`` and the second ``signoff-full-2``.
+The rows are runs ``signoff-full-1``, ``signoff-full-2`` and
+``signoff-full-5``.
 The supply current is about 325 mA. The die holds 35 bump sites of each
 rail (VDD sites on its top edge count only where the pad lies inside), about
 9 mA per bump.

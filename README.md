@@ -22,11 +22,12 @@ floorplan-picture` with the wiring hidden. It shows the eight data banks of
 four ways, the tag, event-queue and replay-buffer macros, the monitor
 keep-out and the pins of each interface.
 
-**Status: SIGNOFF PASS.** `make signoff` on a clean checkout rebuilt the
-block from the RTL to the filled GDS, and the sign-off command gave
-`SIGNOFF PASS kagu_rau: 29 passed` (run `signoff-full-4` at commit
-`71e7771`, `runs/signoff-final.rst`), with every check of the project's own
-passing after it. `signoff/pending` is empty. Figures that rest on the
+**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout rebuilt the block from the RTL to the GDS and the views, and the
+sign-off command gave `SIGNOFF PASS kagu_rau: 28 passed`, with the lock and
+the outline goal passing (run `signoff-full-5` at commit `d85525c`,
+`runs/closure.rst`). Every check of the project's own passed after it, the
+view check included. `signoff/pending` is empty. Figures that rest on the
 typical-only SRAM views or the specification's macro power are estimates.
 
 ## Targets
@@ -35,24 +36,59 @@ Each measured figure names the run that gave it (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +22.0 ps worst setup slack over every mode and corner | `signoff-full-4`, `route-14` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-4` |
-| Hold (SS and FF) | 8 ps uncertainty | +8.0 ps worst hold slack | `signoff-full-4`, `route-14` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks) | `signoff-full-4` |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.35% at 228 mW (estimate: macro power from the specification) | `signoff-full-4` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `signoff-full-4` (Vt report) |
-| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-4` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-4` (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 85,947 at one entry (92,760 at two), plus 9,489 taps | `route-14` |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +47.1 ps worst setup slack over every mode and corner | `signoff-full-5` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-5` |
+| Hold (SS and FF) | 8 ps uncertainty | +13.2 ps worst hold slack | `signoff-full-5` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks) | `signoff-full-5` |
+| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `signoff-full-5` (goals) |
+| Static IR drop | 3% per rail | VDD 1.43%, VSS 1.35% at 227.5 mW (estimate: macro power from the specification) | `signoff-full-5` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `signoff-full-5` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-5` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-5` (bench) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 85,115 at one entry (92,760 at two), plus 9,489 taps | `route-15`, `route-13` |
 | SRAM macros | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-full-4` (scan shift) |
+| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-full-5` (scan shift) |
+| DRC | no class of error beyond a stock block's | 0 markers beyond the stock rules in 333 of 630 windows over six draws | `signoff-full-5`, `drc-seed201..205` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | 13 of 13 view-check items; models within 1.52 ps of flat timing | `signoff-full-5` (view check) |
+
+The records of the last runs are `runs/closure.rst` (congestion, DRC draws,
+sign-off), `runs/timing-classes.rst` (worst paths and hold buffers by
+class) and `runs/signoff-final.rst` (the first sign-off pass).
+
+## Weaknesses and what was not checked
+
+The following are known and stay open:
+
+- The SRAM macros have typical timing views only, used at SS and FF with a
+  10% derate, so every path through a macro is an estimate. Sign-off adds
+  the specification's macro power to the views' own, so power and IR drop
+  are estimates on the pessimistic side.
+- The DRC deck judged 333 of the die's 630 windows over six draws. The rest
+  were not judged.
+- Four mutants survive (`runs/mutants.rst`). Each is argued, not proved,
+  equivalent at the ports.
+- Scan capture and ATPG were not run; the shift simulation proves the chains
+  only. In functional mode each `scan_out` follows the last register of its
+  chain, which need not be known after reset.
+- The reset check drives register reads but no request, fill or credit
+  traffic across a reset, and does not read register contents after it.
+- The timing-class report and the view check time `shift` with the timer
+  that passes no edge through a clock gate whose test enable is held at 1:
+  the timing classes hold the scan flops' `SE` pins instead, and the view
+  check notes the unconstrained end points of `shift` without judging them.
+  Sign-off times `shift` in full.
+- Global routing of `route-15` leaves 7 gcell edges one track over the
+  reserve, in the spine, which detailed routing clears.
+- Hold repair adds 9,196 buffers, 5,894 of them on bare scan-shift hops
+  (`runs/timing-classes.rst` lists what would be tried next).
 
 ## RTL freeze
 
 The RTL is frozen at commit `632adee`, with `COALESCE_ENTRIES` at 1. Its
 synthesized area, macros included, is 36,523 um2 (run `syn-e1`). At 62%
 utilization and a 1.4:1 aspect, inside a 2.16 um margin, this gives a die of
-292.356 x 208.980 um, 61,096 um2 (run `route-14`). A later change of the RTL
+292.356 x 208.980 um, 61,096 um2 (run `route-14`), which the limits now hold
+as a goal. A later change of the RTL
 needs a reason from a report, a review or a failing test. Coverage runs in
 CI from the freeze on (99.8% of lines, 99.0% of branches in
 `signoff-full-2`).
