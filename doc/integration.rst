@@ -8,8 +8,8 @@ SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
 half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
-Layout figures come from the routed database of run ``route-14`` and sign-off
-figures from run ``signoff-full-4``, which signed off that database. Figures
+Layout figures come from the routed database of run ``route-15`` and sign-off
+figures from run ``signoff-full-5``, which signed off that database. Figures
 that rest on the typical-only SRAM views or on the specification's macro
 power are estimates.
 
@@ -22,8 +22,8 @@ power are estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells and macros fill 67.7% of the core (run
-``route-14``).
+(58,949 um2). Standard cells and macros fill 67.4% of the core (run
+``route-15``).
 
 1.2 Pins
 ========
@@ -31,7 +31,7 @@ The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
 All 1,779 signal pins stand on the west, east and north edges, and the south
 edge has none. The pins of each interface are listed below. Positions are y
 along the west and east edges and x along the north edge, from the die
-origin (run ``route-14``, counted from the routed DEF by
+origin (run ``route-15``, counted from the routed DEF by
 ``scripts/pin_summary``).
 
 ===================  =====  ====  ==========  ========================
@@ -49,17 +49,18 @@ Scan                 north    33  M5, M7      6.732 to 290.028
 ===================  =====  ====  ==========  ========================
 
 The west edge holds 518 pins, the east edge 1,118 and the north edge 143.
-The three west links share the whole edge, and the east links lie above
-y = 51.0 um, over the replay buffer in the south-east corner. On the north edge ``csr_clk`` (M7)
-stands at x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and
-131.724 um, ``clk`` (M7) at 157.968 um and ``scan_en`` (M7) at 50.832 um.
+The three west links share the whole edge. The east links start at
+y = 50.960 um, above the replay buffer in the south-east corner, whose top
+edge lies at y = 48.96 um. On the north edge ``csr_clk`` (M7) stands at
+x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and 131.724 um,
+``clk`` (M7) at 157.968 um and ``scan_en`` (M7) at 6.928 um.
 
 1.3 Monitor keep-out
 ====================
 
 The keep-out of the chip's process-and-voltage monitor is 25 x 25 um,
 centred at 0.35 of the width and 0.55 of the height (x 102.325, y 114.939
-um). It is made of the blockages listed below (run ``route-14``).
+um). It is made of the blockages listed below (run ``route-15``).
 
 =====================  ==================  ==========================================
 Blockage               Layers              Box (um)
@@ -83,7 +84,7 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-wire length of each layer (run ``signoff-full-4``). The clock trees route on
+wire length of each layer (run ``signoff-full-5``). The clock trees route on
 M4 and above.
 
 =====  ==================================================================  =========
@@ -91,14 +92,14 @@ Layer  Use in the block                                                    Wire 
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 113,164
-M3     Signals                                                             231,743
-M4     Signals, lowest clock layer, SRAM pins, west and east pins          230,371
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          274,981
+M2     Rails as on M1, lowest signal layer                                 108,250
+M3     Signals                                                             211,513
+M4     Signals, lowest clock layer, SRAM pins, west and east pins          225,764
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          256,271
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            328,436
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            317,295
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       141,906
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       125,298
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -147,19 +148,20 @@ unrotated, so that each bump lands on a strap of its own rail.
 2.2 Current and drop
 ====================
 
-Sign-off measured 227.7 mW at the typical corner (0.70 V) on the sustained
-workload of the testbench (run ``signoff-full-4``, estimate). Of this,
-34.4 mW is in the standard cells and 193.3 mW is booked on the macros, which
-is the power of their Liberty views (78.1 mW) and the specification's
-estimate (115.2 mW) together. The supply current is 325 mA per rail, or
-9.3 mA per bump site on average over the 35 sites of each rail. The static
-drop is listed below (run ``signoff-full-4``).
+Sign-off measured 227.5 mW at the typical corner (0.70 V) on the sustained
+workload of the testbench (run ``signoff-full-5``, estimate). Of this,
+34.2 mW is in the standard cells and 193.3 mW is booked on the macros. The
+macro figure counts the power of their Liberty views (78.1 mW) and the
+specification's estimate for them (115.2 mW) together, so the total is
+pessimistic. The supply current is 325 mA per rail, or 9.3 mA per bump site
+on average over the 35 sites of each rail. The static drop is listed below
+(run ``signoff-full-5``).
 
 =====  ================  ===============  ====================================================
 Rail   Drop              Limit            Worst point (um)
 =====  ================  ===============  ====================================================
-VDD    1.52% (10.7 mV)   3% (21 mV)       (52.569, 8.91), a cell in the channel of bank 4
-                                          at the south edge
+VDD    1.43% (10.0 mV)   3% (21 mV)       (52.596, 11.07), a clock buffer in the channel of
+                                          bank 4 at the south edge
 VSS    1.35% (9.47 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
 =====  ================  ===============  ====================================================
 
@@ -169,7 +171,7 @@ block is signed off as one level, so the specification gives it the whole
 to the block's own. The top must therefore either land its bumps directly on
 these sites, with no grid of its own in series, or share the 3% out in the
 NIC's limits. A share counts from the bump. At the present grid the block
-needs at least 1.52% on VDD and 1.35% on VSS, which leaves at most 1.48% and
+needs at least 1.43% on VDD and 1.35% on VSS, which leaves at most 1.57% and
 1.65% for the path to the bump sites, and the block is then signed off again
 against its share.
 
@@ -187,13 +189,13 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``signoff-full-4``).
+skew between the pins to the window below (run ``signoff-full-5``).
 
 =========================================  ==========  =============================================
 ``csr_clk`` at its pin against ``clk``     Limit (ps)  Binding path (FF, hold)
 =========================================  ==========  =============================================
-Later by at most                           28.8        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
-Earlier by at most                         59.6        ``u_axil.req_toggle`` to ``u_csr.req_seen``
+Later by at most                           35.4        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
+Earlier by at most                         40.4        ``u_csr_reset.stage2`` to ``u_csr.ack_error``
 =========================================  ==========  =============================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
@@ -209,20 +211,20 @@ The clock trees start at the pins on the north edge. The ``clk`` tree serves
 17,532 registers, 45 SRAM clock pins and 22 clock gates, and the ``csr_clk``
 tree 95 registers. Their insertion delays and skews are listed below. The
 mean arrival is the sign-off figure, midway between the early and late
-arrivals (run ``signoff-full-4``, clocks check). The late arrivals and the
+arrivals (run ``signoff-full-5``, clocks check). The late arrivals and the
 skews are from the implementation report of the same run.
 
 =======================================================  ========================  ========================
 Figure (ps)                                              ``clk``                   ``csr_clk``
 =======================================================  ========================  ========================
-Mean arrival at the registers, SS / TT / FF              308.5 / 227.2 / 182.0     327.7 / 243.8 / 196.8
-Late arrival at the registers, SS (min / mean / max)     316.1 / 331.6 / 361.6     346.8 / 347.9 / 348.9
-Late arrival at the registers, FF (min / mean / max)     178.9 / 193.3 / 219.9     205.9 / 206.9 / 207.8
-Skew at the registers, SS / FF                           45.5 / 41.0               2.1 / 1.8
-Port registers from the mean, SS (limit)                 25.9 (44.4)               0.8 (88.9)
+Mean arrival at the registers, SS / TT / FF              307.5 / 225.6 / 180.1     306.6 / 227.3 / 183.0
+Late arrival at the registers, SS (min / mean / max)     316.2 / 328.0 / 343.5     325.3 / 326.4 / 327.5
+Late arrival at the registers, FF (min / mean / max)     181.8 / 190.8 / 205.1     193.1 / 194.1 / 194.9
+Skew at the registers, SS / FF                           27.3 / 23.3               2.2 / 1.7
+Port registers from the mean, SS (limit)                 11.5 (44.4)               0.9 (88.9)
 =======================================================  ========================  ========================
 
-The worst clock slew at a register is 36.1 ps at the typical corner, against
+The worst clock slew at a register is 41.2 ps at the typical corner, against
 a limit of 60 ps.
 
 3.3 Balancing at the top
@@ -232,8 +234,8 @@ The port budgets of section 6 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. They assume an ideal clock at
 the pin plus the block's own insertion delay. The top must therefore clock
 its flip-flops that talk to the block as late as the block's registers, at
-the latency to the block's clock pin plus the mean arrival above (308.5 ps
-at SS and 182.0 ps at FF for ``clk``, 327.7 ps and 196.8 ps for
+the latency to the block's clock pin plus the mean arrival above (307.5 ps
+at SS and 180.1 ps at FF for ``clk``, 306.6 ps and 183.0 ps for
 ``csr_clk``). The Liberty views carry the insertion as the minimum and
 maximum clock-tree-path arcs of the ``clk`` and ``csr_clk`` pins, for the
 top's clock tree to balance against.
@@ -241,8 +243,9 @@ top's clock tree to balance against.
 A top flip-flop clocked later than the block's registers loses setup slack
 on the block's inputs and hold slack on its outputs, and one clocked earlier
 the reverse. The difference must fit in the port slack of section 6 less the
-top's own uncertainty, at SS and at FF. The insertion falls by 126 ps from
-SS to FF, so a fixed delay matched at one corner does not match the other.
+top's own uncertainty, at SS and at FF. The insertion falls by 127 ps
+(``clk``) and 124 ps (``csr_clk``) from SS to FF, so a fixed delay matched at
+one corner does not match the other.
 
 ---------
 4 Resets
@@ -264,8 +267,8 @@ Release             At any time. The third edge, counting the first that samples
                     is the first edge of normal operation
 Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
                     domain sees the reset of the other
-Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 752.9 ps (``rst_n``)
-                    and 760.1 ps (``csr_rst_n``) at SS (run ``signoff-full-4``)
+Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 764.8 ps (``rst_n``)
+                    and 755.6 ps (``csr_rst_n``) at SS (run ``signoff-full-5``)
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -293,7 +296,7 @@ the same ``rst_n``, because the block restarts its credits at 4 (miss) and 2
 
 The block has full scan with 16 chains and 17,627 flip-flops, stitched after
 placement without lockup latches. No chain crosses a clock domain. The
-chains are listed below (run ``route-14``).
+chains are listed below (run ``route-15``).
 
 =======  ===========  ==============================  ===========================
 Chains   Clock        Flip-flops each                 Ports
@@ -310,16 +313,15 @@ every clock gate, so every flip-flop is clocked while shifting. A load of
 the longest chain takes 1,169 cycles, 11.69 us. The tester drives and
 strobes the scan ports within 2 ns of the 10 ns period. The shift simulation
 of the final netlist passed every chain with no wrong or unknown bit over
-2,338 cycles (run ``signoff-full-4``). Capture and ATPG were not run.
+2,338 cycles (run ``signoff-full-5``). Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
 timed. Each ``scan_out`` is the output of the last flip-flop of its chain,
 which is a functional register, so in functional operation it follows that
-register and toggles. After reset 15 of the 16 ``scan_out`` bits are unknown
-(reset check of the final netlist, run ``signoff-full-4``). The top must not
-use ``scan_out`` in functional operation other than through its own scan
-enable.
+register and toggles, and after reset it holds whatever that register holds,
+which can be unknown. The top must not use ``scan_out`` in functional
+operation other than through its own scan enable.
 
 ---------------
 6 Port timing
@@ -331,25 +333,25 @@ enable.
 The port budgets are set in the constraints of each mode, counted from the
 mean clock arrival at the block's registers (section 3.3), with a minimum
 delay of 0 at every port. The ``func`` budgets and the worst slack that the
-block keeps beyond them are listed below (run ``signoff-full-4``). The slack
+block keeps beyond them are listed below (run ``signoff-full-5``). The slack
 is the top's margin for clock imbalance on each interface.
 
 =================================================  ===========  ==========  ============  ===========
 Ports                                              Clock        Delay (ps)  Setup SS      Hold FF
                                                                             slack (ps)    slack (ps)
 =================================================  ===========  ==========  ============  ===========
-``req_valid``, ``req_data`` in                     ``clk``      400         31.4          20.6
-``rsp_ready``, ``evt_ready`` in                    ``clk``      400         50.5          39.8
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         141.5         61.5
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         22.0          13.0
-``wb_credit``, ``miss_credit`` in                  ``clk``      445         64.0          61.1
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         89.1          67.1
-``axil_*`` in                                      ``csr_clk``  710         543.5         10.0
-``axil_*`` out                                     ``csr_clk``  710         786.0         59.2
-``scan_in[0]`` to ``[14]`` in                      ``clk``      178         349.7         11.0
-``scan_out[0]`` to ``[14]`` out                    ``clk``      178         306.5         53.3
-``scan_in[15]`` in                                 ``csr_clk``  356         1,178.9       13.0
-``scan_out[15]`` out                               ``csr_clk``  356         1,243.5       47.6
+``req_valid``, ``req_data`` in                     ``clk``      400         55.4          17.3
+``rsp_ready``, ``evt_ready`` in                    ``clk``      400         59.7          28.5
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         129.7         59.2
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         68.7          24.1
+``wb_credit``, ``miss_credit`` in                  ``clk``      445         149.0         32.6
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         131.5         60.5
+``axil_*`` in                                      ``csr_clk``  710         592.2         13.2
+``axil_*`` out                                     ``csr_clk``  710         776.8         57.7
+``scan_in[0]`` to ``[14]`` in                      ``clk``      178         392.3         17.9
+``scan_out[0]`` to ``[14]`` out                    ``clk``      178         230.9         54.0
+``scan_in[15]`` in                                 ``csr_clk``  356         1,166.7       21.2
+``scan_out[15]`` out                               ``csr_clk``  356         1,211.8       56.9
 =================================================  ===========  ==========  ============  ===========
 
 In the ``shift`` mode every functional ``clk`` port takes 445 ps, the
@@ -366,10 +368,10 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 68,569
-RVT cells (79.78%) and 17,378 LVT cells (20.22%), and its 9,489 taps and
-100,743 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
-cell and the GDS holds no SLVT implant shape (run ``signoff-full-4``, Vt
+The block contains LVT and RVT cells only. The final netlist holds 67,609
+RVT cells (79.43%) and 17,506 LVT cells (20.57%), and its 9,489 taps and
+100,226 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
+cell and the GDS holds no SLVT implant shape (run ``signoff-full-5``, Vt
 report). The top must read the kit without SLVT as well.
 
 --------
@@ -413,24 +415,33 @@ of extraction rules.
 ==========
 
 ``make view-check`` holds the views against the routed DEF and flat timing,
-and fails on any item that fails or cannot run. Its items and results are
-listed below.
+and fails on any item that fails or cannot run. Its items are listed below
+with their results in run ``signoff-full-5``, where all 13 items passed.
 
-============================  ========================================================  =========
+============================  ========================================================  ==========================================
 Item                          Rule                                                      Result
-============================  ========================================================  =========
-``lef:size``                  Size equals the DEF outline                               see runs
-``lef:pins``                  Every port present, on its layer and at its position      see runs
-``lef:obstruction_cover``     M1 to M7 obstructed over the outline                      see runs
-``lef:pin_access``            Every signal pin reachable on its own layer               see runs
-``liberty:pins/SS``, ``/FF``  Every port with its direction and clock                   see runs
-``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         see runs
-``/FF``                       timing
-``sdc:read/func``,            Reads without a warning                                   see runs
+============================  ========================================================  ==========================================
+``lef:size``                  Size equals the DEF outline                               PASS, 292.356 x 208.980 um
+``lef:pins``                  Every port present, on its layer and at its position      PASS, 1,781 pins, 0 differ
+``lef:obstruction_cover``     M1 to M7 obstructed over the outline                      PASS, closed away from the pins
+``lef:keepout``               Monitor keep-out open on M1 to M4                         PASS, open on M1, M2, M3 and M4
+``lef:pin_access``            Every signal pin reachable on its own layer               PASS, no obstruction within spacing of
+                                                                                        a pin
+``liberty:pins/SS``, ``/FF``  Every port with its direction and clock                   PASS, 45 pins and buses, 0 differ
+``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         PASS, largest difference 1.52 ps at SS,
+``/FF``                       timing                                                    1.47 ps at FF
+``sdc:read/func``,            Reads without a warning                                   PASS, 0 warnings
 ``/shift``
-``sdc:ports/func``,           Every port constrained                                    see runs
-``/shift``
-============================  ========================================================  =========
+``sdc:ports/func``,           Every port constrained                                    PASS, 1,779 ports, 0 without a delay or
+``/shift``                                                                              bound
+============================  ========================================================  ==========================================
+
+In the ``shift`` mode the timer of ``sdc:ports/shift`` shows 22,813
+unconstrained endpoints. It passes no clock edge through a clock gate whose
+test enable is held at 1, so the registers behind the gates and the outputs
+that they drive appear unclocked. The check notes the count and does not
+judge it, and the sign-off timing of the same mode finds every endpoint
+constrained.
 
 7.3 Limits
 ==========
@@ -447,6 +458,7 @@ The views have the following limits:
   register of each clock named, so they read without any helper but hold
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
-  pins only. The DRC deck ran on 126 of the 630 windows of the die.
+  pins only. The DRC deck judged 333 of the 630 windows of the die over
+  six draws (``signoff-full-5`` and ``drc-seed201`` to ``drc-seed205``).
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
