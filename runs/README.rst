@@ -38,6 +38,7 @@ Run                    Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps) 
 ``timing-classes-15``  5cbd46b   timing report    +42.8     0         +14.2      \-                \-              9,196 hold buffers         ``timing-classes.rst``
 ``drc-seed201..205``   5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
 ``signoff-full-5``     d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``signoff-release-1``  b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
 =====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

@@ -157,7 +157,31 @@ the Vt and implementation reports (0 SLVT cells, 0 SLVT shapes), and the
 view check (13 of 13 items; the models within 1.52 ps of flat timing at SS
 and 1.47 ps at FF). ``runs/signoff.csv`` now holds this run's figures.
 
-5 Not checked
+5 Release run
+=============
+
+Run ``signoff-release-1`` is ``make signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``b8ef5ba``, the
+release commit, which adds the figures of ``signoff-full-5`` to
+``runs/signoff.csv``. It ran in a folder beside the project's, with an
+empty ``build/`` and an empty home folder, synthesized the frozen RTL, built
+the layout to the GDS and the views, ran the whole sign-off command with the
+release bars and then the project's own checks. The call took 1 h 25 min
+with a peak of 9.1 GB. Its final DEF equals that of ``route-15`` byte for
+byte. The verdict line was::
+
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock, goals and record checks passed (record: 18 of 18 figures within
+2% of ``runs/signoff.csv``), and nothing was open. Every own check passed
+after it (``make signoff: every step passed``): feed points, route check
+(0 pending), equivalence (EQUIVALENT in 8 + 4 s), scan shift (16 chains,
+17,627 flops), the reset check in all three scenarios on the netlist and the
+RTL, the Vt and implementation reports (0 SLVT cells and shapes), and the
+view check (13 of 13 items, the models within 1.52 ps of flat timing at SS
+and 1.47 ps at FF).
+
+6 Not checked
 =============
 
 The SRAM views are typical only and the macro power is the specification's

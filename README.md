@@ -22,13 +22,36 @@ floorplan-picture` with the wiring hidden. It shows the eight data banks of
 four ways, the tag, event-queue and replay-buffer macros, the monitor
 keep-out and the pins of each interface.
 
-**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout rebuilt the block from the RTL to the GDS and the views, and the
-sign-off command gave `SIGNOFF PASS kagu_rau: 28 passed`, with the lock and
-the outline goal passing (run `signoff-full-5` at commit `d85525c`,
+**Status: Release 1.0, commit `b8ef5ba`.** The release run `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit rebuilt the
+block from the RTL to the GDS and the views, and the sign-off command gave
+`SIGNOFF PASS kagu_rau: 29 passed` with the release bars, the lock, the
+outline goal and the record passing (run `signoff-release-1`,
 `runs/closure.rst`). Every check of the project's own passed after it, the
-view check included. `signoff/pending` is empty. Figures that rest on the
+view check included. The figures below come from `signoff-full-5` (commit
+`d85525c`, the same layout), which the release run repeated within the
+record's 2%. `signoff/pending` is empty. Figures that rest on the
 typical-only SRAM views or the specification's macro power are estimates.
+
+## Release 1.0
+
+Release 1.0 hands the following to chip integration:
+
+| Item | Where |
+|---|---|
+| RTL, frozen at `632adee` with `COALESCE_ENTRIES` = 1 | `rtl/` |
+| Constraints of `func` and `shift` | `constraints/`, and resolved on the final database in `build/views` |
+| GDS, abstract, timing models at SS and FF, netlist, SPEF at SS, TT and FF, Vt report | `make views` into `build/views` (not committed) |
+| Datasheet for the NIC top | `doc/integration.rst` |
+| Specification and interface | `doc/specification.rst`, `doc/interface.rst` |
+| Sign-off configuration, limits and run records | `signoff/`, `runs/` |
+
+Closed in this release: the specification's limits with the outline goal,
+the east pin region (global-route overflow from 126 edges to 7), routed
+timing by class and the hold repair by cause (`runs/timing-classes.rst`),
+DRC on six draws, the labelled floorplan picture, the reset check of each
+reset alone, the hand-off views and their check, and the integration
+datasheet. Open: nothing in `signoff/pending`; the weaknesses below stay.
 
 ## Targets
 
