@@ -407,7 +407,7 @@ The layout tool that writes the models adds a delay where two inputs of one
 gate carry one signal, which the sign-off timer does not, so the models are
 written with that term off (``tools/README.rst``). The SDC files are written
 from the final database with the reference register of each clock named, so
-they read without the sign-off command's helper.
+they read without the sign-off command's SDC procedures.
 The three SPEF files hold the same parasitics, because the kit has one set
 of extraction rules.
 
@@ -455,7 +455,7 @@ The views have the following limits:
   not in the timing models. Section 3.1 and the ``shift`` constraints cover
   them.
 * The SDC files are written from the final database with the reference
-  register of each clock named, so they read without any helper but hold
+  register of each clock named, so they read without any procedure but hold
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
   pins only. The DRC deck judged 333 of the 630 windows of the die over
