@@ -245,7 +245,7 @@ route-check: $(RESULTS)/5_route.odb
 		CHECK_MODE=$$mode RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK) PLATFORM_DIR=$(PLATFORM) \
 			$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/facts_$$mode.log 2>&1; \
 	done
-	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK) --modes func shift --pending signoff/pending
+	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK) --modes func shift --pending tb/pending
 
 # =============================================================================
 # Floorplan and scan targets

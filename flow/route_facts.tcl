@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Writes CHECK_DIR/facts_MODE.json: each item of the gate with its figure. The
-# gate itself (scripts/route_check) judges them against signoff/pending, and
+# gate itself (scripts/route_check) judges them against tb/pending, and
 # reads this session's log for constraints that match nothing.
 
 set mode      $::env(CHECK_MODE)

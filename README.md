@@ -30,7 +30,7 @@ outline goal and the record passing (run `signoff-release-1`,
 `runs/closure.rst`). Every check of the project's own passed after it, the
 view check included. The figures below come from `signoff-full-5` (commit
 `d85525c`, the same layout), which the release run repeated within the
-record's 2%. `signoff/pending` is empty. Figures that rest on the
+record's 2%. `tb/pending` is empty. Figures that rest on the
 typical-only SRAM views or the specification's macro power are estimates.
 
 ## Release 1.0
@@ -51,7 +51,7 @@ the east pin region (global-route overflow from 126 edges to 7), routed
 timing by class and the hold repair by cause (`runs/timing-classes.rst`),
 DRC on six draws, the labelled floorplan picture, the reset check of each
 reset alone, the hand-off views and their check, and the integration
-datasheet. Open: nothing in `signoff/pending`; the weaknesses below stay.
+datasheet. Open: nothing in `tb/pending`; the weaknesses below stay.
 
 ## Targets
 
@@ -127,7 +127,7 @@ copies it to `build/platform` without any SLVT cell.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `signoff/pending`, and equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, and equivalence of the routed netlist with the RTL |
 | `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, equivalence, scan shift, four-state reset, Vt and implementation reports, and the view check; it fails if any step fails. `SIGNOFF_FLAGS="--record --release"` gives the release run |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
 | `make route gds` | clock trees, global and detailed routing, the final database and the GDS |
@@ -135,7 +135,7 @@ copies it to `build/platform` without any SLVT cell.
 | `make views` | the hand-off views in `build/views` (listed below) |
 | `make view-check` | the views against the routed DEF and the block's flat timing: LEF size, pins, obstructions and keep-out; Liberty pins and each interface's slack at SS and FF within 5 ps of flat timing; each mode's constraints read without a warning and constrain every port |
 | `make timing-classes` | the worst paths at SS and hold at FF by class, the two single-cycle loops and the hold buffers by cause, in `build/flow/timing_classes` |
-| `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `signoff/pending` |
+| `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `tb/pending` |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
 | `make reset-check` | the final netlist and the RTL from unknown state through both resets, then through each reset alone with register reads running; every control output must be known, and a domain's valid and ready outputs 0 while it is in reset |
