@@ -265,6 +265,20 @@ include flow/report.mk
 include tools/simulation.mk
 
 # =============================================================================
+# Bad inputs of the own checks
+# =============================================================================
+
+# Each case in tests/cases/cases.tsv must fail with its message. The database
+# cases read the routed database and the views, and run outside CI.
+.PHONY: cases cases-database
+
+cases:
+	tests/run_cases --needs none
+
+cases-database:
+	tests/run_cases --needs database
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
@@ -272,7 +286,7 @@ SIGNOFF_CONFIG = signoff/kagu_rau.toml
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan route-check equivalence
+ci: cases ci-function ci-flow ci-early check-floorplan route-check equivalence
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
