@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# report.mk  Vt, implementation and timing-class reports of the final layout
+# report.mk  Reports of the final layout
 # -----------------------------------------------------------------------------
 
 # Included by the makefile after TOP, PLATFORM and RESULTS are set and
@@ -10,7 +10,7 @@ REPORT_RESULTS ?= $(RESULTS)
 REPORT_GDS     ?= $(REPORT_RESULTS)/6_final.gds
 REPORT_CORNERS  = slow fast
 
-.PHONY: vt-report implementation-report timing-classes
+.PHONY: vt-report implementation-report timing-classes recovery-report
 
 # Both reports are written anew on each call: they take under a minute, and a
 # stale table would stand for a layout that has changed since
@@ -53,3 +53,23 @@ TIMING_SESSION     ?= sta -no_init -no_splash -exit
 timing-classes:
 	scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) \
 		--session "$(TIMING_SESSION)" --output $(TIMING_CLASSES_DIR)
+
+# =============================================================================
+# Placed cells by kind and power at TT and SS
+# =============================================================================
+
+# The TT figures are those of the sign-off power check, which must have run on
+# the same database into RECOVERY_POWER first:
+#   signoff run signoff/kagu_rau.toml --only power --out build/signoff/power
+# Two sessions side by side, four threads each: TT, which checks the method
+# against sign-off, and SS. RECOVERY_COMPARE names the recovery.csv of an
+# earlier database to list each figure against.
+RECOVERY_POWER   ?= build/signoff/power
+RECOVERY_SESSION ?= $(LAYOUT_TOOL) -threads 4 -no_init -exit
+RECOVERY_COMPARE ?=
+RECOVERY_LABEL   ?= the earlier database
+
+recovery-report:
+	scripts/recovery_report --database $(REPORT_RESULTS)/6_final.odb --synthesized $(REPORT_RESULTS)/1_2_yosys.v \
+		--power-run $(RECOVERY_POWER) --platform $(PLATFORM) --session "$(RECOVERY_SESSION)" \
+		--output $(REPORT_DIR) $(if $(RECOVERY_COMPARE),--compare $(RECOVERY_COMPARE) --compare-label "$(RECOVERY_LABEL)")
