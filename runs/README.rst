@@ -7,39 +7,42 @@ lists all of them. Slack is the worst at SS (setup) or FF (hold) at the stage
 named, from the flow's own report unless the run is a sign-off run. A dash
 means the run did not measure the figure.
 
-=====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
-Run                    Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow          DRC             Area or cells              Record
-=====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
-``syn-06``             3b43a4a   synthesis        \-        \-        \-         \-                \-              86,993 cells               ``synthesis-trial.rst``
-``place-06-1``         3b43a4a+  placement        -374      -260      \-         \-                \-              \-                         ``placement-first.rst``
-``place-06-4``         3b43a4a+  placement        -109      -7.4      \-         \-                \-              \-                         ``placement-first.rst``
-``place-06-5``         3b43a4a+  placement        +19.3     0         +36.5      \-                \-              104,178 cells              ``placement-first.rst``
-``syn-01``             9f5a320   synthesis        \-        \-        \-         \-                \-              63,725 cells               ``synthesis-trial.rst``
-``syn-02``             9f5a320   synthesis        \-        \-        \-         \-                \-              69,056 cells               ``synthesis-trial.rst``
-``route-1``            57caa13+  detailed route   +10.8     0         +5.1       0                 542             \-                         ``route-first.rst``
-``signoff-route-1``    57caa13+  sign-off, part   met       0         met        \-                13 rules        227.41 mW                  ``route-first.rst``
-``signoff-ir-1``       57caa13+  sign-off, part   \-        \-        \-         \-                \-              3.47% drop                 ``route-first.rst``
-``mutants-1``          516aaa8   testbench        \-        \-        \-         \-                \-              26/30, 15/20               ``mutants.rst``
-``mutants-2``          94c7370   testbench        \-        \-        \-         \-                \-              27/30, 19/20               ``mutants.rst``
-``route-10``           57caa13+  GDS              +15.0     0         +10.1      0                 0               \-                         ``signoff-first.rst``
-``signoff-full-1``     57caa13+  sign-off, whole  met       0         met        \-                pending list    3.54% drop                 ``signoff-first.rst``
-``route-13``           0d7db70   GDS and views    +14.6     0         +10.15     53 over reserve   0               92,760 cells               ``signoff-first.rst``
-``signoff-logic-2``    e0ec327   sign-off, part   \-        \-        \-         \-                \-              structure, crossings pass  ``signoff-first.rst``
-``syn-e1``             632adee   synthesis        \-        \-        \-         \-                \-              63,947 cells               ``signoff-second.rst``
-``ir-grid-0``          2df49f5   drop estimate    \-        \-        \-         \-                \-              3.54% drop                 ``signoff-second.rst``
-``ir-grid-2``          2df49f5   drop estimate    \-        \-        \-         \-                \-              1.70% drop                 ``signoff-second.rst``
-``route-14``           2df49f5   GDS              +10.7     0         +10.1      126 over reserve  0               85,947 cells               ``signoff-second.rst``
-``signoff-full-2``     2df49f5   sign-off, whole  met       0         met        \-                0 beyond stock  1.52% drop                 ``signoff-second.rst``
-``signoff-full-3``     98865b7   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
-``signoff-full-4``     71e7771   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
-``grt-15a``            77012cd+  global route     -20.9     -48.5     -7.4       333 over reserve  \-              \-                         ``closure.rst``
-``route-15``           5cbd46b   GDS              +42.8     0         +12.3      7 over reserve    0               85,115 cells               ``closure.rst``
-``timing-r15``         5cbd46b   sign-off, part   +47.1     0         +13.2      \-                \-              slack, electrical pass     ``closure.rst``
-``timing-classes-15``  5cbd46b   timing report    +42.8     0         +14.2      \-                \-              9,196 hold buffers         ``timing-classes.rst``
-``drc-seed201..205``   5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
-``signoff-full-5``     d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
-``signoff-release-1``  b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
-=====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
+======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
+Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)  Overflow          DRC             Area or cells              Record
+======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
+``syn-06``              3b43a4a   synthesis        \-        \-        \-         \-                \-              86,993 cells               ``synthesis-trial.rst``
+``place-06-1``          3b43a4a+  placement        -374      -260      \-         \-                \-              \-                         ``placement-first.rst``
+``place-06-4``          3b43a4a+  placement        -109      -7.4      \-         \-                \-              \-                         ``placement-first.rst``
+``place-06-5``          3b43a4a+  placement        +19.3     0         +36.5      \-                \-              104,178 cells              ``placement-first.rst``
+``syn-01``              9f5a320   synthesis        \-        \-        \-         \-                \-              63,725 cells               ``synthesis-trial.rst``
+``syn-02``              9f5a320   synthesis        \-        \-        \-         \-                \-              69,056 cells               ``synthesis-trial.rst``
+``route-1``             57caa13+  detailed route   +10.8     0         +5.1       0                 542             \-                         ``route-first.rst``
+``signoff-route-1``     57caa13+  sign-off, part   met       0         met        \-                13 rules        227.41 mW                  ``route-first.rst``
+``signoff-ir-1``        57caa13+  sign-off, part   \-        \-        \-         \-                \-              3.47% drop                 ``route-first.rst``
+``mutants-1``           516aaa8   testbench        \-        \-        \-         \-                \-              26/30, 15/20               ``mutants.rst``
+``mutants-2``           94c7370   testbench        \-        \-        \-         \-                \-              27/30, 19/20               ``mutants.rst``
+``route-10``            57caa13+  GDS              +15.0     0         +10.1      0                 0               \-                         ``signoff-first.rst``
+``signoff-full-1``      57caa13+  sign-off, whole  met       0         met        \-                pending list    3.54% drop                 ``signoff-first.rst``
+``route-13``            0d7db70   GDS and views    +14.6     0         +10.15     53 over reserve   0               92,760 cells               ``signoff-first.rst``
+``signoff-logic-2``     e0ec327   sign-off, part   \-        \-        \-         \-                \-              structure, crossings pass  ``signoff-first.rst``
+``syn-e1``              632adee   synthesis        \-        \-        \-         \-                \-              63,947 cells               ``signoff-second.rst``
+``ir-grid-0``           2df49f5   drop estimate    \-        \-        \-         \-                \-              3.54% drop                 ``signoff-second.rst``
+``ir-grid-2``           2df49f5   drop estimate    \-        \-        \-         \-                \-              1.70% drop                 ``signoff-second.rst``
+``route-14``            2df49f5   GDS              +10.7     0         +10.1      126 over reserve  0               85,947 cells               ``signoff-second.rst``
+``signoff-full-2``      2df49f5   sign-off, whole  met       0         met        \-                0 beyond stock  1.52% drop                 ``signoff-second.rst``
+``signoff-full-3``      98865b7   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
+``signoff-full-4``      71e7771   SIGNOFF PASS     +22.0     0         +8.0       \-                0 beyond stock  1.52% drop                 ``signoff-final.rst``
+``grt-15a``             77012cd+  global route     -20.9     -48.5     -7.4       333 over reserve  \-              \-                         ``closure.rst``
+``route-15``            5cbd46b   GDS              +42.8     0         +12.3      7 over reserve    0               85,115 cells               ``closure.rst``
+``timing-r15``          5cbd46b   sign-off, part   +47.1     0         +13.2      \-                \-              slack, electrical pass     ``closure.rst``
+``timing-classes-15``   5cbd46b   timing report    +42.8     0         +14.2      \-                \-              9,196 hold buffers         ``timing-classes.rst``
+``drc-seed201..205``    5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
+``signoff-full-5``      d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``signoff-release-1``   b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``power-1.0``           40cf9ac   sign-off, part   \-        \-        \-         \-                \-              227.52 mW                  ``baseline-1.0.rst``
+``recovery-1.0``        bbb02c3   power report     \-        \-        \-         \-                \-              85,115 cells               ``baseline-1.0.rst``
+``implementation-1.0``  40cf9ac   tree report      \-        \-        \-         \-                \-              12,805 um2                 ``baseline-1.0.rst``
+======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
 committed at that commit. Placement hold is with ideal clocks.
@@ -47,3 +50,8 @@ committed at that commit. Placement hold is with ideal clocks.
 ``signoff.csv`` holds the main figures of the last whole sign-off run made
 with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), which the
 sign-off command writes. Its record check compares each later run with it.
+
+``baseline-1.0.csv`` holds the figures of ``recovery-1.0`` on the database of
+release 1.0, as ``scripts/recovery_report`` wrote them. ``make
+recovery-report RECOVERY_COMPARE=runs/baseline-1.0.csv`` lists a later
+database against it.
