@@ -62,14 +62,16 @@ timing-classes:
 # the same database into RECOVERY_POWER first:
 #   signoff run signoff/kagu_rau.toml --only power --out build/signoff/power
 # Two sessions side by side, four threads each: TT, which checks the method
-# against sign-off, and SS. RECOVERY_COMPARE names the recovery.csv of an
-# earlier database to list each figure against.
-RECOVERY_POWER   ?= build/signoff/power
-RECOVERY_SESSION ?= $(LAYOUT_TOOL) -threads 4 -no_init -exit
-RECOVERY_COMPARE ?=
-RECOVERY_LABEL   ?= the earlier database
+# against sign-off, and SS. Cells missing from RECOVERY_SYNTHESIZED count as
+# added in layout. RECOVERY_COMPARE names the recovery.csv of an earlier
+# database to list each figure against.
+RECOVERY_POWER       ?= build/signoff/power
+RECOVERY_SYNTHESIZED ?= $(REPORT_RESULTS)/1_2_yosys.v
+RECOVERY_SESSION     ?= $(LAYOUT_TOOL) -threads 4 -no_init -exit
+RECOVERY_COMPARE     ?=
+RECOVERY_LABEL       ?= the earlier database
 
 recovery-report:
-	scripts/recovery_report --database $(REPORT_RESULTS)/6_final.odb --synthesized $(REPORT_RESULTS)/1_2_yosys.v \
+	scripts/recovery_report --database $(REPORT_RESULTS)/6_final.odb --synthesized $(RECOVERY_SYNTHESIZED) \
 		--power-run $(RECOVERY_POWER) --platform $(PLATFORM) --session "$(RECOVERY_SESSION)" \
 		--output $(REPORT_DIR) $(if $(RECOVERY_COMPARE),--compare $(RECOVERY_COMPARE) --compare-label "$(RECOVERY_LABEL)")
