@@ -267,3 +267,10 @@ The following were not measured for this record:
   counted together.
 - Hold buffer classes on sign-off's parasitics. ``timing-classes-15`` used
   the flow's.
+
+The report script fails on a power run of another layout (seen with one
+master changed in a copy of the power table), on a TT session more than 1%
+from sign-off (cell power scaled by 10%), on an SLVT cell, and on a missing
+power run. Its sessions fail on activity names that do not match the
+database, and a second call on the same inputs repeated every figure of
+``baseline-1.0.csv``.
