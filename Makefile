@@ -82,7 +82,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # =============================================================================
 
 INPUTS_place = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl \
-	flow/scan_enable_tree.tcl flow/place_repair.tcl tools/layout_settings.tcl
+	flow/scan_enable_tree.tcl flow/spares.tcl flow/place_repair.tcl tools/layout_settings.tcl
 
 place: $(RESULTS)/3_place.odb build/flow/place.png
 

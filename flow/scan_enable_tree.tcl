@@ -112,3 +112,6 @@ while {[llength $old_nets]} {
 global_connect
 
 puts "Scan enable tree: [llength $pins] pins, [llength $leaves] leaves, [llength $branches] branches"
+
+# Spares come after the tree, so that no enable reaches the spare flops
+source [file join [file dirname [info script]] spares.tcl]
