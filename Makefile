@@ -14,7 +14,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views view-check route-check check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views view-check route-check check-floorplan check-spares FORCE
 
 all: place
 
@@ -257,6 +257,18 @@ check-floorplan: $(RESULTS)/3_place.odb
 		--config flow/config.mk --platform $(PLATFORM)
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# The placed and routed DEFs; SPARES_NETLIST adds a netlist, such as the
+# final one after make gds
+SPARES_NETLIST ?=
+
+check-spares: $(RESULTS)/5_route.odb
+	scripts/check_spares --platform $(PLATFORM) --def $(RESULTS)/3_place.def --def $(RESULTS)/5_route.def \
+		$(if $(SPARES_NETLIST),--netlist $(SPARES_NETLIST))
+
+# =============================================================================
 # Equivalence
 # =============================================================================
 
@@ -272,7 +284,7 @@ SIGNOFF_CONFIG = signoff/kagu_rau.toml
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan route-check equivalence
+ci: ci-function ci-flow ci-early check-floorplan route-check check-spares equivalence
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -296,7 +308,7 @@ bumps-check: $(RESULTS)/6_final.gds
 # The whole sign-off and the project's own checks. Every step runs even after
 # a failure, so one call measures every open item, and the target fails at
 # the end if any of them failed.
-OWN_CHECKS = bumps-check route-check equivalence scan-shift reset-check implementation-report view-check
+OWN_CHECKS = bumps-check route-check check-spares equivalence scan-shift reset-check implementation-report view-check
 
 .PHONY: signoff bumps-check
 
