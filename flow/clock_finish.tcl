@@ -254,6 +254,42 @@ puts "Clock trunk nets on the wide rule: $trunks"
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# The repair can rewrite an input port's buffer into the logic behind it.
+# Such a port gets a buffer again beside its first load, because the top and
+# the timing models expect a buffer or inverter behind every input.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set mended {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set logic [lmap iterm $loads {if {[is_repeater [$iterm getInst]]} continue else {set iterm}}]
+    if {![llength $logic]} {
+        continue
+    }
+    set first [[lindex $logic 0] getInst]
+    set name "port_buffer_[llength $mended]"
+    set buffer [odb::dbInst_create $block $port_buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$first getGroup] ne "NULL"} {
+        [$first getGroup] addInst $buffer
+    }
+    lappend mended [$bterm getName]
+}
+global_connect
+puts "Input ports given a buffer again: [llength $mended] [join $mended]"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
