@@ -462,3 +462,87 @@ The views have the following limits:
   six draws (``signoff-full-5`` and ``drc-seed201`` to ``drc-seed205``).
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
+
+---------------
+8 Spare cells
+---------------
+
+8.1 Groups
+==========
+
+The block contains 28 groups of spare cells for metal-only changes. They are
+created after global placement and legalized with the logic. Every gate, tie
+cell and tie net is dont_touch, so the later repairs leave them as they are.
+Every spare cell is RVT and is named ``spare_NN_FUNCTION``, where ``NN`` is
+the group. The cells of one group are listed below.
+
+=========  ======================  =========================================
+Function   Cell                    Pins
+=========  ======================  =========================================
+``tielo``  TIELOx1_ASAP7_75t_R     ``L`` drives every tied input of the group
+                                   (net ``spare_NN_low``)
+``inv``    INVx2_ASAP7_75t_R       ``A`` tied low, ``Y`` open
+``buf``    BUFx2_ASAP7_75t_R       ``A`` tied low, ``Y`` open
+``nand2``  NAND2x1_ASAP7_75t_R     ``A``, ``B`` tied low, ``Y`` open
+``nor2``   NOR2x1_ASAP7_75t_R      ``A``, ``B`` tied low, ``Y`` open
+``and2``   AND2x2_ASAP7_75t_R      ``A``, ``B`` tied low, ``Y`` open
+``or2``    OR2x2_ASAP7_75t_R       ``A``, ``B`` tied low, ``Y`` open
+``xor2``   XOR2x1_ASAP7_75t_R      ``A``, ``B`` tied low, ``Y`` open
+``mux2``   AO22x1_ASAP7_75t_R      ``A1``, ``A2``, ``B1``, ``B2`` tied low,
+                                   ``Y`` open
+``aoi22``  AOI22x1_ASAP7_75t_R     ``A1``, ``A2``, ``B1``, ``B2`` tied low,
+                                   ``Y`` open
+``flop``   SDFHx1_ASAP7_75t_R      ``D``, ``SI``, ``SE`` tied low, ``CLK`` on
+                                   the ``clk`` tree, ``QN`` open
+=========  ======================  =========================================
+
+ASAP7 has no 2:1 multiplexer. The AO22 gate serves as one, with the group's
+inverter giving the complement of the select. A group takes 4.968 um of one
+row (1.341 um2), and all 28 groups take 37.6 um2.
+
+The spare flip-flop is the design's scan flip-flop. Its clock pin is on
+``clk``, and the clock tree reaches it as any other sink, so a change that
+uses it gets a register at the block's insertion delay without a new clock
+branch. It is not dont_touch, because the tree builder stops at a dont_touch
+sink. It stays off the scan chains with its scan pins tied low, so the
+chains of section 5 are unchanged. Its output drives nothing, so no port
+sees it, and the routed netlist with the 28 spare flip-flops was proved
+equal to the RTL (run ``spares-2``).
+
+8.2 Placement
+=============
+
+The groups stand on a lattice of about 30 um over the core, 10 um inside
+its edges, wherever a row holds a whole group at least 3 um from every macro
+and from the monitor keep-out. That gives one group per 950 um2 of the
+26,668 um2 of rows. The outer points fall into the port-register strips on
+the west, north and east edges, and a group there joins the strip's region,
+since the legalizer keeps every other cell out of it. The groups at y = 104
+um lie in the spine between the south and north macro bands. The groups are
+listed below with the lower-left corner of each (run ``spares-2``, final
+database). The table is written by ``scripts/check_spares --table`` from the
+final DEF.
+
+.. include:: spare_groups.rst
+
+8.3 Counts and check
+====================
+
+The final netlist of run ``spares-2`` is counted below with the spares apart
+from the logic. Taps, fillers and decaps are not in the netlist.
+
+============================  ======
+Instances                     Count
+============================  ======
+Standard cells of the logic   83,466
+Spare cells                   308
+SRAM macros                   41
+Total                         83,815
+============================  ======
+
+``make check-spares`` reads the placed and the routed DEF, and a netlist
+when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
+a spare input is floating or driven by anything but a tie cell of its
+group, when a spare output has a load, or when a spare flip-flop has no
+clock. It passed on the placed, routed and final DEF and on the final
+netlist of run ``spares-2``.
