@@ -61,12 +61,14 @@ proc driver_of {net} {
 # SRAM clock pins on the register tree
 # =============================================================================
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed by the net
-# that feeds the nearest register leaf under its original root. It then sits
-# at the level of the register leaves, and gated SRAMs stay behind their gate.
-# An SRAM clock pin loads 25 fF, so where that feed is over 30 um away a
-# second buffer beside the feed's own driver, fed one level higher, drives the
-# long wire.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed one level
+# above the net that feeds the nearest register leaf under its original root.
+# Its clock then arrives one buffer ahead of the register leaves, which covers
+# the heavier pin and wire of the macro and keeps its 50 ps hold time from
+# being paid in hold buffers. Gated SRAMs stay behind their gate. An SRAM
+# clock pin loads 25 fF, so where that feed is over 30 um away a second
+# buffer beside the feed's own driver, fed one level higher again, drives
+# the long wire.
 set leaves_of {}
 set sram_leaves 0
 set leaf_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -122,8 +124,13 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
             set best_distance $distance
         }
     }
-    set leaf_driver [driver_of $best]
-    set feed [[$leaf_driver findITerm A] getNet]
+    set feed [[[driver_of $best] findITerm A] getNet]
+    set tap [driver_of $feed]
+    if {$tap ne "NULL" && [is_repeater $tap]} {
+        set box [$tap getBBox]
+        set best_distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+        set feed [[$tap findITerm A] getNet]
+    }
 
     # The last buffer stands in the channel, 2 um off the pin edge
     set offset [expr {2 * $dbu}]
@@ -147,6 +154,86 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
 global_connect
 detailed_placement
 puts "SRAM clock leaves: $sram_leaves buffers for [llength $::sram_clock_pins] pins"
+
+# =============================================================================
+# East input registers
+# =============================================================================
+
+# The east inputs have a zero minimum delay counted from the mean clock
+# arrival, and their registers sat at that mean, so most fill paths took one
+# or two hold buffers. A clock gate whose registers mostly capture these
+# inputs gets a buffer of its own beside it, fed one level higher. That buffer
+# drives one pin where the level it replaces drives six, so the fill entries
+# are clocked some 10 ps (FF) ahead of the mean. The fill inputs have the
+# setup slack to pay for it, the request inputs do not.
+proc input_registers {net levels} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found [$inst getName]
+            }
+        } elseif {$levels > 0 && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[input_registers [$output getNet] [expr {$levels - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set east_registers {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"
+        || !([string match fill_* $port] || $port in {wb_credit miss_credit})} {
+        continue
+    }
+    foreach name [input_registers [$bterm getNet] 2] {
+        dict set east_registers $name 1
+    }
+}
+
+set early_gates 0
+set early_registers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        continue
+    }
+    set registers 0
+    set captures 0
+    foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+                if {[dict exists $east_registers [[$iterm getInst] getName]]} {
+                    incr captures
+                }
+            }
+        }
+    }
+    set clock_pin [$inst findITerm CLK]
+    set tap [driver_of [$clock_pin getNet]]
+    if {!$captures || 2 * $captures < $registers || $tap eq "NULL" || ![is_repeater $tap]} {
+        continue
+    }
+    set box [$inst getBBox]
+    $clock_pin disconnect
+    set net [add_buffer $leaf_cell "clkbuf_east_$early_gates" [[$tap findITerm A] getNet] \
+        [expr {[$box xMin] - [$leaf_cell getWidth]}] [$box yMin]]
+    $clock_pin connect $net
+    incr early_gates
+    incr early_registers $registers
+}
+detailed_placement
+puts "East input registers: [dict size $east_registers], $early_registers of them behind $early_gates gates fed one level higher"
 
 # Long clock wires, the SRAM feeds among them, get buffers
 repair_clock_nets
