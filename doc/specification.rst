@@ -650,12 +650,32 @@ rail (VDD sites on its top edge count only where the pad lies inside), about
 12 Clock structure
 -----------------------
 
-The ``clk`` tree serves the 17,532 ``clk`` flip-flops from the north edge. The SRAM clock pins are taken off before the tree is
-built and hung on the register tree after it, at the buffer that clocks the
-registers feeding each macro, so the macros are clocked with those registers
-and need fewer hold buffers. The ``csr_clk`` tree is balanced to the ``clk``
-tree at the registers that cross between the domains. The clock gates are
-ICGx2_ASAP7_75t_R cells with their test enable tied to ``scan_en``.
+The ``clk`` tree serves the 17,532 ``clk`` flip-flops from the north edge.
+Port budgets count from the mean clock arrival at the registers. The taps of
+the register and macro clock pins are listed below.
+
+======================  ==========================================  =========================================
+Sinks                   Tap                                         Reason
+======================  ==========================================  =========================================
+Registers, port         Leaf buffers of the tree, balanced to the   Port budgets count from the mean, and
+registers included      mean arrival                                sign-off holds port registers to a
+                                                                    window around it
+41 SRAM clock pins      Own buffer beside the pin, fed one level    A macro pin and its wire are slower than
+                        above the leaf of the nearest register      a register leaf, and the macro's hold
+                        under the same root or gate                 time is 50 ps
+======================  ==========================================  =========================================
+
+The SRAM clock pins are taken off before the tree is built and hung on it
+afterwards. Where the feed lies more than 30 um from the pin, a second
+buffer beside the feed's driver drives the long wire, fed one level higher
+again. Gated macros stay behind their gate. In run ``clock-2`` the macro
+clocks arrive a median 12 ps (FF) and 21 ps (SS) ahead of the mean, where
+they had arrived 9 ps and 13 ps after it. The port registers stay on their
+leaves, because feeding the two fill gates one level higher raised the
+port-input hold buffers after routing. The ``csr_clk`` tree is balanced to
+the ``clk`` tree at the registers that cross between the domains. The clock
+gates are ICGx2_ASAP7_75t_R cells with their test enable tied to
+``scan_en``.
 
 -----------
 13 Scan
