@@ -39,6 +39,8 @@ Run                    Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps) 
 ``drc-seed201..205``   5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
 ``signoff-full-5``     d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
 ``signoff-release-1``  b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``clock-1``            29f746c   GDS              +15.6     0         +10.2      11 over reserve   0               8,747 hold buffers         ``clock-hold.rst``
+``clock-2``            7ffd59d   GDS              +18.3     0         +10.1      8 over reserve    0               7,554 hold buffers         ``clock-hold.rst``
 =====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
