@@ -61,12 +61,14 @@ proc driver_of {net} {
 # SRAM clock pins on the register tree
 # =============================================================================
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed by the net
-# that feeds the nearest register leaf under its original root. It then sits
-# at the level of the register leaves, and gated SRAMs stay behind their gate.
-# An SRAM clock pin loads 25 fF, so where that feed is over 30 um away a
-# second buffer beside the feed's own driver, fed one level higher, drives the
-# long wire.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed one level
+# above the net that feeds the nearest register leaf under its original root.
+# Its clock then arrives one buffer ahead of the register leaves, which covers
+# the heavier pin and wire of the macro and keeps its 50 ps hold time from
+# being paid in hold buffers. Gated SRAMs stay behind their gate. An SRAM
+# clock pin loads 25 fF, so where that feed is over 30 um away a second
+# buffer beside the feed's own driver, fed one level higher again, drives
+# the long wire.
 set leaves_of {}
 set sram_leaves 0
 set leaf_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -122,8 +124,13 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
             set best_distance $distance
         }
     }
-    set leaf_driver [driver_of $best]
-    set feed [[$leaf_driver findITerm A] getNet]
+    set feed [[[driver_of $best] findITerm A] getNet]
+    set tap [driver_of $feed]
+    if {$tap ne "NULL" && [is_repeater $tap]} {
+        set box [$tap getBBox]
+        set best_distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+        set feed [[$tap findITerm A] getNet]
+    }
 
     # The last buffer stands in the channel, 2 um off the pin edge
     set offset [expr {2 * $dbu}]

@@ -42,6 +42,8 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``power-1.0``           40cf9ac   sign-off, part   \-        \-        \-         \-                \-              227.52 mW                  ``baseline-1.0.rst``
 ``recovery-1.0``        bbb02c3   power report     \-        \-        \-         \-                \-              85,115 cells               ``baseline-1.0.rst``
 ``implementation-1.0``  40cf9ac   tree report      \-        \-        \-         \-                \-              12,805 um2                 ``baseline-1.0.rst``
+``clock-1``             29f746c   GDS              +15.6     0         +10.2      11 over reserve   0               8,747 hold buffers         ``clock-hold.rst``
+``clock-2``             7ffd59d   GDS              +18.3     0         +10.1      8 over reserve    0               7,554 hold buffers         ``clock-hold.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
