@@ -105,7 +105,7 @@ build/flow/place.png: $(STAMPS)/place_picture.sha
 LAYOUT_CONFIG = flow/config.mk flow/config_route.mk tools/tools.mk
 
 INPUTS_cts = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc \
-	flow/clock_prepare.tcl flow/clock_finish.tcl flow/timing_summary.tcl
+	flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl flow/timing_summary.tcl
 
 cts: $(RESULTS)/4_cts.odb
 

@@ -248,6 +248,8 @@ foreach clock_port {clk csr_clk} {
 }
 puts "Clock trunk nets on the wide rule: $trunks"
 
+source $::env(KAGU_FLOW_DIR)/scan_order.tcl
+
 # =============================================================================
 # Repair against the built tree
 # =============================================================================
