@@ -661,15 +661,41 @@ ICGx2_ASAP7_75t_R cells with their test enable tied to ``scan_en``.
 13 Scan
 -----------
 
-The design has full scan with 16 chains, stitched after global placement,
-with no lockup latches. No chain crosses a clock domain. The ``clk``
-flip-flops are split into 15 chains of equal count, in vertical strips from
-west to east, and the ``csr_clk`` flip-flops form chain 15. At the first
-``clk`` chains hold 1,168 or 1,169 flip-flops each and the ``csr_clk``
-chain 95, so a load takes about 11.7 us at the 100 MHz shift clock.
-The ``scan_out`` ports are tied to 0 in the RTL and connected when the
-chains are stitched. No SLVT cell, filler or tap appears in any netlist, and
-no SLVT implant shape appears in the GDS.
+The design has full scan with 16 chains and no lockup latches. No chain
+crosses a clock domain. Chains 0 to 14 hold the ``clk`` flip-flops and chain
+15 the ``csr_clk`` flip-flops. The kit's scan flip-flop has only an inverted
+output, so each stage passes its scan data on inverted. The ``scan_out``
+ports are tied to 0 in the RTL and connected when the chains are stitched.
+
+The chains are stitched twice. After global placement they are stitched by
+location, in vertical strips from west to east, so that placement sees the
+scan wires. Once the clock trees are built they are stitched again in the
+order of the trees, ahead of the hold repair. A scan hop is a bare wire from
+``QN`` to ``SI``, with about 41 ps of clock to output at FF. Between flops on
+different leaves it meets some 26 ps of skew, the hold time, the 8 ps hold
+uncertainty and the flow's 10 ps hold margin, so such a hop often needs hold
+buffers. Between flops of one leaf the skew is close to zero.
+
+The second stitch walks each tree depth first from its clock port, through
+buffers and clock gates, and takes the children of a net nearest first. The
+flops of one leaf follow each other in a nearest-neighbour path. The ``clk``
+walk is cut into 15 runs of equal count. A run may start inside itself,
+where that brings both ends nearer the ``scan_in`` and ``scan_out`` pins on
+the north edge by more than the extra hop costs. No chain ends on the first
+stage of a reset synchronizer. Buffers and nets that the first stitch left
+without loads are removed.
+
+The chains of the final database are listed below.
+
+=========  ===========  ==============  ====================
+Chains     Clock        Flip-flops      Hops within one leaf
+=========  ===========  ==============  ====================
+0 to 14    ``clk``      1,168 or 1,169  1,093 to 1,124
+15         ``csr_clk``  95              75
+=========  ===========  ==============  ====================
+
+A load takes about 11.7 us at the 100 MHz shift clock. No SLVT cell, filler
+or tap appears in any netlist, and no SLVT implant shape appears in the GDS.
 
 -----------------------------
 14 Size and timing budgets

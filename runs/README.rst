@@ -39,6 +39,9 @@ Run                    Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps) 
 ``drc-seed201..205``   5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
 ``signoff-full-5``     d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
 ``signoff-release-1``  b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``route-scan-1``       feb984a   GDS              +17.8     0         +9.9       8 over reserve    0               80,194 cells               ``scan-order.rst``
+``timing-classes-s1``  feb984a   timing report    +16.5     0         +10.0      \-                \-              4,267 hold buffers         ``scan-order.rst``
+``signoff-scan-1``     feb984a   sign-off, part   \-        \-        \-         \-                \-              structure, crossings pass  ``scan-order.rst``
 =====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
