@@ -44,6 +44,9 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``implementation-1.0``  40cf9ac   tree report      \-        \-        \-         \-                \-              12,805 um2                 ``baseline-1.0.rst``
 ``clock-1``             29f746c   GDS              +15.6     0         +10.2      11 over reserve   0               8,747 hold buffers         ``clock-hold.rst``
 ``clock-2``             7ffd59d   GDS              +18.3     0         +10.1      8 over reserve    0               7,554 hold buffers         ``clock-hold.rst``
+``route-scan-1``        feb984a   GDS              +17.8     0         +9.9       8 over reserve    0               80,194 cells               ``scan-order.rst``
+``timing-classes-s1``   feb984a   timing report    +16.5     0         +10.0      \-                \-              4,267 hold buffers         ``scan-order.rst``
+``signoff-scan-1``      feb984a   sign-off, part   \-        \-        \-         \-                \-              structure, crossings pass  ``scan-order.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
