@@ -77,6 +77,9 @@ proc tree_order {net leaf} {
         set pin [[$iterm getMTerm] getName]
         set box [$inst getBBox]
         set output "NULL"
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[string match SDFH* $master] && $pin eq "CLK"} {
             lappend flops [list $inst [$box xCenter] [$box yCenter]]
             dict set ::scan_leaf $inst $leaf
@@ -131,7 +134,7 @@ foreach clock_port {clk csr_clk} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
