@@ -14,7 +14,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route gds floorplan-picture views view-check route-check check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route recover gds floorplan-picture views view-check route-check check-floorplan FORCE
 
 all: place
 
@@ -157,18 +157,54 @@ build/flow/route_small.png: build/flow/route.png
 	DEF=$(RESULTS)/5_route.def IMAGE=$@ WIDTH=600 PLATFORM_DIR=$(PLATFORM) $(PICTURE) flow/picture.tcl
 
 # =============================================================================
+# Recovery: LVT to RVT wherever setup keeps its margin
+# =============================================================================
+
+LOGS = build/flow/logs/asap7/$(TOP)/base
+
+RECOVER_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM)
+
+INPUTS_recover = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/recover.tcl flow/recover_check.tcl \
+	flow/libraries.tcl flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc tools/tools.mk
+
+recover: $(RESULTS)/5_4_recover.odb
+
+$(STAMPS)/recover.sha: $(RESULTS)/5_route.odb
+
+# The swap at SS, then hold, leakage and Vt mix at FF and TT after and before.
+# A failed check removes the database, so that the stage runs again.
+$(RESULTS)/5_4_recover.odb: $(STAMPS)/recover.sha
+	mkdir -p $(LOGS) $(REPORTS)
+	$(RECOVER_ENV) $(LAYOUT_SESSION) flow/recover.tcl > $(LOGS)/5_4_recover.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_recover.log; rm -f $@; exit 1; }
+	for design in 5_4_recover 5_route; do \
+		for corner in fast typical; do \
+			$(RECOVER_ENV) RECOVER_CORNER=$$corner RECOVER_DESIGN=$$design $(LAYOUT_SESSION) flow/recover_check.tcl \
+				> $(LOGS)/5_4_recover_$${corner}_$$design.log 2>&1 \
+				|| { tail -20 $(LOGS)/5_4_recover_$${corner}_$$design.log; rm -f $@; exit 1; }; \
+		done; \
+	done
+	grep "^recover:" $(LOGS)/5_4_recover.log
+	paste $(foreach design,5_route 5_4_recover,$(foreach tag,TT FF,$(REPORTS)/5_4_recover_$(design)_$(tag).txt))
+
+# =============================================================================
 # Final database, parasitics and GDS with the SRAMs as black boxes
 # =============================================================================
 
-INPUTS_final = $(RESULTS)/5_route.odb $(LAYOUT_CONFIG) flow/final_prepare.tcl flow/final_timing.tcl \
+INPUTS_final = $(RESULTS)/5_4_recover.odb $(LAYOUT_CONFIG) flow/final_prepare.tcl flow/final_timing.tcl \
 	flow/timing_summary.tcl scripts/check_gds_vt
 
 gds: $(RESULTS)/6_final.gds
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb
+$(STAMPS)/final.sha: $(RESULTS)/5_4_recover.odb
 
+# Metal fill is off (USE_FILL = 0), where the flow's fill step would only copy
+# the routed database, so the recovered one takes the place of its output
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
-	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/5_4_recover.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_recover.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_recover.sdc $(RESULTS)/6_final.sdc
+	$(LAYOUT) do-6_report
 	$(LAYOUT) do-gds
 	scripts/check_gds_vt $@
 
