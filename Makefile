@@ -171,21 +171,22 @@ recover: $(RESULTS)/5_4_recover.odb
 
 $(STAMPS)/recover.sha: $(RESULTS)/5_route.odb
 
-# The swap at SS, then hold, leakage and Vt mix at FF and TT after and before.
+# The changes at SS, then timing, leakage and Vt mix at each corner after and
+# before.
 # A failed check removes the database, so that the stage runs again.
 $(RESULTS)/5_4_recover.odb: $(STAMPS)/recover.sha
 	mkdir -p $(LOGS) $(REPORTS)
 	$(RECOVER_ENV) $(LAYOUT_SESSION) flow/recover.tcl > $(LOGS)/5_4_recover.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_recover.log; rm -f $@; exit 1; }
 	for design in 5_4_recover 5_route; do \
-		for corner in fast typical; do \
+		for corner in slow fast typical; do \
 			$(RECOVER_ENV) RECOVER_CORNER=$$corner RECOVER_DESIGN=$$design $(LAYOUT_SESSION) flow/recover_check.tcl \
 				> $(LOGS)/5_4_recover_$${corner}_$$design.log 2>&1 \
 				|| { tail -20 $(LOGS)/5_4_recover_$${corner}_$$design.log; rm -f $@; exit 1; }; \
 		done; \
 	done
 	grep "^recover:" $(LOGS)/5_4_recover.log
-	paste $(foreach design,5_route 5_4_recover,$(foreach tag,TT FF,$(REPORTS)/5_4_recover_$(design)_$(tag).txt))
+	paste $(foreach design,5_route 5_4_recover,$(foreach tag,TT SS FF,$(REPORTS)/5_4_recover_$(design)_$(tag).txt))
 
 # =============================================================================
 # Final database, parasitics and GDS with the SRAMs as black boxes

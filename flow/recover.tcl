@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# recover.tcl  LVT to RVT swap by setup slack, routed
+# recover.tcl  Vt swap and downsizing by setup slack, routed
 # -----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -11,8 +11,8 @@ set project  [file normalize [file join [file dirname [info script]] ..]]
 # Routed design at the slow corner
 # =============================================================================
 
-# Setup alone is judged here, at SS. A swap to RVT only slows data paths, and
-# hold is checked at FF in a session of its own.
+# Setup alone is judged here, at SS. Hold and the routed result are checked
+# at FF and SS in sessions of their own.
 source $project/flow/libraries.tcl
 define_corners slow
 read_corner_libraries $platform slow
@@ -131,53 +131,154 @@ puts "recover: [dict size $clock_cells] cells on the clock network, registers in
 puts "recover: [llength $candidates] candidates, $skipped LVT cells kept on the clock network or dont_touch"
 
 # =============================================================================
-# Swap by slack
+# Changes by slack
 # =============================================================================
 
-# Cells go in groups, highest slack first. After each group the timer updates
-# incrementally, and a cell whose own slack fell below the margin goes back to
-# LVT. Undoing only speeds paths up, so the cells kept stay above the margin.
-proc swap_group {group margin} {
+# Slew, capacitance and fanout violators, counted by the same check that the
+# electrical sign-off makes
+proc electrical_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all {VIOLATED} $text]
+}
+
+# Cells change in groups, highest slack first. After each group the timer
+# updates incrementally, and a cell whose own slack fell below the margin gets
+# its old cell back; a group that adds an electrical violation goes back
+# whole. Undoing only speeds paths up, so the cells kept stay above the margin.
+proc change_group {group margin} {
     set kept {}
     set undone {}
     foreach candidate $group {
-        lassign $candidate name slack lvt_name rvt_name
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$rvt_name] 0]
+        lassign $candidate name slack old_cell new_cell
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$new_cell] 0]
     }
     foreach candidate $group {
-        lassign $candidate name slack lvt_name rvt_name
+        lassign $candidate name slack old_cell new_cell
         if {[instance_slack $name] < $margin} {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt_name] 0]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$old_cell] 0]
             lappend undone $candidate
         } else {
             lappend kept $candidate
         }
     }
+    if {[electrical_violations] > $::start_violations} {
+        foreach candidate $kept {
+            lassign $candidate name slack old_cell new_cell
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$old_cell] 0]
+        }
+        lappend undone {*}$kept
+        set kept {}
+    }
     return [list $kept $undone]
 }
 
-set swapped {}
-set pending $candidates
-foreach group_size {1000 100 10} {
-    set retry {}
-    for {set first 0} {$first < [llength $pending]} {incr first $group_size} {
-        set group [lrange $pending $first [expr {$first + $group_size - 1}]]
-        lassign [swap_group $group $margin] kept undone
-        lappend swapped {*}$kept
-        lappend retry {*}$undone
+proc change_by_slack {candidates margin label} {
+    set changed {}
+    set pending $candidates
+    foreach group_size {1000 100 10} {
+        set retry {}
+        for {set first 0} {$first < [llength $pending]} {incr first $group_size} {
+            set group [lrange $pending $first [expr {$first + $group_size - 1}]]
+            lassign [change_group $group $margin] kept undone
+            lappend changed {*}$kept
+            lappend retry {*}$undone
+        }
+        puts [format "recover: %s in groups of %d, %d changed, %d kept as they were, setup wns %.2f ps" \
+            $label $group_size [llength $changed] [llength $retry] [worst_setup]]
+        set pending $retry
     }
-    puts [format "recover: groups of %d, %d swapped, %d back to LVT, setup wns %.2f ps" \
-        $group_size [llength $swapped] [llength $retry] [worst_setup]]
-    set pending $retry
+    return $changed
 }
+
+set start_violations [electrical_violations]
+puts "recover: $start_violations electrical violations at the start"
+
+set swapped [change_by_slack $candidates $margin "LVT to RVT"]
+
+# =============================================================================
+# Downsizing by slack
+# =============================================================================
+
+# The next smaller drive of the same function and flavour, narrower than the
+# cell, outside the flow's list of weak cells (xp and x1p drives)
+proc smaller_cell {name} {
+    if {![regexp {^(.+?)x([0-9]+)f?_ASAP7_75t_([LR])$} $name -> base drive flavour]} {
+        return ""
+    }
+    set width [[[ord::get_db] findMaster $name] getWidth]
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+        set other [get_name $cell]
+        if {![regexp {^(.+?)x([0-9]+)f?_ASAP7_75t_[LR]$} $other -> other_base other_drive]
+            || $other_base ne $base || $other_drive >= $drive || $other_drive < $best_drive} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $other]
+        if {$master eq "NULL" || [$master getWidth] >= $width} {
+            continue
+        }
+        if {$other_drive == $best_drive && [$master getWidth] >= [[[ord::get_db] findMaster $best] getWidth]} {
+            continue
+        }
+        set best $other
+        set best_drive $other_drive
+    }
+    return $best
+}
+
+# The routing layers and capacity of the flow's global route. The
+# incremental global route must see every resize from here on.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -start_incremental
+
+# The nets of a smaller cell are routed again and can come out longer, which
+# cost up to 12 ps of setup on the first routed database, so a resized cell
+# keeps 50 ps here
+set size_margin 50
+set size_candidates {}
+set smaller {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [string match spare_* $name] || [dict exists $clock_cells $name]
+        || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    if {![dict exists $smaller $cell]} {
+        dict set smaller $cell [smaller_cell $cell]
+    }
+    set target [dict get $smaller $cell]
+    if {$target eq ""} {
+        continue
+    }
+    set slack [instance_slack $name]
+    if {$slack >= $size_margin} {
+        lappend size_candidates [list $name $slack $cell $target]
+    }
+}
+set size_candidates [lsort -real -decreasing -index 1 $size_candidates]
+puts "recover: [llength $size_candidates] candidates for a smaller cell"
+
+set resized [change_by_slack $size_candidates $size_margin "downsizing"]
 
 # =============================================================================
 # Final setup guard
 # =============================================================================
 
-# A swap also changes the load on the cell's driver, which can slow a path that
-# does not pass through the cell. Cells on the worst path go back until setup
-# is no worse than the margin or than where it started.
+# A change also moves the load on the cell's driver, which can slow a path
+# that does not pass through the cell. Changed cells on the worst path get
+# their old cells back until setup is no worse than the margin or than where
+# it started.
+set original {}
+foreach candidate [concat $swapped $resized] {
+    lassign $candidate name slack old_cell new_cell
+    if {![dict exists $original $name]} {
+        dict set original $name $old_cell
+    }
+}
 set floor [expr {min($margin, $start_wns)}]
 set restored 0
 while {[worst_setup] < $floor} {
@@ -188,31 +289,120 @@ while {[worst_setup] < $floor} {
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
             continue
         }
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if {[string match *_ASAP7_75t_R $master] && [lsearch -exact -index 0 $swapped [$inst getName]] >= 0} {
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[string replace $master end end L]] 0]
+        set name [get_full_name $cell]
+        if {[dict exists $original $name] && [get_name [get_lib_cells -of_objects $cell]] ne [dict get $original $name]} {
+            replace_cell $cell [lindex [get_lib_cells */[dict get $original $name]] 0]
             incr changed
         }
     }
     if {!$changed} {
-        error "recover: setup [worst_setup] ps below $floor ps on a path with no swapped cell"
+        error "recover: setup [worst_setup] ps below $floor ps on a path with no changed cell"
     }
     incr restored $changed
 }
 puts [format "recover: %d cells restored by the guard, setup wns %.2f ps" $restored [worst_setup]]
 
 # =============================================================================
+# Legalization and routing of the resized cells
+# =============================================================================
+
+# A smaller cell keeps its origin and fits where it stood. Every other cell
+# is locked while the placer checks it, and its nets lose their wires so that
+# the router reaches the new pins.
+set block [ord::get_db_block]
+set moved {}
+set touched {}
+foreach candidate $resized {
+    lassign $candidate name slack old_cell new_cell
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $new_cell} {
+        continue
+    }
+    dict set moved $name 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched $net 1
+        }
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/5_4_recover_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "recover: $violations router violations after the incremental route"
+}
+
+# The gaps beside the smaller cells
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+puts "recover: [dict size $moved] cells resized, [dict size $touched] nets routed again"
+
+# =============================================================================
+# Setup on the new wires
+# =============================================================================
+
+# Nets routed again around the fixed wires take detours, which cost up to 12 ps
+# of setup on route-15. Changed cells below the margin go back to LVT, a swap
+# that needs no new routing, until setup is as good as before the route.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_4_recover_slow.spef
+read_spef $results/5_4_recover_slow.spef
+puts [format "recover: setup wns %.2f ps on the new wires" [worst_setup]]
+
+set restorable {}
+dict for {name old_cell} $original {
+    if {[string match *_L $old_cell]} {
+        lappend restorable $name
+    }
+}
+set restored 0
+while {[worst_setup] < $floor} {
+    set changed 0
+    foreach name $restorable {
+        set cell [get_cells $name]
+        set now [get_name [get_lib_cells -of_objects $cell]]
+        if {[string match *_R $now] && [instance_slack $name] < $floor} {
+            replace_cell $cell [lindex [get_lib_cells */[string replace $now end end L]] 0]
+            incr changed
+        }
+    }
+    if {!$changed} {
+        error "recover: setup [worst_setup] ps below $floor ps on the new wires, with no swapped cell below it"
+    }
+    incr restored $changed
+}
+puts [format "recover: %d cells back to LVT on the new wires, setup wns %.2f ps" $restored [worst_setup]]
+
+# =============================================================================
 # Results
 # =============================================================================
 
-set channel [open $reports/5_4_recover_swaps.txt w]
-foreach candidate [lsort -index 0 $swapped] {
-    lassign $candidate name slack lvt_name rvt_name
-    if {[[[ord::get_db_block] findInst $name] getMaster] ne [$db findMaster $rvt_name]} {
-        continue
+set channel [open $reports/5_4_recover_changes.txt w]
+foreach name [lsort [dict keys $original]] {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne [dict get $original $name]} {
+        puts $channel [format "%-40s %-28s %-28s" $name [dict get $original $name] $now]
     }
-    puts $channel [format "%-40s %-28s %9.2f" $name $rvt_name $slack]
 }
 close $channel
 

@@ -98,10 +98,17 @@ close $file
 report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_4_recover_${design}_$tag.rpt
 
 # =============================================================================
-# Hold gate at FF
+# Setup gate at SS, hold gate at FF
 # =============================================================================
 
-set hold_margin 10
+set setup_margin 25
+set hold_margin  10
+if {$corner eq "slow"} {
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    if {$setup < $setup_margin} {
+        error [format "recover_check: setup %.2f ps at SS, below the margin of %d ps" $setup $setup_margin]
+    }
+}
 if {$corner eq "fast"} {
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
     if {$hold < $hold_margin} {
