@@ -755,6 +755,47 @@ Ports                   Clock        Delay (ps)  Left for the path (ps)
 
 Inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF.
 
+14.4 Vt and size recovery
+=========================
+
+Placement and repair choose LVT wherever a path is short of time, and leave
+LVT cells behind on paths that have since gained slack. A stage between the
+routed database (``5_route.odb``) and the final report takes them back. It
+times the routed wires, extracted with the platform's RC rules, at SS alone,
+and writes ``5_4_recover.odb``, which the final stage reads in place of the
+routed database. Metal fill is off, so the fill step that it replaces would
+only copy the routed database.
+
+The stage works in two passes, each in groups of 1,000, 100 and 10 cells,
+highest slack first:
+
+1. Every LVT cell outside the clock network is swapped to its RVT twin. The
+   two have one footprint, so no wire changes.
+2. Every cell with a smaller drive of the same function and flavour, narrower
+   and outside the flow's weak cells, takes that drive. It keeps its origin,
+   the placer checks it with every other cell locked, its nets are routed
+   again incrementally, and fillers close the gap beside it.
+
+A cell whose own slack falls below the pass's margin, or a group that adds a
+slew, capacitance or fanout violation, goes back. Setup is then timed on the
+new wires, and swapped cells below the setup margin return to LVT. The clock
+tree's buffers and gates, the registers (whose clock pins load the balanced
+leaves), dont_touch cells such as the scan-enable tree, and cells named
+``spare_*`` are never changed. The margins are listed below.
+
+=====================================  ==========  =========================================================
+Margin                                 ps          Reason
+=====================================  ==========  =========================================================
+Setup at SS, each changed cell         30          Sign-off asks for 25 and its extraction differs by a few ps
+Setup at SS, each resized cell         50          Its nets, routed again, can come out 10 ps slower
+Setup at SS, check of the result       25          The sign-off figure
+Hold at FF, check of the result        10          The sign-off figure
+=====================================  ==========  =========================================================
+
+Each check runs in a session of its own, one corner at a time, on the
+recovered and on the routed database, and also counts the Vt mix and the
+standard cells' leakage at TT. A failed check removes ``5_4_recover.odb``.
+
 -----------------------
 15 Protocol models
 -----------------------

@@ -234,9 +234,8 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 global_route -start_incremental
 
-# The nets of a smaller cell are routed again and can come out longer, which
-# cost up to 12 ps of setup on the first routed database, so a resized cell
-# keeps 50 ps here
+# The nets of a smaller cell are routed again and can come out longer. At a
+# margin of 30 ps the routed result fell to 18 ps, so a resized cell keeps 50.
 set size_margin 50
 set size_candidates {}
 set smaller {}
@@ -361,8 +360,8 @@ puts "recover: [dict size $moved] cells resized, [dict size $touched] nets route
 # Setup on the new wires
 # =============================================================================
 
-# Nets routed again around the fixed wires take detours, which cost up to 12 ps
-# of setup on route-15. Changed cells below the margin go back to LVT, a swap
+# Nets routed again around the fixed wires take detours, which cost 10 ps of
+# setup on route-15. Changed cells below the margin go back to LVT, a swap
 # that needs no new routing, until setup is as good as before the route.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_4_recover_slow.spef
