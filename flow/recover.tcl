@@ -237,13 +237,16 @@ global_route -start_incremental
 # The nets of a smaller cell are routed again and can come out longer. At a
 # margin of 30 ps the routed result fell to 18 ps, so a resized cell keeps 50.
 set size_margin 50
+#
+# Hold buffers (hold*) keep their size. Into their light loads a smaller buffer
+# is faster, and resized ones took 4 ps of hold from an SRAM input at sign-off.
 set size_candidates {}
 set smaller {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set cell [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || [string match spare_* $name] || [dict exists $clock_cells $name]
-        || [[$inst getMaster] getType] ne "CORE"} {
+    if {[$inst isDoNotTouch] || [string match spare_* $name] || [string match hold* $name]
+        || [dict exists $clock_cells $name] || [[$inst getMaster] getType] ne "CORE"} {
         continue
     }
     if {![dict exists $smaller $cell]} {
