@@ -157,7 +157,7 @@ build/flow/route_small.png: build/flow/route.png
 	DEF=$(RESULTS)/5_route.def IMAGE=$@ WIDTH=600 PLATFORM_DIR=$(PLATFORM) $(PICTURE) flow/picture.tcl
 
 # =============================================================================
-# Recovery: LVT to RVT wherever setup keeps its margin
+# Recovery: Vt swap and downsizing by setup slack
 # =============================================================================
 
 LOGS = build/flow/logs/asap7/$(TOP)/base
@@ -171,9 +171,8 @@ recover: $(RESULTS)/5_4_recover.odb
 
 $(STAMPS)/recover.sha: $(RESULTS)/5_route.odb
 
-# The changes at SS, then timing, leakage and Vt mix at each corner after and
-# before.
-# A failed check removes the database, so that the stage runs again.
+# The changes at SS, then timing, leakage and Vt mix at each corner, after and
+# before. A failed check removes the database, so that the stage runs again.
 $(RESULTS)/5_4_recover.odb: $(STAMPS)/recover.sha
 	mkdir -p $(LOGS) $(REPORTS)
 	$(RECOVER_ENV) $(LAYOUT_SESSION) flow/recover.tcl > $(LOGS)/5_4_recover.log 2>&1 \
