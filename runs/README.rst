@@ -39,6 +39,11 @@ Run                    Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps) 
 ``drc-seed201..205``   5cbd46b   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  316 windows                ``closure.rst``
 ``signoff-full-5``     d85525c   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
 ``signoff-release-1``  b8ef5ba   SIGNOFF PASS     +47.1     0         +13.2      \-                0 beyond stock  1.43% drop                 ``closure.rst``
+``recover-0``          4d17b39   GDS              +30.0     0         +12.3      \-                0               4,392 LVT cells            ``power-recovery.rst``
+``signoff-recover-0``  4d17b39   sign-off, part   +31.3     0         +13.2      \-                \-              slack, electrical pass     ``power-recovery.rst``
+``recover-1``          513e9f0   GDS              +30.1     0         +11.7      \-                0               5,401 cells resized        ``power-recovery.rst``
+``signoff-recover-1``  513e9f0   sign-off, part   +34.2     0         +8.9       \-                \-              slack, electrical pass     ``power-recovery.rst``
+``recover-2``          13b6150   GDS              +30.0     0         +12.3      \-                0               4,460 LVT cells            ``power-recovery.rst``
 =====================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
