@@ -47,6 +47,11 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``route-scan-1``        feb984a   GDS              +17.8     0         +9.9       8 over reserve    0               80,194 cells               ``scan-order.rst``
 ``timing-classes-s1``   feb984a   timing report    +16.5     0         +10.0      \-                \-              4,267 hold buffers         ``scan-order.rst``
 ``signoff-scan-1``      feb984a   sign-off, part   \-        \-        \-         \-                \-              structure, crossings pass  ``scan-order.rst``
+``recover-0``           4d17b39   GDS              +30.0     0         +12.3      \-                0               4,392 LVT cells            ``power-recovery.rst``
+``signoff-recover-0``   4d17b39   sign-off, part   +31.3     0         +13.2      \-                \-              slack, electrical pass     ``power-recovery.rst``
+``recover-1``           513e9f0   GDS              +30.1     0         +11.7      \-                0               5,401 cells resized        ``power-recovery.rst``
+``signoff-recover-1``   513e9f0   sign-off, part   +34.2     0         +8.9       \-                \-              slack, electrical pass     ``power-recovery.rst``
+``recover-2``           13b6150   GDS              +30.0     0         +12.3      \-                0               4,460 LVT cells            ``power-recovery.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
