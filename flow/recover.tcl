@@ -240,6 +240,19 @@ set size_margin 50
 #
 # Hold buffers (hold*) keep their size. Into their light loads a smaller buffer
 # is faster, and resized ones took 4 ps of hold from an SRAM input at sign-off.
+# A smaller drive about doubles the slew at its output, and the new route of
+# its nets adds to that, so only outputs under a third of the slew limit
+# (320 ps at SS) shrink. Without this, three pins came out over the limit.
+set size_slew 100
+
+proc output_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 set size_candidates {}
 set smaller {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -257,9 +270,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set slack [instance_slack $name]
-    if {$slack >= $size_margin} {
-        lappend size_candidates [list $name $slack $cell $target]
+    if {$slack < $size_margin || [output_slew $name] > $size_slew} {
+        continue
     }
+    lappend size_candidates [list $name $slack $cell $target]
 }
 set size_candidates [lsort -real -decreasing -index 1 $size_candidates]
 puts "recover: [llength $size_candidates] candidates for a smaller cell"
