@@ -26,6 +26,7 @@ EQCHECK_LIBS   = $(foreach flavour,LVT RVT,$(foreach group,$(EQCHECK_GROUPS),\
 
 EQCHECK_PLACED = $(EQCHECK_DIR)/netlists/3_place.v
 EQCHECK_ROUTED = $(EQCHECK_DIR)/netlists/5_route.v
+EQCHECK_RECOVERED = $(EQCHECK_DIR)/netlists/5_4_recover.v
 
 # Written anew on each call, since it takes a second and a stale copy would
 # be proved in place of the layout
@@ -43,12 +44,12 @@ NETLIST ?= $(EQCHECK_ROUTED)
 
 # A layout netlist is proved through the netlist that the layout read, which
 # pairs with it register by register; any other is proved directly
-EQCHECK_VIA ?= $(if $(filter $(EQCHECK_PLACED) $(EQCHECK_ROUTED) $(RESULTS)/%,$(NETLIST)),$(RESULTS)/1_2_yosys.v)
+EQCHECK_VIA ?= $(if $(filter $(EQCHECK_PLACED) $(EQCHECK_ROUTED) $(EQCHECK_RECOVERED) $(RESULTS)/%,$(NETLIST)),$(RESULTS)/1_2_yosys.v)
 
 # Hints: the stages folder of the synthesis run that wrote the netlist
 EQCHECK_HINTS ?=
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-final
 
 equivalence: $(NETLIST) $(EQCHECK_VIA) $(PLATFORM)/config.mk
 	@tools/eqcheck/run_eqcheck --top $(TOP) --netlist $(NETLIST) $(if $(EQCHECK_VIA),--via $(EQCHECK_VIA)) \
@@ -58,3 +59,7 @@ equivalence: $(NETLIST) $(EQCHECK_VIA) $(PLATFORM)/config.mk
 		$(if $(EQCHECK_HINTS),--hints $(EQCHECK_HINTS)) \
 		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET) \
 		$(RTL_FILES)
+
+# The netlist of the recovery stage, which the final database holds
+equivalence-final:
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(EQCHECK_RECOVERED)
