@@ -358,7 +358,8 @@ bumps-check: $(RESULTS)/6_final.gds
 # The whole sign-off and the project's own checks. Every step runs even after
 # a failure, so one call measures every open item, and the target fails at
 # the end if any of them failed.
-OWN_CHECKS = bumps-check route-check check-spares equivalence scan-shift reset-check implementation-report view-check
+OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check implementation-report view-check \
+	cases-database
 
 .PHONY: signoff bumps-check
 
