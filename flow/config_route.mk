@@ -24,9 +24,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KAGU_FLOW_SDC          = $(FLOW_DIR)/kagu_rau_flow.sdc
 
-# Hold and setup are repaired at both corners with a margin for extraction
+# Hold and setup are repaired at both corners with a margin for extraction.
+# Setup keeps 40 ps after the tree, because global routing took 11 ps of it
+# and the recovery stage after routing swaps cells down to a 30 ps margin.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
 
 # =============================================================================
 # Routing
