@@ -177,7 +177,7 @@ $(RESULTS)/5_4_recover.odb: $(STAMPS)/recover.sha
 	mkdir -p $(LOGS) $(REPORTS)
 	$(RECOVER_ENV) $(LAYOUT_SESSION) flow/recover.tcl > $(LOGS)/5_4_recover.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_recover.log; rm -f $@; exit 1; }
-	for design in 5_4_recover 5_route; do \
+	for design in 5_route 5_4_recover; do \
 		for corner in slow fast typical; do \
 			$(RECOVER_ENV) RECOVER_CORNER=$$corner RECOVER_DESIGN=$$design $(LAYOUT_SESSION) flow/recover_check.tcl \
 				> $(LOGS)/5_4_recover_$${corner}_$$design.log 2>&1 \

@@ -253,13 +253,46 @@ proc output_slew {name} {
     return $worst
 }
 
+# Cells on a net that also feeds a scan input keep their size. A bare scan hop
+# inside one clock leaf holds by some 10 ps at FF, and a smaller load on the
+# launching flop's output took 9 ps of that in one run.
+set scan_hop_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$scan_input getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set scan_hop_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+# A smaller buffer into a light load is faster, so a cell on a short path can
+# take hold from it: an input buffer ahead of a chain's first flop lost 6 ps
+# at FF. Only cells with 40 ps of hold at SS, some 20 ps at FF, shrink.
+set size_hold 40
+
+proc instance_hold_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 set size_candidates {}
 set smaller {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set cell [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [string match spare_* $name] || [string match hold* $name]
-        || [dict exists $clock_cells $name] || [[$inst getMaster] getType] ne "CORE"} {
+        || [dict exists $clock_cells $name] || [dict exists $scan_hop_cells $name]
+        || [[$inst getMaster] getType] ne "CORE"} {
         continue
     }
     if {![dict exists $smaller $cell]} {
@@ -270,7 +303,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set slack [instance_slack $name]
-    if {$slack < $size_margin || [output_slew $name] > $size_slew} {
+    if {$slack < $size_margin || [output_slew $name] > $size_slew || [instance_hold_slack $name] < $size_hold} {
         continue
     }
     lappend size_candidates [list $name $slack $cell $target]

@@ -101,8 +101,22 @@ report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_4_r
 # Setup gate at SS, hold gate at FF
 # =============================================================================
 
+# The routed database is only measured. The recovered one keeps 25 ps of setup
+# and 10 ps of hold, or the routed database's hold where that was less, since
+# the stage can't add hold buffers.
+if {$design ne "5_4_recover"} {
+    puts "recover_check: summary in $summary"
+    return
+}
 set setup_margin 25
 set hold_margin  10
+set routed [open $reports/5_4_recover_5_route_$tag.txt]
+foreach line [split [read $routed] \n] {
+    if {[lindex $line 0] eq "hold_wns_ps"} {
+        set hold_margin [expr {min($hold_margin, [lindex $line 1])}]
+    }
+}
+close $routed
 if {$corner eq "slow"} {
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
     if {$setup < $setup_margin} {
@@ -112,7 +126,7 @@ if {$corner eq "slow"} {
 if {$corner eq "fast"} {
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
     if {$hold < $hold_margin} {
-        error [format "recover_check: hold %.2f ps at FF, below the margin of %d ps" $hold $hold_margin]
+        error [format "recover_check: hold %.2f ps at FF, below the margin of %.2f ps" $hold $hold_margin]
     }
 }
 puts "recover_check: summary in $summary"
