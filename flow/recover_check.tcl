@@ -106,7 +106,7 @@ report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_4_r
 # the stage can't add hold buffers.
 if {$design ne "5_4_recover"} {
     puts "recover_check: summary in $summary"
-    return
+    exit
 }
 set setup_margin 25
 set hold_margin  10
