@@ -238,8 +238,10 @@ global_route -start_incremental
 # margin of 30 ps the routed result fell to 18 ps, so a resized cell keeps 50.
 set size_margin 50
 #
-# Hold buffers (hold*) keep their size. Into their light loads a smaller buffer
-# is faster, and resized ones took 4 ps of hold from an SRAM input at sign-off.
+# Buffers and inverters keep their size, hold buffers (hold*) among them.
+# Into a light load a smaller buffer is faster: resized hold buffers took 4 ps
+# of hold from an SRAM input at sign-off, and a resized input buffer 6 ps from
+# the first flop of a scan chain at FF.
 # A smaller drive about doubles the slew at its output, and the new route of
 # its nets adds to that, so only outputs under a third of the slew limit
 # (320 ps at SS) shrink. Without this, three pins came out over the limit.
@@ -291,6 +293,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set cell [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [string match spare_* $name] || [string match hold* $name]
+        || [regexp {^(BUF|INV|HB)} $cell]
         || [dict exists $clock_cells $name] || [dict exists $scan_hop_cells $name]
         || [[$inst getMaster] getType] ne "CORE"} {
         continue
