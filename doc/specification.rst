@@ -827,7 +827,11 @@ slew, capacitance or fanout violation, goes back. Setup is then timed on the
 new wires, and swapped cells below the setup margin return to LVT. The clock
 tree's buffers and gates, the registers (whose clock pins load the balanced
 leaves), dont_touch cells such as the scan-enable tree, and cells named
-``spare_*`` are never changed. The margins are listed below.
+``spare_*`` are never changed. Buffers and inverters, cells on a net that
+feeds a scan input, cells with less than 40 ps of hold at SS and cells whose
+output slew is over 100 ps keep their size, because a smaller drive into a
+light load is faster and takes hold from short paths, and about doubles the
+output slew. The margins are listed below.
 
 =====================================  ==========  =========================================================
 Margin                                 ps          Reason
@@ -835,12 +839,20 @@ Margin                                 ps          Reason
 Setup at SS, each changed cell         30          Sign-off asks for 25 and its extraction differs by a few ps
 Setup at SS, each resized cell         50          Its nets, routed again, can come out 10 ps slower
 Setup at SS, check of the result       25          The sign-off figure
-Hold at FF, check of the result        10          The sign-off figure
+Hold at FF, check of the result        10          The sign-off figure, or the routed database's own where less
 =====================================  ==========  =========================================================
 
 Each check runs in a session of its own, one corner at a time, on the
-recovered and on the routed database, and also counts the Vt mix and the
-standard cells' leakage at TT. A failed check removes ``5_4_recover.odb``.
+routed and then on the recovered database, and also counts the Vt mix and
+the standard cells' leakage at TT. Only the recovered database is held to
+the margins. The stage can't add hold buffers, so where the routed database
+holds less than 10 ps at FF, the recovered one must keep at least that.
+A failed check removes ``5_4_recover.odb``.
+
+Setup is repaired to 40 ps after the clock tree and to 35 ps on the routed
+wires, so that the stage starts above its own 30 ps margin. With 10 ps the
+routed database kept 15.9 ps of setup and the stage could swap almost nothing
+(run ``route-int-1``).
 
 -----------------------
 15 Protocol models
