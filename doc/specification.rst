@@ -851,8 +851,8 @@ A failed check removes ``5_4_recover.odb``.
 
 Setup is repaired to 40 ps after the clock tree and to 35 ps on the routed
 wires, so that the stage starts above its own 30 ps margin. With 10 ps the
-routed database kept 15.9 ps of setup and the stage could swap almost nothing
-(run ``route-int-1``).
+routed database kept 15.9 ps of setup, and the stage stopped on its own setup
+check after the new route (run ``route-int-1``).
 
 -----------------------
 15 Protocol models
