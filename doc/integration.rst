@@ -506,8 +506,8 @@ uses it gets a register at the block's insertion delay without a new clock
 branch. It is not dont_touch, because the tree builder stops at a dont_touch
 sink. It stays off the scan chains with its scan pins tied low, so the
 chains of section 5 are unchanged. Its output drives nothing, so no port
-sees it, and the routed netlist with the 28 spare flip-flops was proved
-equal to the RTL (run ``spares-2``).
+sees it, and the routed and the final netlist with the 28 spare flip-flops
+were proved equal to the RTL (runs ``spares-2`` and ``route-int-2``).
 
 8.2 Placement
 =============
@@ -519,8 +519,8 @@ and from the monitor keep-out. That gives one group per 950 um2 of the
 the west, north and east edges, and a group there joins the strip's region,
 since the legalizer keeps every other cell out of it. The groups at y = 104
 um lie in the spine between the south and north macro bands. The groups are
-listed below with the lower-left corner of each (run ``spares-2``, final
-database). The table is written by ``scripts/check_spares --table`` from the
+listed below with the lower-left corner of each (run ``route-int-2``, final
+database of release 1.1). The table is written by ``scripts/check_spares --table`` from the
 final DEF.
 
 .. include:: spare_groups.rst
@@ -528,21 +528,21 @@ final DEF.
 8.3 Counts and check
 ====================
 
-The final netlist of run ``spares-2`` is counted below with the spares apart
-from the logic. Taps, fillers and decaps are not in the netlist.
+The final netlist of run ``route-int-2`` is counted below with the spares
+apart from the logic. Taps, fillers and decaps are not in the netlist.
 
 ============================  ======
 Instances                     Count
 ============================  ======
-Standard cells of the logic   83,466
+Standard cells of the logic   78,574
 Spare cells                   308
 SRAM macros                   41
-Total                         83,815
+Total                         78,923
 ============================  ======
 
 ``make check-spares`` reads the placed and the routed DEF, and a netlist
 when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
 a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
-clock. It passed on the placed, routed and final DEF and on the final
-netlist of run ``spares-2``.
+clock. It passed on the placed and final DEF and on the final netlist of
+run ``route-int-2``.

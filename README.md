@@ -17,77 +17,128 @@ SRAM macros.
 
 ![Floorplan of kagu_rau](doc/images/kagu_rau_floorplan.png)
 
-The picture is the final database of run `route-15`, drawn by `make
-floorplan-picture` with the wiring hidden. It shows the eight data banks of
-four ways, the tag, event-queue and replay-buffer macros, the monitor
-keep-out and the pins of each interface.
+The picture is the final database of run `route-int-2`, the layout of
+release 1.1, drawn by `make floorplan-picture` with the wiring hidden. It
+shows the eight data banks of four ways, the tag, event-queue and
+replay-buffer macros, the monitor keep-out and the pins of each interface.
 
-**Status: Release 1.0, commit `b8ef5ba`.** The release run `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of that commit rebuilt the
-block from the RTL to the GDS and the views, and the sign-off command gave
-`SIGNOFF PASS kagu_rau: 29 passed` with the release bars, the lock, the
-outline goal and the record passing (run `signoff-release-1`,
-`runs/closure.rst`). Every check of the project's own passed after it, the
-view check included. The figures below come from `signoff-full-5` (commit
-`d85525c`, the same layout), which the release run repeated within the
-record's 2%. `tb/pending` is empty. Figures that rest on the
-typical-only SRAM views or the specification's macro power are estimates.
+**Status: release 1.1 candidate.** Release 1.1 rebuilds the frozen RTL with
+scan chains stitched in clock-tree order, earlier SRAM clock taps, spare
+cells, and a Vt and size recovery stage on the routed database. Its layout
+is run `route-int-2`, and the partial sign-off run `record-1.1` (size,
+bench, placement, slack, power, routing and drop) wrote the figures of
+`runs/signoff.csv`. The whole release run of release 1.1 is recorded in
+`runs/release-1.1.rst`. Release 1.0 (commit `b8ef5ba`, run
+`signoff-release-1`) stays buildable from its commit. `tb/pending` is empty.
+Figures that rest on the typical-only SRAM views or the specification's
+macro power are estimates.
 
-## Release 1.0
+## Releases
 
-Release 1.0 hands the following to chip integration:
+Each release hands the following to chip integration:
 
 | Item | Where |
 |---|---|
 | RTL, frozen at `632adee` with `COALESCE_ENTRIES` = 1 | `rtl/` |
 | Constraints of `func` and `shift` | `constraints/`, and resolved on the final database in `build/views` |
 | GDS, abstract, timing models at SS and FF, netlist, SPEF at SS, TT and FF, Vt report | `make views` into `build/views` (not committed) |
-| Datasheet for the NIC top | `doc/integration.rst` |
+| Datasheet for the NIC top, with the spare cells | `doc/integration.rst` |
 | Specification and interface | `doc/specification.rst`, `doc/interface.rst` |
 | Sign-off configuration, limits and run records | `signoff/`, `runs/` |
 
-Closed in this release: the specification's limits with the outline goal,
-the east pin region (global-route overflow from 126 edges to 7), routed
-timing by class and the hold repair by cause (`runs/timing-classes.rst`),
-DRC on six draws, the labelled floorplan picture, the reset check of each
-reset alone, the hand-off views and their check, and the integration
-datasheet. Open: nothing in `tb/pending`; the weaknesses below stay.
+The two releases are listed below. Both are built from the same RTL, outline,
+pins, keep-out, limits and testbench.
+
+| Release | Commit | Release run | What it closed |
+|---|---|---|---|
+| 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout, outline goal, views, datasheet |
+| 1.1 | see `runs/release-1.1.rst` | see `runs/release-1.1.rst` | area and power recovery from the frozen RTL (below) |
+
+Release 1.1 against 1.0 (`runs/baseline-1.0.rst`, `runs/release-1.1.rst`):
+
+| Figure | 1.0 (`route-15`, `signoff-full-5`) | 1.1 (`route-int-2`, `record-1.1`) |
+|---|---|---|
+| Placed cells (spares included, taps and fill apart) | 85,115 | 78,882 (308 spares) |
+| Hold buffers (scan shift, ports, SRAM inputs, reg-to-reg) | 9,196 (5,894, 1,666, 816, 820) | 2,837 (13, 1,955, 362, 507) |
+| Standard-cell area | 12,805 um2 | 12,401 um2 |
+| LVT cells, share of standard-cell area | 17,506, 16.4% | 4,556, 7.8% |
+| Standard-cell leakage at TT, workload | 32.4 uW | 21.6 uW (-33%) |
+| Total power at TT (estimate) | 227.5 mW | 227.5 mW |
+| Worst setup, worst hold (sign-off, all modes and corners) | +47.1 ps, +13.2 ps | +34.1 ps, +9.3 ps |
 
 ## Targets
 
-Each measured figure names the run that gave it (`runs/README.rst`).
+Each measured figure names the run that gave it (`runs/README.rst`). The
+figures are those of release 1.1, from run `route-int-2` and the partial
+sign-off run `record-1.1` on its final database, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +47.1 ps worst setup slack over every mode and corner | `signoff-full-5` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-full-5` |
-| Hold (SS and FF) | 8 ps uncertainty | +13.2 ps worst hold slack | `signoff-full-5` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks) | `signoff-full-5` |
-| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `signoff-full-5` (goals) |
-| Static IR drop | 3% per rail | VDD 1.43%, VSS 1.35% at 227.5 mW (estimate: macro power from the specification) | `signoff-full-5` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the synthesized and final netlists, 0 SLVT shapes in the GDS | `signoff-full-5` (Vt report) |
-| Hit latency | at most 7 cycles | 6 cycles | `signoff-full-5` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-full-5` (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 85,115 at one entry (92,760 at two), plus 9,489 taps | `route-15`, `route-13` |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +34.1 ps worst setup slack over every mode and corner | `record-1.1` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `record-1.1` |
+| Hold (SS and FF) | 8 ps uncertainty | +9.3 ps worst hold slack (FF, first flop of scan chain 6 from `scan_in[6]`) | `record-1.1` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met in the slack check; the sdc and clocks checks run in the release run | `record-1.1` |
+| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `record-1.1` (placement) |
+| Static IR drop | 3% per rail | VDD 1.44%, VSS 1.35% at 227.5 mW (estimate: macro power from the specification) | `record-1.1` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the final netlist, 0 SLVT shapes in the GDS | `route-int-2` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `record-1.1` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `record-1.1` (bench) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 78,882 at one entry, 308 spares among them, plus 9,489 taps (85,115 in release 1.0) | `route-int-2` |
 | SRAM macros | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-full-5` (scan shift) |
-| DRC | no class of error beyond a stock block's | 0 markers beyond the stock rules in 333 of 630 windows over six draws | `signoff-full-5`, `drc-seed201..205` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | 13 of 13 view-check items; models within 1.52 ps of flat timing | `signoff-full-5` (view check) |
+| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `route-int-2` (scan shift) |
+| DRC | no class of error beyond a stock block's | release 1.0: 0 markers beyond the stock rules in 333 of 630 windows over six draws | `signoff-full-5`, `drc-seed201..205` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | release 1.0: 13 of 13 view-check items | `signoff-full-5` (view check) |
 
-The records of the last runs are `runs/closure.rst` (congestion, DRC draws,
-sign-off), `runs/timing-classes.rst` (worst paths and hold buffers by
-class) and `runs/signoff-final.rst` (the first sign-off pass).
+The targets of the recovery work of release 1.1 are listed below against
+their aims.
+
+| Aim | Measured | Met | Run |
+|---|---|---|---|
+| At most 600 hold buffers on scan-shift hops | 13 | yes | `route-int-2` (timing classes) |
+| At most 3,000 hold buffers in all, each class reduced at its cause | 2,837; SRAM inputs 816 to 362, reg-to-reg 820 to 507, port inputs 1,666 to 1,955 | total yes, port inputs no | `route-int-2` |
+| Standard-cell leakage at TT at least 25% below 1.0 | 32.4 to 21.6 uW, -33% | yes | `record-1.1`, `power-1.0` |
+| Total power at TT no higher than 1.0 | 227.47 mW against 227.52 mW (estimate) | yes | `record-1.1` |
+| Worst setup at least +25 ps at sign-off | +34.1 ps | yes | `record-1.1` |
+| Worst hold at least +10 ps at sign-off | +9.3 ps | no, by 0.7 ps | `record-1.1` |
+| Forwarding and coalescer loops close | +31.4 ps and +30.1 ps, LVT 7.2% and 26.1% of their cells (42.1% and 59.8% before) | yes | `route-int-2` (timing classes) |
+| Spare cells, one group per about 30 x 30 um | 28 groups of 11 cells, checked by `make check-spares` | yes | `route-int-2` |
+
+The records of the last runs are `runs/release-1.1.rst` (release 1.1 against
+1.0), `runs/baseline-1.0.rst`, `runs/scan-order.rst`, `runs/clock-hold.rst`,
+`runs/spares.rst`, `runs/power-recovery.rst`, and for release 1.0
+`runs/closure.rst` and `runs/timing-classes.rst`.
 
 ## Weaknesses and what was not checked
 
 The following are known and stay open:
 
+- The worst hold slack at sign-off is +9.3 ps at FF, 0.7 ps short of the
+  10 ps that the recovery work aimed for. The path runs from `scan_in[6]`
+  into the first flop of chain 6, which is clocked 19 ps after the mean
+  arrival that the zero minimum input delay counts from, and a few SRAM
+  inputs follow at +9.5 ps. The flow repairs hold to 10 ps with parasitics
+  extracted in the session, which see this path some 9 ps better than the
+  same parasitics read back from SPEF, as sign-off reads them. The recovery
+  stage can't add hold buffers, so it only keeps what routing left
+  (`runs/release-1.1.rst`).
+- The port-input hold class grew from 1,666 to 1,955 buffers (1,689 on
+  `fill_`). Earlier fill-register clock taps lowered it at the clock tree
+  stage and raised it after global routing (`runs/clock-hold.rst`), and the
+  cause of the growth was not traced.
+- Clock skew at the registers grew from 27.3 to 68.0 ps at SS (52.5 ps at
+  FF), with the mean insertion from 328.0 to 372.9 ps. The setup repair after
+  the tree, now aiming at 40 ps, moves register clocks for slack, and that
+  is the likely cause. It was not traced further.
+- Global routing of `route-int-2` leaves 196 gcell edges one track over the
+  adjusted capacity, against 7 for release 1.0, all with free tracks, and
+  detailed routing ends with no violation.
 - The SRAM macros have typical timing views only, used at SS and FF with a
   10% derate, so every path through a macro is an estimate. Sign-off adds
   the specification's macro power to the views' own, so power and IR drop
-  are estimates on the pessimistic side.
-- The DRC deck judged 333 of the die's 630 windows over six draws. The rest
-  were not judged.
+  are estimates on the pessimistic side. Almost all of the 5.3 mW of leakage
+  at TT is the SRAM views' own, which no cell change moves.
+- The DRC deck judged 333 of the die's 630 windows over six draws for
+  release 1.0. The rest were not judged.
 - Four mutants survive (`runs/mutants.rst`). Each is argued, not proved,
   equivalent at the ports.
 - Scan capture and ATPG were not run; the shift simulation proves the chains
@@ -100,10 +151,6 @@ The following are known and stay open:
   the timing classes hold the scan flops' `SE` pins instead, and the view
   check notes the unconstrained end points of `shift` without judging them.
   Sign-off times `shift` in full.
-- Global routing of `route-15` leaves 7 gcell edges one track over the
-  reserve, in the spine, which detailed routing clears.
-- Hold repair adds 9,196 buffers, 5,894 of them on bare scan-shift hops
-  (`runs/timing-classes.rst` lists what would be tried next).
 
 ## RTL freeze
 
@@ -127,16 +174,20 @@ copies it to `build/platform` without any SLVT cell.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, and equivalence of the routed netlist with the RTL |
-| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, equivalence, scan shift, four-state reset, Vt and implementation reports, and the view check; it fails if any step fails. `SIGNOFF_FLAGS="--record --release"` gives the release run |
+| `make ci` | the test command: the bad-input cases that need no build, bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, the spare check, and equivalence of the routed netlist with the RTL |
+| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, spare check, equivalence of the routed and the final netlist, scan shift, four-state reset, Vt and implementation reports, the view check and the bad-input cases on the built database; it fails if any step fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives the release run |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
-| `make route gds` | clock trees, global and detailed routing, the final database and the GDS |
+| `make route gds` | clock trees, scan chains in tree order, global and detailed routing, the recovery stage, the final database and the GDS |
+| `make recover` | the Vt swap and downsizing by slack on the routed database, with its setup, hold and leakage check (`5_4_recover.odb`) |
 | `make congestion-map` | the overflowing gcell edges of the last global route over macros, cells and pins, in `build/flow/congestion.png` |
 | `make views` | the hand-off views in `build/views` (listed below) |
 | `make view-check` | the views against the routed DEF and the block's flat timing: LEF size, pins, obstructions and keep-out; Liberty pins and each interface's slack at SS and FF within 5 ps of flat timing; each mode's constraints read without a warning and constrain every port |
 | `make timing-classes` | the worst paths at SS and hold at FF by class, the two single-cycle loops and the hold buffers by cause, in `build/flow/timing_classes` |
 | `make route-check` | the routed database against unrouted nets, router markers and slack not listed in `tb/pending` |
-| `make equivalence` | equivalence of the routed netlist with the RTL |
+| `make equivalence` | equivalence of the routed netlist with the RTL; `make equivalence-final` proves the recovered netlist |
+| `make check-spares` | every spare cell of the placed and routed DEF tied off and unloaded |
+| `make cases`, `make cases-database` | each own check run on its bad inputs in `tests/cases/` and required to fail with its message; the first needs no build and runs in CI, the second makes its inputs from the built database and views (`tests/cases/README.rst`) |
+| `make recovery-report` | placed cells by kind, Vt mix and power of cells and macros at TT and SS, from a sign-off power run on the same database (`RECOVERY_POWER`), in `build/report` |
 | `make scan-shift` | a pattern shifted through every chain of the final netlist in the four-state simulator |
 | `make reset-check` | the final netlist and the RTL from unknown state through both resets, then through each reset alone with register reads running; every control output must be known, and a domain's valid and ready outputs 0 while it is in reset |
 | `make floorplan-picture` | the labelled floorplan of the final database in `build/flow/floorplan.png`, drawn by OpenROAD's viewer and ImageMagick (`magick`); it fails if a macro or the keep-out is missing |
@@ -166,7 +217,8 @@ top, with the checks of `make view-check` and their limits.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro and clock-gate models for simulation |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, locked by the specification, and `tb/pending`, the list of open items |
+| `tests/` | the bad inputs of the project's own checks and their runner |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, placement, clock, routing and scan scripts |
