@@ -54,7 +54,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``recover-2``           13b6150   GDS              +30.0     0         +12.3      \-                0               4,460 LVT cells            ``power-recovery.rst``
 ``route-int-1``         6802250   detailed route   +15.9     0         +10.3      6 over reserve    0               3,220 hold buffers         ``release-1.1.rst``
 ``route-int-2``         11ba56e   GDS              +30.0     0         +8.3       196 over reserve  0               2,837 hold buffers         ``release-1.1.rst``
-``timing-classes-i2``   11ba56e   timing report    +30.0     0         +12.9      \-                \-              2,837 hold buffers         ``release-1.1.rst``
+``timing-classes-i2``   11ba56e   timing report    +30.0     0         +8.1       \-                \-              2,837 hold buffers         ``release-1.1.rst``
 ``record-1.1``          11ba56e   sign-off, part   +34.1     0         +9.3       \-                \-              227.47 mW, 1.44% drop      ``release-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
