@@ -8,10 +8,13 @@ SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
 half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
-Layout figures come from the routed database of run ``route-15`` and sign-off
-figures from run ``signoff-full-5``, which signed off that database. Figures
-that rest on the typical-only SRAM views or on the specification's macro
-power are estimates.
+This datasheet describes release 1.1. Layout figures come from the final
+database of run ``route-int-2`` and sign-off figures from run
+``record-1.1``, which timed that database and measured its power, drop and
+wiring. Figures that only the whole sign-off gives (clock arrivals at the
+registers, views) name the release run. Figures that rest on the
+typical-only SRAM views or on the specification's macro power are
+estimates.
 
 ---------------------
 1 Outline and layers
@@ -22,8 +25,8 @@ power are estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells and macros fill 67.4% of the core (run
-``route-15``).
+(58,949 um2). Standard cells and macros fill 66.3% of the core (run
+``route-int-2``).
 
 1.2 Pins
 ========
@@ -84,7 +87,7 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-wire length of each layer (run ``signoff-full-5``). The clock trees route on
+wire length of each layer (run ``record-1.1``). The clock trees route on
 M4 and above.
 
 =====  ==================================================================  =========
@@ -92,14 +95,14 @@ Layer  Use in the block                                                    Wire 
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 108,250
-M3     Signals                                                             211,513
-M4     Signals, lowest clock layer, SRAM pins, west and east pins          225,764
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          256,271
+M2     Rails as on M1, lowest signal layer                                 108,464
+M3     Signals                                                             207,248
+M4     Signals, lowest clock layer, SRAM pins, west and east pins          221,598
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          245,440
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            317,295
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            321,223
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       125,298
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       123,460
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -149,19 +152,19 @@ unrotated, so that each bump lands on a strap of its own rail.
 ====================
 
 Sign-off measured 227.5 mW at the typical corner (0.70 V) on the sustained
-workload of the testbench (run ``signoff-full-5``, estimate). Of this,
-34.2 mW is in the standard cells and 193.3 mW is booked on the macros. The
+workload of the testbench (run ``record-1.1``, estimate). Of this,
+34.1 mW is in the standard cells and 193.3 mW is booked on the macros. The
 macro figure counts the power of their Liberty views (78.1 mW) and the
 specification's estimate for them (115.2 mW) together, so the total is
 pessimistic. The supply current is 325 mA per rail, or 9.3 mA per bump site
 on average over the 35 sites of each rail. The static drop is listed below
-(run ``signoff-full-5``).
+(run ``record-1.1``).
 
 =====  ================  ===============  ====================================================
 Rail   Drop              Limit            Worst point (um)
 =====  ================  ===============  ====================================================
-VDD    1.43% (10.0 mV)   3% (21 mV)       (52.596, 11.07), a clock buffer in the channel of
-                                          bank 4 at the south edge
+VDD    1.44% (10.1 mV)   3% (21 mV)       (52.596, 29.43), a clock buffer in the channel of
+                                          bank 4 near the south edge
 VSS    1.35% (9.47 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
 =====  ================  ===============  ====================================================
 
@@ -171,7 +174,7 @@ block is signed off as one level, so the specification gives it the whole
 to the block's own. The top must therefore either land its bumps directly on
 these sites, with no grid of its own in series, or share the 3% out in the
 NIC's limits. A share counts from the bump. At the present grid the block
-needs at least 1.43% on VDD and 1.35% on VSS, which leaves at most 1.57% and
+needs at least 1.44% on VDD and 1.35% on VSS, which leaves at most 1.56% and
 1.65% for the path to the bump sites, and the block is then signed off again
 against its share.
 
@@ -189,13 +192,14 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``signoff-full-5``).
+skew between the pins to the window below (run ``record-1.1``, the worst
+hold slack at FF of the crossing paths, each end point by its worst path).
 
 =========================================  ==========  =============================================
 ``csr_clk`` at its pin against ``clk``     Limit (ps)  Binding path (FF, hold)
 =========================================  ==========  =============================================
-Later by at most                           35.4        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
-Earlier by at most                         40.4        ``u_csr_reset.stage2`` to ``u_csr.ack_error``
+Later by at most                           48.7        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
+Earlier by at most                         14.6        ``u_csr_reset.stage2`` to ``u_csr.csr_reset_delayed``
 =========================================  ==========  =============================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
@@ -267,8 +271,8 @@ Release             At any time. The third edge, counting the first that samples
                     is the first edge of normal operation
 Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
                     domain sees the reset of the other
-Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 764.8 ps (``rst_n``)
-                    and 755.6 ps (``csr_rst_n``) at SS (run ``signoff-full-5``)
+Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 758.4 ps (``rst_n``)
+                    and 757.5 ps (``csr_rst_n``) at SS (run ``record-1.1``)
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -295,8 +299,10 @@ the same ``rst_n``, because the block restarts its credits at 4 (miss) and 2
 -------
 
 The block has full scan with 16 chains and 17,627 flip-flops, stitched after
-placement without lockup latches. No chain crosses a clock domain. The
-chains are listed below (run ``route-15``).
+the clock tree in its order without lockup latches, so that neighbours in a
+chain share a clock leaf (16,749 of 17,611 hops in run ``route-scan-1``). No
+chain crosses a clock domain, and the 28 spare flip-flops of section 8 are
+in none. The chains are listed below (run ``route-int-2``).
 
 =======  ===========  ==============================  ===========================
 Chains   Clock        Flip-flops each                 Ports
@@ -313,7 +319,7 @@ every clock gate, so every flip-flop is clocked while shifting. A load of
 the longest chain takes 1,169 cycles, 11.69 us. The tester drives and
 strobes the scan ports within 2 ns of the 10 ns period. The shift simulation
 of the final netlist passed every chain with no wrong or unknown bit over
-2,338 cycles (run ``signoff-full-5``). Capture and ATPG were not run.
+2,338 cycles (run ``route-int-2``). Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
@@ -333,25 +339,26 @@ operation other than through its own scan enable.
 The port budgets are set in the constraints of each mode, counted from the
 mean clock arrival at the block's registers (section 3.3), with a minimum
 delay of 0 at every port. The ``func`` budgets and the worst slack that the
-block keeps beyond them are listed below (run ``signoff-full-5``). The slack
-is the top's margin for clock imbalance on each interface.
+block keeps beyond them are listed below (run ``record-1.1``, each end point
+by its worst path). The slack is the top's margin for clock imbalance on
+each interface.
 
 =================================================  ===========  ==========  ============  ===========
 Ports                                              Clock        Delay (ps)  Setup SS      Hold FF
                                                                             slack (ps)    slack (ps)
 =================================================  ===========  ==========  ============  ===========
-``req_valid``, ``req_data`` in                     ``clk``      400         55.4          17.3
-``rsp_ready``, ``evt_ready`` in                    ``clk``      400         59.7          28.5
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         129.7         59.2
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         68.7          24.1
-``wb_credit``, ``miss_credit`` in                  ``clk``      445         149.0         32.6
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         131.5         60.5
-``axil_*`` in                                      ``csr_clk``  710         592.2         13.2
-``axil_*`` out                                     ``csr_clk``  710         776.8         57.7
-``scan_in[0]`` to ``[14]`` in                      ``clk``      178         392.3         17.9
-``scan_out[0]`` to ``[14]`` out                    ``clk``      178         230.9         54.0
-``scan_in[15]`` in                                 ``csr_clk``  356         1,166.7       21.2
-``scan_out[15]`` out                               ``csr_clk``  356         1,211.8       56.9
+``req_valid``, ``req_data`` in                     ``clk``      400         44.9          30.3
+``rsp_ready``, ``evt_ready`` in                    ``clk``      400         39.4          43.8
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         153.5         60.7
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         61.2          12.8
+``wb_credit``, ``miss_credit`` in                  ``clk``      445         over 69.9     25.5
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         82.4          62.0
+``axil_*`` in                                      ``csr_clk``  710         595.3         10.9
+``axil_*`` out                                     ``csr_clk``  710         787.5         62.9
+``scan_in[0]`` to ``[14]`` in                      ``clk``      178         404.5         9.3
+``scan_out[0]`` to ``[14]`` out                    ``clk``      178         359.8         48.9
+``scan_in[15]`` in                                 ``csr_clk``  356         1,182.7       13.5
+``scan_out[15]`` out                               ``csr_clk``  356         1,233.7       50.2
 =================================================  ===========  ==========  ============  ===========
 
 In the ``shift`` mode every functional ``clk`` port takes 445 ps, the
@@ -368,10 +375,10 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 67,609
-RVT cells (79.43%) and 17,506 LVT cells (20.57%), and its 9,489 taps and
-100,226 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
-cell and the GDS holds no SLVT implant shape (run ``signoff-full-5``, Vt
+The block contains LVT and RVT cells only. The final netlist holds 74,326
+RVT cells (94.22%) and 4,556 LVT cells (5.78%), and its 9,489 taps and
+98,932 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
+cell and the GDS holds no SLVT implant shape (run ``route-int-2``, Vt
 report). The top must read the kit without SLVT as well.
 
 --------
