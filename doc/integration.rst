@@ -8,11 +8,10 @@ SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
 half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
-This datasheet describes release 1.1. Layout figures come from the final
-database of run ``route-int-2`` and sign-off figures from run
-``record-1.1``, which timed that database and measured its power, drop and
-wiring. Figures that only the whole sign-off gives (clock arrivals at the
-registers, views) name the release run. Figures that rest on the
+This datasheet describes release 1.1. Its figures come from the release run
+``signoff-release-2``, which built the block from a clean checkout of the
+release commit and signed it off, and from the project's own reports on
+that run's final database. Figures that rest on the
 typical-only SRAM views or on the specification's macro power are
 estimates.
 
@@ -25,8 +24,8 @@ estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells and macros fill 66.3% of the core (run
-``route-int-2``).
+(58,949 um2). Standard cells and macros fill 66.2% of the core (run
+``signoff-release-2``).
 
 1.2 Pins
 ========
@@ -87,7 +86,7 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-wire length of each layer (run ``record-1.1``). The clock trees route on
+wire length of each layer (run ``signoff-release-2``). The clock trees route on
 M4 and above.
 
 =====  ==================================================================  =========
@@ -151,21 +150,21 @@ unrotated, so that each bump lands on a strap of its own rail.
 2.2 Current and drop
 ====================
 
-Sign-off measured 227.5 mW at the typical corner (0.70 V) on the sustained
-workload of the testbench (run ``record-1.1``, estimate). Of this,
-34.1 mW is in the standard cells and 193.3 mW is booked on the macros. The
+Sign-off measured 226.7 mW at the typical corner (0.70 V) on the sustained
+workload of the testbench (run ``signoff-release-2``, estimate). Of this,
+33.3 mW is in the standard cells and 193.3 mW is booked on the macros. The
 macro figure counts the power of their Liberty views (78.1 mW) and the
 specification's estimate for them (115.2 mW) together, so the total is
 pessimistic. The supply current is 325 mA per rail, or 9.3 mA per bump site
 on average over the 35 sites of each rail. The static drop is listed below
-(run ``record-1.1``).
+(run ``signoff-release-2``).
 
 =====  ================  ===============  ====================================================
 Rail   Drop              Limit            Worst point (um)
 =====  ================  ===============  ====================================================
-VDD    1.44% (10.1 mV)   3% (21 mV)       (52.596, 29.43), a clock buffer in the channel of
-                                          bank 4 near the south edge
-VSS    1.35% (9.47 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
+VDD    1.42% (9.95 mV)   3% (21 mV)       (52.461, 7.29), a logic cell in the channel of
+                                          bank 4 at the south edge
+VSS    1.35% (9.44 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
 =====  ================  ===============  ====================================================
 
 The drop is counted from ideal sources at the bump sites to every cell. The
@@ -174,7 +173,7 @@ block is signed off as one level, so the specification gives it the whole
 to the block's own. The top must therefore either land its bumps directly on
 these sites, with no grid of its own in series, or share the 3% out in the
 NIC's limits. A share counts from the bump. At the present grid the block
-needs at least 1.44% on VDD and 1.35% on VSS, which leaves at most 1.56% and
+needs at least 1.42% on VDD and 1.35% on VSS, which leaves at most 1.58% and
 1.65% for the path to the bump sites, and the block is then signed off again
 against its share.
 
@@ -192,14 +191,14 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``record-1.1``, the worst
+skew between the pins to the window below (run ``signoff-release-2``, the worst
 hold slack at FF of the crossing paths, each end point by its worst path).
 
 =========================================  ==========  =============================================
 ``csr_clk`` at its pin against ``clk``     Limit (ps)  Binding path (FF, hold)
 =========================================  ==========  =============================================
-Later by at most                           48.7        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
-Earlier by at most                         14.6        ``u_csr_reset.stage2`` to ``u_csr.csr_reset_delayed``
+Later by at most                           36.2        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
+Earlier by at most                         45.9        ``u_axil.req_wdata`` to ``u_csr.window_limit``
 =========================================  ==========  =============================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
@@ -271,8 +270,8 @@ Release             At any time. The third edge, counting the first that samples
                     is the first edge of normal operation
 Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
                     domain sees the reset of the other
-Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 758.4 ps (``rst_n``)
-                    and 757.5 ps (``csr_rst_n``) at SS (run ``record-1.1``)
+Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 708.0 ps (``rst_n``)
+                    and 745.9 ps (``csr_rst_n``) at SS (run ``signoff-release-2``)
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -302,7 +301,7 @@ The block has full scan with 16 chains and 17,627 flip-flops, stitched after
 the clock tree in its order without lockup latches, so that neighbours in a
 chain share a clock leaf (16,749 of 17,611 hops in run ``route-scan-1``). No
 chain crosses a clock domain, and the 28 spare flip-flops of section 8 are
-in none. The chains are listed below (run ``route-int-2``).
+in none. The chains are listed below (run ``signoff-release-2``).
 
 =======  ===========  ==============================  ===========================
 Chains   Clock        Flip-flops each                 Ports
@@ -319,7 +318,7 @@ every clock gate, so every flip-flop is clocked while shifting. A load of
 the longest chain takes 1,169 cycles, 11.69 us. The tester drives and
 strobes the scan ports within 2 ns of the 10 ns period. The shift simulation
 of the final netlist passed every chain with no wrong or unknown bit over
-2,338 cycles (run ``route-int-2``). Capture and ATPG were not run.
+2,338 cycles (run ``signoff-release-2``). Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
@@ -339,7 +338,7 @@ operation other than through its own scan enable.
 The port budgets are set in the constraints of each mode, counted from the
 mean clock arrival at the block's registers (section 3.3), with a minimum
 delay of 0 at every port. The ``func`` budgets and the worst slack that the
-block keeps beyond them are listed below (run ``record-1.1``, each end point
+block keeps beyond them are listed below (run ``signoff-release-2``, each end point
 by its worst path). The slack is the top's margin for clock imbalance on
 each interface.
 
@@ -347,18 +346,18 @@ each interface.
 Ports                                              Clock        Delay (ps)  Setup SS      Hold FF
                                                                             slack (ps)    slack (ps)
 =================================================  ===========  ==========  ============  ===========
-``req_valid``, ``req_data`` in                     ``clk``      400         44.9          30.3
-``rsp_ready``, ``evt_ready`` in                    ``clk``      400         39.4          43.8
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         153.5         60.7
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         61.2          12.8
-``wb_credit``, ``miss_credit`` in                  ``clk``      445         over 69.9     25.5
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         82.4          62.0
-``axil_*`` in                                      ``csr_clk``  710         595.3         10.9
-``axil_*`` out                                     ``csr_clk``  710         787.5         62.9
-``scan_in[0]`` to ``[14]`` in                      ``clk``      178         404.5         9.3
-``scan_out[0]`` to ``[14]`` out                    ``clk``      178         359.8         48.9
-``scan_in[15]`` in                                 ``csr_clk``  356         1,182.7       13.5
-``scan_out[15]`` out                               ``csr_clk``  356         1,233.7       50.2
+``req_valid``, ``req_data`` in                     ``clk``      400         31.0          13.6
+``rsp_ready``, ``evt_ready`` in                    ``clk``      400         35.4          37.8
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         166.9         58.5
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         58.0          8.9
+``wb_credit``, ``miss_credit`` in                  ``clk``      445         over 50.2     22.4
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         82.6          59.7
+``axil_*`` in                                      ``csr_clk``  710         581.5         12.4
+``axil_*`` out                                     ``csr_clk``  710         771.6         58.7
+``scan_in[0]`` to ``[14]`` in                      ``clk``      178         378.7         26.5
+``scan_out[0]`` to ``[14]`` out                    ``clk``      178         371.4         51.2
+``scan_in[15]`` in                                 ``csr_clk``  356         1,164.9       16.7
+``scan_out[15]`` out                               ``csr_clk``  356         1,176.5       72.3
 =================================================  ===========  ==========  ============  ===========
 
 In the ``shift`` mode every functional ``clk`` port takes 445 ps, the
@@ -375,10 +374,10 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 74,326
-RVT cells (94.22%) and 4,556 LVT cells (5.78%), and its 9,489 taps and
-98,932 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
-cell and the GDS holds no SLVT implant shape (run ``route-int-2``, Vt
+The block contains LVT and RVT cells only. The final netlist holds 74,607
+RVT cells (94.35%) and 4,464 LVT cells (5.65%), and its 9,489 taps and
+100,387 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
+cell and the GDS holds no SLVT implant shape (run ``signoff-release-2``, Vt
 report). The top must read the kit without SLVT as well.
 
 --------
@@ -514,7 +513,7 @@ branch. It is not dont_touch, because the tree builder stops at a dont_touch
 sink. It stays off the scan chains with its scan pins tied low, so the
 chains of section 5 are unchanged. Its output drives nothing, so no port
 sees it, and the routed and the final netlist with the 28 spare flip-flops
-were proved equal to the RTL (runs ``spares-2`` and ``route-int-2``).
+were proved equal to the RTL (runs ``spares-2`` and ``signoff-release-2``).
 
 8.2 Placement
 =============
@@ -526,8 +525,8 @@ and from the monitor keep-out. That gives one group per 950 um2 of the
 the west, north and east edges, and a group there joins the strip's region,
 since the legalizer keeps every other cell out of it. The groups at y = 104
 um lie in the spine between the south and north macro bands. The groups are
-listed below with the lower-left corner of each (run ``route-int-2``, final
-database of release 1.1). The table is written by ``scripts/check_spares --table`` from the
+listed below with the lower-left corner of each (final database of run
+``signoff-release-2``). The table is written by ``scripts/check_spares --table`` from the
 final DEF.
 
 .. include:: spare_groups.rst
@@ -535,16 +534,17 @@ final DEF.
 8.3 Counts and check
 ====================
 
-The final netlist of run ``route-int-2`` is counted below with the spares
-apart from the logic. Taps, fillers and decaps are not in the netlist.
+The final netlist of run ``signoff-release-2`` is counted below with the
+spares apart from the logic. Taps, fillers and decaps are not in the
+netlist.
 
 ============================  ======
 Instances                     Count
 ============================  ======
-Standard cells of the logic   78,574
+Standard cells of the logic   78,763
 Spare cells                   308
 SRAM macros                   41
-Total                         78,923
+Total                         79,112
 ============================  ======
 
 ``make check-spares`` reads the placed and the routed DEF, and a netlist
@@ -552,4 +552,4 @@ when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
 a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
 clock. It passed on the placed and final DEF and on the final netlist of
-run ``route-int-2``.
+run ``signoff-release-2``.
