@@ -33,7 +33,7 @@ The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
 All 1,779 signal pins stand on the west, east and north edges, and the south
 edge has none. The pins of each interface are listed below. Positions are y
 along the west and east edges and x along the north edge, from the die
-origin (run ``route-15``, counted from the routed DEF by
+origin (run ``route-15``, unchanged in release 1.1, counted from the routed DEF by
 ``scripts/pin_summary``).
 
 ===================  =====  ====  ==========  ========================
@@ -62,7 +62,8 @@ x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and 131.724 um,
 
 The keep-out of the chip's process-and-voltage monitor is 25 x 25 um,
 centred at 0.35 of the width and 0.55 of the height (x 102.325, y 114.939
-um). It is made of the blockages listed below (run ``route-15``).
+um). It is made of the blockages listed below (run ``route-15``, unchanged
+in release 1.1).
 
 =====================  ==================  ==========================================
 Blockage               Layers              Box (um)
@@ -94,14 +95,14 @@ Layer  Use in the block                                                    Wire 
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 108,464
-M3     Signals                                                             207,248
-M4     Signals, lowest clock layer, SRAM pins, west and east pins          221,598
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          245,440
+M2     Rails as on M1, lowest signal layer                                 110,675
+M3     Signals                                                             206,039
+M4     Signals, lowest clock layer, SRAM pins, west and east pins          225,581
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          227,408
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            321,223
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            296,234
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       123,460
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       109,587
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -211,23 +212,24 @@ same 100 MHz scan clock, in phase.
 ============================
 
 The clock trees start at the pins on the north edge. The ``clk`` tree serves
-17,532 registers, 45 SRAM clock pins and 22 clock gates, and the ``csr_clk``
-tree 95 registers. Their insertion delays and skews are listed below. The
-mean arrival is the sign-off figure, midway between the early and late
-arrivals (run ``signoff-full-5``, clocks check). The late arrivals and the
-skews are from the implementation report of the same run.
+17,560 registers (28 spare flip-flops among them), 45 SRAM clock pins and
+22 clock gates, and the ``csr_clk`` tree 95 registers. Their insertion
+delays and skews are listed below. The mean arrival is the sign-off figure,
+midway between the early and late arrivals (run ``signoff-release-2``,
+clocks check). The late arrivals and the skews are from the implementation
+report of the same database.
 
 =======================================================  ========================  ========================
 Figure (ps)                                              ``clk``                   ``csr_clk``
 =======================================================  ========================  ========================
-Mean arrival at the registers, SS / TT / FF              307.5 / 225.6 / 180.1     306.6 / 227.3 / 183.0
-Late arrival at the registers, SS (min / mean / max)     316.2 / 328.0 / 343.5     325.3 / 326.4 / 327.5
-Late arrival at the registers, FF (min / mean / max)     181.8 / 190.8 / 205.1     193.1 / 194.1 / 194.9
-Skew at the registers, SS / FF                           27.3 / 23.3               2.2 / 1.7
-Port registers from the mean, SS (limit)                 11.5 (44.4)               0.9 (88.9)
+Mean arrival at the registers, SS / TT / FF              319.5 / 233.8 / 186.5     323.2 / 240.0 / 193.4
+Late arrival at the registers, SS (min / mean / max)     326.3 / 343.2 / 368.5     344.1 / 346.1 / 347.7
+Late arrival at the registers, FF (min / mean / max)     184.3 / 198.6 / 214.0     204.8 / 205.9 / 207.2
+Skew at the registers, SS / FF                           42.3 / 29.7               3.6 / 2.4
+Port registers from the mean, SS (limit)                 18.8 (44.4)               1.6 (88.9)
 =======================================================  ========================  ========================
 
-The worst clock slew at a register is 41.2 ps at the typical corner, against
+The worst clock slew at a register is 43.2 ps at the typical corner, against
 a limit of 60 ps.
 
 3.3 Balancing at the top
@@ -237,8 +239,8 @@ The port budgets of section 6 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. They assume an ideal clock at
 the pin plus the block's own insertion delay. The top must therefore clock
 its flip-flops that talk to the block as late as the block's registers, at
-the latency to the block's clock pin plus the mean arrival above (307.5 ps
-at SS and 180.1 ps at FF for ``clk``, 306.6 ps and 183.0 ps for
+the latency to the block's clock pin plus the mean arrival above (319.5 ps
+at SS and 186.5 ps at FF for ``clk``, 323.2 ps and 193.4 ps for
 ``csr_clk``). The Liberty views carry the insertion as the minimum and
 maximum clock-tree-path arcs of the ``clk`` and ``csr_clk`` pins, for the
 top's clock tree to balance against.
@@ -246,8 +248,8 @@ top's clock tree to balance against.
 A top flip-flop clocked later than the block's registers loses setup slack
 on the block's inputs and hold slack on its outputs, and one clocked earlier
 the reverse. The difference must fit in the port slack of section 6 less the
-top's own uncertainty, at SS and at FF. The insertion falls by 127 ps
-(``clk``) and 124 ps (``csr_clk``) from SS to FF, so a fixed delay matched at
+top's own uncertainty, at SS and at FF. The insertion falls by 133 ps
+(``clk``) and 130 ps (``csr_clk``) from SS to FF, so a fixed delay matched at
 one corner does not match the other.
 
 ---------
@@ -422,7 +424,8 @@ of extraction rules.
 
 ``make view-check`` holds the views against the routed DEF and flat timing,
 and fails on any item that fails or cannot run. Its items are listed below
-with their results in run ``signoff-full-5``, where all 13 items passed.
+with their results on the database of run ``signoff-release-2``, where all
+13 items passed.
 
 ============================  ========================================================  ==========================================
 Item                          Rule                                                      Result
@@ -434,8 +437,8 @@ Item                          Rule                                              
 ``lef:pin_access``            Every signal pin reachable on its own layer               PASS, no obstruction within spacing of
                                                                                         a pin
 ``liberty:pins/SS``, ``/FF``  Every port with its direction and clock                   PASS, 45 pins and buses, 0 differ
-``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         PASS, largest difference 1.52 ps at SS,
-``/FF``                       timing                                                    1.47 ps at FF
+``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         PASS, largest difference 2.48 ps at SS,
+``/FF``                       timing                                                    2.09 ps at FF
 ``sdc:read/func``,            Reads without a warning                                   PASS, 0 warnings
 ``/shift``
 ``sdc:ports/func``,           Every port constrained                                    PASS, 1,779 ports, 0 without a delay or
@@ -464,8 +467,8 @@ The views have the following limits:
   register of each clock named, so they read without any procedure but hold
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
-  pins only. The DRC deck judged 333 of the 630 windows of the die over
-  six draws (``signoff-full-5`` and ``drc-seed201`` to ``drc-seed205``).
+  pins only. The DRC deck judged 126 of the 630 windows of the die in the
+  default draw of ``signoff-release-2`` (release 1.0: 333 over six draws).
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
 

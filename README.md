@@ -17,21 +17,31 @@ SRAM macros.
 
 ![Floorplan of kagu_rau](doc/images/kagu_rau_floorplan.png)
 
-The picture is the final database of run `route-int-2`, the layout of
-release 1.1, drawn by `make floorplan-picture` with the wiring hidden. It
-shows the eight data banks of four ways, the tag, event-queue and
-replay-buffer macros, the monitor keep-out and the pins of each interface.
+The picture is the final database of release 1.1, built by its release run
+`signoff-release-2`, drawn by `make floorplan-picture` with the wiring
+hidden. It shows the eight data banks of four ways, the tag, event-queue
+and replay-buffer macros, the monitor keep-out and the pins of each
+interface.
 
-**Status: release 1.1 candidate.** Release 1.1 rebuilds the frozen RTL with
-scan chains stitched in clock-tree order, earlier SRAM clock taps, spare
-cells, and a Vt and size recovery stage on the routed database. Its layout
-is run `route-int-2`, and the partial sign-off run `record-1.1` (size,
-bench, placement, slack, power, routing and drop) wrote the figures of
-`runs/signoff.csv`. The whole release run of release 1.1 is recorded in
-`runs/release-1.1.rst`. Release 1.0 (commit `b8ef5ba`, run
-`signoff-release-1`) stays buildable from its commit. `tb/pending` is empty.
-Figures that rest on the typical-only SRAM views or the specification's
-macro power are estimates.
+**Status: release 1.1 (commit `05538be`) is not signed off yet.** Its
+release run `signoff-release-2`, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout with an empty build folder and home, rebuilt the block from
+the RTL and gave `SIGNOFF FAIL` with 28 checks passing, the lock and the
+outline goal among them, and one failing: the record check, because the
+signal wire length (1,175,500 um) lay 4.2% below the figure in
+`runs/signoff.csv`. That figure came from the partial run `record-1.1` on
+the integration layout `route-int-2`, whose build folder had kept an older
+floorplan, and not from the release build (`runs/release-1.1.rst`). The
+project's own checks passed on the release build but for one bad-input
+case, whose folder held no file and so was missing from the clean checkout.
+The case has its recipe in the folder since, and passed on the same
+database. The partial run
+`record-1.1b` wrote the record's figures anew from the release build's own
+database, and a release run on a commit that holds them is the open step.
+Release 1.0 (commit `b8ef5ba`, run `signoff-release-1`) stays the signed-off
+release and stays buildable from its commit. `tb/pending` is empty. Figures
+that rest on the typical-only SRAM views or the specification's macro power
+are estimates.
 
 ## Releases
 
@@ -52,56 +62,58 @@ pins, keep-out, limits and testbench.
 | Release | Commit | Release run | What it closed |
 |---|---|---|---|
 | 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout, outline goal, views, datasheet |
-| 1.1 | see `runs/release-1.1.rst` | see `runs/release-1.1.rst` | area and power recovery from the frozen RTL (below) |
+| 1.1 | `05538be` | `signoff-release-2`, SIGNOFF FAIL on the record check alone (28 passed) | area and power recovery from the frozen RTL: scan chains in clock-tree order, earlier SRAM clock taps, spare cells, Vt and size recovery after routing, bad-input cases of the own checks |
 
-Release 1.1 against 1.0 (`runs/baseline-1.0.rst`, `runs/release-1.1.rst`):
+Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
+`runs/release-1.1.rst`).
 
-| Figure | 1.0 (`route-15`, `signoff-full-5`) | 1.1 (`route-int-2`, `record-1.1`) |
+| Figure | 1.0 (`route-15`, `signoff-full-5`) | 1.1 (`signoff-release-2`) |
 |---|---|---|
-| Placed cells (spares included, taps and fill apart) | 85,115 | 78,882 (308 spares) |
-| Hold buffers (scan shift, ports, SRAM inputs, reg-to-reg) | 9,196 (5,894, 1,666, 816, 820) | 2,837 (13, 1,955, 362, 507) |
-| Standard-cell area | 12,805 um2 | 12,401 um2 |
-| LVT cells, share of standard-cell area | 17,506, 16.4% | 4,556, 7.8% |
-| Standard-cell leakage at TT, workload | 32.4 uW | 21.6 uW (-33%) |
-| Total power at TT (estimate) | 227.5 mW | 227.5 mW |
-| Worst setup, worst hold (sign-off, all modes and corners) | +47.1 ps, +13.2 ps | +34.1 ps, +9.3 ps |
+| Placed cells (spares included, taps and fill apart) | 85,115 | 79,071 (308 spares) |
+| Hold buffers (scan shift, ports, SRAM inputs, reg-to-reg) | 9,196 (5,894, 1,666, 816, 820) | 2,228 (28, 1,345, 304, 550, and 1 on an output) |
+| Standard-cell area | 12,805 um2 | 12,379 um2 |
+| LVT cells, share of standard-cell area | 17,506, 16.4% | 4,464, 8.3% |
+| Standard-cell leakage at TT, workload | 32.4 uW | 22.1 uW (-32%) |
+| Total power at TT (estimate) | 227.5 mW | 226.7 mW |
+| Worst setup, worst hold (sign-off, all modes and corners) | +47.1 ps, +13.2 ps | +21.1 ps, +8.9 ps |
+| `clk` skew at the registers, SS | 27.3 ps | 42.3 ps |
 
 ## Targets
 
 Each measured figure names the run that gave it (`runs/README.rst`). The
-figures are those of release 1.1, from run `route-int-2` and the partial
-sign-off run `record-1.1` on its final database, unless another run is named.
+figures are those of release 1.1 and its release run `signoff-release-2`
+unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +34.1 ps worst setup slack over every mode and corner | `record-1.1` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `record-1.1` |
-| Hold (SS and FF) | 8 ps uncertainty | +9.3 ps worst hold slack (FF, first flop of scan chain 6 from `scan_in[6]`) | `record-1.1` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met in the slack check; the sdc and clocks checks run in the release run | `record-1.1` |
-| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `record-1.1` (placement) |
-| Static IR drop | 3% per rail | VDD 1.44%, VSS 1.35% at 227.5 mW (estimate: macro power from the specification) | `record-1.1` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the final netlist, 0 SLVT shapes in the GDS | `route-int-2` (Vt report) |
-| Hit latency | at most 7 cycles | 6 cycles | `record-1.1` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `record-1.1` (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 78,882 at one entry, 308 spares among them, plus 9,489 taps (85,115 in release 1.0) | `route-int-2` |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +21.1 ps worst setup slack over every mode and corner | `signoff-release-2` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-release-2` |
+| Hold (SS and FF) | 8 ps uncertainty | +8.9 ps worst hold slack (FF, a `fill_data` input) | `signoff-release-2` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks); port registers within 18.8 ps of the mean arrival at SS, against 44.4 | `signoff-release-2` |
+| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `signoff-release-2` (goals) |
+| Static IR drop | 3% per rail | VDD 1.42%, VSS 1.35% at 226.7 mW (estimate: macro power from the specification) | `signoff-release-2` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the final netlist, 0 SLVT shapes in the GDS | `signoff-release-2` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `signoff-release-2` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-release-2` (bench) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 79,071 at one entry, 308 spares among them, plus 9,489 taps (85,115 in release 1.0) | `signoff-release-2` |
 | SRAM macros | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `route-int-2` (scan shift) |
-| DRC | no class of error beyond a stock block's | release 1.0: 0 markers beyond the stock rules in 333 of 630 windows over six draws | `signoff-full-5`, `drc-seed201..205` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | release 1.0: 13 of 13 view-check items | `signoff-full-5` (view check) |
+| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-release-2` (scan shift) |
+| DRC | no class of error beyond a stock block's | 0 markers beyond the stock rules in the 126 of 630 windows of the default draw (release 1.0: 333 windows over six draws) | `signoff-release-2` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | 13 of 13 view-check items; models within 2.48 ps of flat timing | `signoff-release-2` (view check) |
 
-The targets of the recovery work of release 1.1 are listed below against
-their aims.
+The aims of the recovery work of release 1.1 are listed below with what
+was measured.
 
-| Aim | Measured | Met | Run |
-|---|---|---|---|
-| At most 600 hold buffers on scan-shift hops | 13 | yes | `route-int-2` (timing classes) |
-| At most 3,000 hold buffers in all, each class reduced at its cause | 2,837; SRAM inputs 816 to 362, reg-to-reg 820 to 507, port inputs 1,666 to 1,955 | total yes, port inputs no | `route-int-2` |
-| Standard-cell leakage at TT at least 25% below 1.0 | 32.4 to 21.6 uW, -33% | yes | `record-1.1`, `power-1.0` |
-| Total power at TT no higher than 1.0 | 227.47 mW against 227.52 mW (estimate) | yes | `record-1.1` |
-| Worst setup at least +25 ps at sign-off | +34.1 ps | yes | `record-1.1` |
-| Worst hold at least +10 ps at sign-off | +9.3 ps | no, by 0.7 ps | `record-1.1` |
-| Forwarding and coalescer loops close | +31.4 ps and +30.1 ps, LVT 7.2% and 26.1% of their cells (42.1% and 59.8% before) | yes | `route-int-2` (timing classes) |
-| Spare cells, one group per about 30 x 30 um | 28 groups of 11 cells, checked by `make check-spares` | yes | `route-int-2` |
+| Aim | Measured | Met |
+|---|---|---|
+| At most 600 hold buffers on scan-shift hops | 28 (5,894 in 1.0) | yes |
+| At most 3,000 hold buffers in all, each class reduced at its cause | 2,228; SRAM inputs 816 to 304, port inputs 1,666 to 1,345, reg-to-reg 820 to 550 | yes |
+| Standard-cell leakage at TT at least 25% below 1.0 | 32.4 to 22.1 uW, -32% | yes |
+| Total power at TT no higher than 1.0 | 226.66 mW against 227.52 mW (estimate) | yes |
+| Worst setup at least +25 ps at sign-off | +21.1 ps (+34.1 ps on `route-int-2`) | no, by 3.9 ps |
+| Worst hold at least +10 ps at sign-off | +8.9 ps (+9.3 ps on `route-int-2`) | no, by 1.1 ps |
+| Forwarding and coalescer loops close | +33.2 ps and +30.1 ps, LVT 5.2% and 11.4% of their cells (42.1% and 59.8% in 1.0) | yes |
+| Spare cells, one group per about 30 x 30 um | 28 groups of 11 cells, checked by `make check-spares` | yes |
 
 The records of the last runs are `runs/release-1.1.rst` (release 1.1 against
 1.0), `runs/baseline-1.0.rst`, `runs/scan-order.rst`, `runs/clock-hold.rst`,
@@ -112,33 +124,35 @@ The records of the last runs are `runs/release-1.1.rst` (release 1.1 against
 
 The following are known and stay open:
 
-- The worst hold slack at sign-off is +9.3 ps at FF, 0.7 ps short of the
-  10 ps that the recovery work aimed for. The path runs from `scan_in[6]`
-  into the first flop of chain 6, which is clocked 19 ps after the mean
-  arrival that the zero minimum input delay counts from, and a few SRAM
-  inputs follow at +9.5 ps. The flow repairs hold to 10 ps with parasitics
-  extracted in the session, which see this path some 9 ps better than the
-  same parasitics read back from SPEF, as sign-off reads them. The recovery
-  stage can't add hold buffers, so it only keeps what routing left
-  (`runs/release-1.1.rst`).
-- The port-input hold class grew from 1,666 to 1,955 buffers (1,689 on
-  `fill_`). Earlier fill-register clock taps lowered it at the clock tree
-  stage and raised it after global routing (`runs/clock-hold.rst`), and the
-  cause of the growth was not traced.
-- Clock skew at the registers grew from 27.3 to 68.0 ps at SS (52.5 ps at
-  FF), with the mean insertion from 328.0 to 372.9 ps. The setup repair after
-  the tree, now aiming at 40 ps, moves register clocks for slack, and that
-  is the likely cause. It was not traced further.
-- Global routing of `route-int-2` leaves 196 gcell edges one track over the
-  adjusted capacity, against 7 for release 1.0, all with free tracks, and
-  detailed routing ends with no violation.
+- Worst setup at sign-off is +21.1 ps, 3.9 ps short of the 25 ps that the
+  recovery work aimed for, on the `u_tag` SRAM output paths into the
+  pseudo-LRU registers. The recovery stage times its swaps on parasitics
+  extracted in its own session, where those paths keep 30 ps, and sign-off
+  times them 9 ps worse (`runs/release-1.1.rst`).
+- Worst hold at sign-off is +8.9 ps at FF, 1.1 ps short of the 10 ps aimed
+  for, on a `fill_data` input. The flow repairs hold to 10 ps on parasitics
+  extracted in its session, which see such paths better than the same
+  parasitics read back from SPEF, as sign-off reads them. The recovery stage
+  can't add hold buffers, so it only keeps what routing left.
+- The integration runs (`route-int-2`, `record-1.1`) were made on a build
+  folder that kept an older floorplan, so the release run's clean build
+  differs from them, and their figures (+34.1 ps setup, +9.3 ps hold) are
+  not those of release 1.1.
+- Clock skew at the registers grew from 27.3 to 42.3 ps at SS, with the mean
+  insertion from 328.0 to 343.2 ps. The setup repair after the tree, now
+  aiming at 40 ps, moves register clocks for slack, which is the likely
+  cause. It was not traced further.
+- Global routing leaves 53 gcell edges one track over the adjusted capacity,
+  against 7 for release 1.0, all with free tracks, and detailed routing
+  ends with no violation.
 - The SRAM macros have typical timing views only, used at SS and FF with a
   10% derate, so every path through a macro is an estimate. Sign-off adds
   the specification's macro power to the views' own, so power and IR drop
   are estimates on the pessimistic side. Almost all of the 5.3 mW of leakage
   at TT is the SRAM views' own, which no cell change moves.
-- The DRC deck judged 333 of the die's 630 windows over six draws for
-  release 1.0. The rest were not judged.
+- The DRC deck judged 126 of the die's 630 windows of release 1.1, in the
+  default draw of the release run, and 333 over six draws of release 1.0.
+  The rest were not judged.
 - Four mutants survive (`runs/mutants.rst`). Each is argued, not proved,
   equivalent at the ports.
 - Scan capture and ATPG were not run; the shift simulation proves the chains
