@@ -9,9 +9,11 @@ half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
 This datasheet describes release 1.1. Its figures come from the release run
-``signoff-release-2``, which built the block from a clean checkout of the
-release commit and signed it off, and from the project's own reports on
-that run's final database. Figures that rest on the
+``signoff-release-2``, which built the block from a clean checkout, and from
+the project's own reports on that run's final database. The release run
+``signoff-release-3`` on the release commit built the same final DEF from a
+clean checkout and signed it off (SIGNOFF PASS, every project check
+passing). Figures that rest on the
 typical-only SRAM views or on the specification's macro power are
 estimates.
 

@@ -60,6 +60,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``timing-classes-r2``   05538be   timing report    +30.1     0         +12.2      \-                \-              2,228 hold buffers         ``release-1.1.rst``
 ``recovery-1.1``        05538be   power report     \-        \-        \-         \-                \-              79,071 cells, 226.66 mW    ``release-1.1.rst``
 ``record-1.1b``         05538be   sign-off, part   +21.1     0         +8.9       \-                \-              release build figures      ``release-1.1.rst``
+``signoff-release-3``   ec57e7f   SIGNOFF PASS     +21.1     0         +8.9       53 over reserve   0 beyond stock  29 passed, own checks      ``release-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

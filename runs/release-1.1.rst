@@ -31,6 +31,8 @@ Run                      Commit    What it is
 ``signoff-release-2``    05538be   ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
                                    (section 3)
 ``timing-classes-r2``    05538be   ``make timing-classes`` on the final database of the release run
+``signoff-release-3``    ec57e7f   ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, with
+                                   the record of ``record-1.1b`` (section 3)
 ``recovery-1.1``         05538be   ``make recovery-report`` on the same database, with the release
                                    run's power check
 =======================  ========  ==================================================================
@@ -103,6 +105,22 @@ The record's figures had come from ``route-int-2``, so the release build's
 --record`` on the release build's final database) wrote them anew. The
 release run has to be repeated on a commit that holds them, and release
 1.1 is not signed off until it passes.
+
+The release run ``signoff-release-3`` is the same command on a clean
+checkout of commit ``ec57e7f``, which holds the record of ``record-1.1b``
+and differs from ``05538be`` in records, documents and the case folder
+only. Its build wrote the same final DEF as ``signoff-release-2`` (equal
+SHA-256), and it gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... die_area_um2=61097 core_area_um2=58949 cell_area_um2=12379 wire_length_um=1.1755e+06
+             power_mw=226.66 period_ns=0.88889 setup_slack_ns=0.021062 hold_slack_ns=0.008867 ...
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    cases: 15 passed, 0 failed
+    make signoff: every step passed
+
+Release 1.1 is signed off by this run. Since the layout is the same, the
+figures below, named by ``signoff-release-2``, are those of release 1.1.
 
 On its own layout the recovery stage kept 30.0 ps of setup at SS and
 12.2 ps of hold at FF in its checks, and sign-off found +21.1 ps and
@@ -199,7 +217,11 @@ Two attempts were made at each: the recovery stage's margins and guards
 flow. What would be tried next is a stage that times its changes on
 parasitics read back from SPEF, as sign-off reads them, with a setup margin
 that covers the macro paths, and a hold margin of 13 ps in the flow's
-repairs. Both need a new layout and were not run.
+repairs. Both need a new layout and were not run, so each aim has two
+attempts, not three. Sign-off's path report of ``signoff-release-3`` shows
+a part of the setup cause: on the worst path the launching SRAM
+``u_tag.g_way[3]`` is clocked at 318.6 ps and the capturing LRU register at
+291.4 ps at SS, since the SRAMs' clock is kept late for their input hold.
 
 Global routing overflows 53 gcell edges by one track, all with free
 tracks, and detailed routing clears them.

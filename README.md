@@ -17,31 +17,30 @@ SRAM macros.
 
 ![Floorplan of kagu_rau](doc/images/kagu_rau_floorplan.png)
 
-The picture is the final database of release 1.1, built by its release run
-`signoff-release-2`, drawn by `make floorplan-picture` with the wiring
+The picture is the final database of release 1.1, built by its release runs
+`signoff-release-2` and `signoff-release-3` (the same DEF), drawn by `make floorplan-picture` with the wiring
 hidden. It shows the eight data banks of four ways, the tag, event-queue
 and replay-buffer macros, the monitor keep-out and the pins of each
 interface.
 
-**Status: release 1.1 (commit `05538be`) is not signed off yet.** Its
-release run `signoff-release-2`, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout with an empty build folder and home, rebuilt the block from
-the RTL and gave `SIGNOFF FAIL` with 28 checks passing, the lock and the
-outline goal among them, and one failing: the record check, because the
-signal wire length (1,175,500 um) lay 4.2% below the figure in
-`runs/signoff.csv`. That figure came from the partial run `record-1.1` on
-the integration layout `route-int-2`, whose build folder had kept an older
-floorplan, and not from the release build (`runs/release-1.1.rst`). The
-project's own checks passed on the release build but for one bad-input
-case, whose folder held no file and so was missing from the clean checkout.
-The case has its recipe in the folder since, and passed on the same
-database. The partial run
-`record-1.1b` wrote the record's figures anew from the release build's own
-database, and a release run on a commit that holds them is the open step.
-Release 1.0 (commit `b8ef5ba`, run `signoff-release-1`) stays the signed-off
-release and stays buildable from its commit. `tb/pending` is empty. Figures
-that rest on the typical-only SRAM views or the specification's macro power
-are estimates.
+**Status: release 1.1 (commit `ec57e7f`) is signed off.** Its release run
+`signoff-release-3`, `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of that commit with an empty build folder and home, rebuilt the
+block from the RTL and gave `SIGNOFF PASS` with 29 checks passing, the lock,
+the outline goal and the record among them, and every project check of
+`make signoff` passing, the view check and the 15 database cases included.
+Its final DEF is the same file as that of the first release run
+`signoff-release-2` (commit `05538be`, which differs from `ec57e7f` in
+records and documents only), so the figures of that run, which the tables
+below and the datasheet name, are those of the release layout; the two runs
+gave the same sign-off figures. `signoff-release-2` had failed the record
+check alone, since the record then held an integration layout's wire length
+(`runs/release-1.1.rst`). Release 1.0 (commit `b8ef5ba`, run
+`signoff-release-1`) stays buildable from its commit. `tb/pending` is
+empty. Two aims of the recovery work are missed and stay open: worst setup
++21.1 ps against +25, and worst hold +8.9 ps against +10 (Targets below).
+Figures that rest on the typical-only SRAM views or the specification's
+macro power are estimates.
 
 ## Releases
 
@@ -62,7 +61,7 @@ pins, keep-out, limits and testbench.
 | Release | Commit | Release run | What it closed |
 |---|---|---|---|
 | 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout, outline goal, views, datasheet |
-| 1.1 | `05538be` | `signoff-release-2`, SIGNOFF FAIL on the record check alone (28 passed) | area and power recovery from the frozen RTL: scan chains in clock-tree order, earlier SRAM clock taps, spare cells, Vt and size recovery after routing, bad-input cases of the own checks |
+| 1.1 | `ec57e7f` | `signoff-release-3`, SIGNOFF PASS (29 passed); the same layout as `signoff-release-2` on `05538be` | area and power recovery from the frozen RTL: scan chains in clock-tree order, earlier SRAM clock taps, spare cells, Vt and size recovery after routing, bad-input cases of the own checks |
 
 Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 `runs/release-1.1.rst`).
@@ -128,7 +127,14 @@ The following are known and stay open:
   recovery work aimed for, on the `u_tag` SRAM output paths into the
   pseudo-LRU registers. The recovery stage times its swaps on parasitics
   extracted in its own session, where those paths keep 30 ps, and sign-off
-  times them 9 ps worse (`runs/release-1.1.rst`).
+  times them 9 ps worse (`runs/release-1.1.rst`). On the worst of them
+  sign-off's report of `signoff-release-3` clocks the launching SRAM
+  (`u_tag.g_way[3]`) at 318.6 ps and the capturing register at 291.4 ps, so
+  the SRAM's later clock, which holds its inputs, costs the path 27 ps.
+  Two attempts were made at this aim and at the hold aim below; a third
+  (the stage timed on parasitics read back from SPEF with a larger margin
+  for macro paths, and a hold margin of 13 ps in the flow's repairs) needs
+  a new layout and was not run before this release.
 - Worst hold at sign-off is +8.9 ps at FF, 1.1 ps short of the 10 ps aimed
   for, on a `fill_data` input. The flow repairs hold to 10 ps on parasitics
   extracted in its session, which see such paths better than the same
