@@ -63,7 +63,9 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha
 # Floorplan: outline, scan flops, macros, keep-out, taps, power grid
 # =============================================================================
 
-INPUTS_floorplan = $(SYNTH)/$(TOP).v flow/config.mk flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc \
+# The floorplan's setup repair takes its margins from flow/config_route.mk,
+# which flow/config.mk includes
+INPUTS_floorplan = $(SYNTH)/$(TOP).v flow/config.mk flow/config_route.mk flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc \
 	flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/port_registers.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/save_floorplan.tcl tools/tools.mk
 
