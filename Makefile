@@ -311,6 +311,7 @@ check-spares: $(RESULTS)/5_route.odb
 # =============================================================================
 
 include tools/equivalence.mk
+include eco/eco.mk
 include flow/report.mk
 include tools/simulation.mk
 

@@ -406,8 +406,8 @@ read 0. Writes honour ``axil_wstrb`` per byte.
 =======  ===============  ======  ==========  =====================================================================
 Address  Name             Access  Reset       Fields
 =======  ===============  ======  ==========  =====================================================================
-0x000    ID               RO      0x4B520001  Block identifier and version
-0x004    STATUS           RO      0x00000000  bit 0 INIT_DONE (tag clearing finished), bit 1 IDLE
+0x000    ID               RO      0x4B520002  Block identifier and version (release 1.2; 0x4B520001 in 1.1 and earlier)
+0x004    STATUS           RO      0x00000000  bit 0 INIT_DONE (tag clearing finished), bit 1 IDLE, bit 2 FABRIC_ERROR (from release 1.2)
 0x010    WINDOW_BASE_LO   RW      0x00000000  Line address [31:0] of the lowest line inside the window
 0x014    WINDOW_BASE_HI   RW      0x00000000  bits [7:0] line address [39:32]
 0x018    WINDOW_LIMIT_LO  RW      0xFFFFFFFF  Line address [31:0] of the highest line inside the window
@@ -423,6 +423,22 @@ Address  Name             Access  Reset       Fields
 0x058    STRAY_FILLS      RO      0           Fills dropped as stray
 0x05C    EXCESS_CREDITS   RO      0           Miss and writeback credits ignored as excess
 =======  ===============  ======  ==========  =====================================================================
+
+Release 1.2 changes two registers and nothing else; 1.1 and earlier read
+as the notes below say.
+
+- ID reads 0x4B520002, version 2 in the low half, so that software can tell
+  a 1.2 part from a 1.1 part, which reads 0x4B520001.
+- STATUS bit 2, FABRIC_ERROR (RO, reset 0), is set when STRAY_FILLS or
+  EXCESS_CREDITS counts, at the ``clk`` edge at which the counter counts, so
+  a read that returns a changed counter also returns the flag set. It stays
+  set until a COUNTER_CLEAR write clears it, at the counters' clear edge. A
+  count that reaches STRAY_FILLS or EXCESS_CREDITS at the clear edge leaves
+  the flag set, as it leaves that counter at 1. The core reset (``rst_n``)
+  clears the flag; a CSR reset (``csr_rst_n``) alone leaves it as it is, as
+  it leaves the counters. A driver thus polls one bit for fabric protocol
+  errors instead of reading two counters. In 1.1 and earlier STATUS bit 2
+  reads 0.
 
 STATUS.IDLE is 1 when tag clearing has finished and nothing is held
 anywhere in the block. The input, the pipeline, the miss entries, the
