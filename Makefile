@@ -339,8 +339,9 @@ SIGNOFF_CONFIG = signoff/kagu_rau.toml
 
 ci: cases ci-function ci-flow ci-early check-floorplan route-check check-spares equivalence
 
-ci-function:
+ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function-eco1
 
 ci-flow: route
 
@@ -358,18 +359,27 @@ bumps-check: $(RESULTS)/6_final.gds
 	scripts/bump_sources $(RESULTS)/6_final.def build/bumps.toml
 	diff -u $(BUMPS) build/bumps.toml
 
-# The whole sign-off and the project's own checks. Every step runs even after
-# a failure, so one call measures every open item, and the target fails at
-# the end if any of them failed.
+# The whole sign-off and the project's own checks, of 1.1 and then of the
+# ECO of 1.2. Every step runs even after a failure, so one call measures
+# every open item, and the target fails at the end if any of them failed.
 OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check implementation-report view-check \
 	cases-database
+ECO_OWN_CHECKS = eco-check-spares eco-equivalence eco-scan-shift eco-reset-check eco-view-check eco-abstract-check
+
+ECO_SIGNOFF_CONFIG = signoff/kagu_rau_eco1.toml
 
 .PHONY: signoff bumps-check
 
-signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef eco-sources $(ECO_SYNTH)/$(TOP).v $(ECO_RESULTS)/6_final.gds \
+		$(ECO_VIEWS)/$(TOP).lef
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 \
+		|| failed="$$failed signoff-eco1"; \
+	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -24,3 +24,131 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	date -u > $@
+
+# =============================================================================
+# Synthesis of the patched RTL, for the equivalence of the ECO
+# =============================================================================
+
+ECO_SYNTH = build/eco/synth
+ECO_RTL   = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+INPUTS_eco_synth = $(ECO_SRC)/applied tools/synth.tcl constraints/kagu_rau_func.sdc $(PLATFORM)/config.mk
+
+$(STAMPS)/eco_synth.sha: $(ECO_SRC)/applied $(PLATFORM)/config.mk
+
+$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha
+	mkdir -p $(ECO_SYNTH)
+	$(SYNTHESIZE) $(PLATFORM) $(ECO_SYNTH) constraints/kagu_rau_func.sdc $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| (tail -20 $(ECO_SYNTH)/synth.log; false)
+	grep -h "^cells\|^area\|^registers" $(ECO_SYNTH)/results.txt
+
+# =============================================================================
+# Metal-only ECO on the final database of 1.1
+# =============================================================================
+
+ECO_RESULTS = build/flow/results/asap7/$(TOP)/eco1
+ECO_REPORTS = build/flow/reports/asap7/$(TOP)/eco1
+ECO_LOGS    = build/flow/logs/asap7/$(TOP)/eco1
+ECO_ENV     = ECO_BASE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(PLATFORM)
+ECO_LIBERTY = $(foreach group,AO OA SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_211120.lib.gz)) \
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_[LR]VT_SS_nldm_220122.lib.gz) \
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_[LR]VT_SS_nldm_220123.lib)
+
+INPUTS_eco = $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc eco/nets.txt scripts/eco_nets \
+	flow/eco.tcl flow/libraries.tcl flow/recover_check.tcl tools/tools.mk
+
+.PHONY: eco eco-final
+
+eco: $(ECO_RESULTS)/7_eco.odb
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.gds
+
+# The nets that carry the joined terms, the change on the spares, and the
+# timing, leakage and Vt mix at each corner, before and after
+$(ECO_RESULTS)/7_eco.odb: $(STAMPS)/eco.sha
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	scripts/eco_nets --netlist $(RESULTS)/6_final.v --liberty $(ECO_LIBERTY) --targets eco/nets.txt \
+		--output $(ECO_RESULTS)/eco_nets.tcl > $(ECO_LOGS)/7_eco_nets.log 2>&1 \
+		|| { cat $(ECO_LOGS)/7_eco_nets.log; exit 1; }
+	$(ECO_ENV) $(LAYOUT_SESSION) flow/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/7_eco.log; rm -f $@; exit 1; }
+	for corner in slow fast typical; do \
+		RECOVER_CORNER=$$corner RECOVER_DESIGN=7_eco RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+			PLATFORM_DIR=$(PLATFORM) $(LAYOUT_SESSION) flow/recover_check.tcl > $(ECO_LOGS)/7_eco_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_LOGS)/7_eco_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	grep "^eco:" $(ECO_LOGS)/7_eco.log
+	paste $(foreach tag,TT SS FF,$(REPORTS)/5_4_recover_5_4_recover_$(tag).txt $(ECO_REPORTS)/5_4_recover_7_eco_$(tag).txt)
+
+# =============================================================================
+# Final database, parasitics and GDS of the ECO, as a flow variant
+# =============================================================================
+
+INPUTS_eco_final = $(ECO_RESULTS)/7_eco.odb $(RESULTS)/6_final.sdc $(LAYOUT_CONFIG) flow/final_prepare.tcl \
+	flow/final_timing.tcl flow/timing_summary.tcl scripts/check_gds_vt
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco_final.sha: $(ECO_RESULTS)/7_eco.odb
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_final.sha
+	cp $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(LAYOUT) FLOW_VARIANT=eco1 do-6_report
+	$(LAYOUT) FLOW_VARIANT=eco1 do-gds
+	scripts/check_gds_vt $@
+
+# =============================================================================
+# Hand-off views of the ECO
+# =============================================================================
+
+# The views of the final database, written by the same recipe as 1.1's
+ECO_VIEWS = build/views_eco1
+
+INPUTS_eco_views = $(ECO_RESULTS)/6_final.gds $(INPUTS_views)
+
+.PHONY: eco-views eco-view-check eco-abstract-check
+
+eco-views: $(ECO_VIEWS)/$(TOP).lef
+
+$(STAMPS)/eco_views.sha: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+
+$(ECO_VIEWS)/$(TOP).lef: $(STAMPS)/eco_views.sha
+	rm -f $@
+	$(MAKE) --no-print-directory -o $(RESULTS)/6_final.gds -o $(STAMPS)/views.sha \
+		RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) $@
+
+eco-view-check: eco-views
+	scripts/check_views --views $(ECO_VIEWS) --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM) \
+		--work build/view_check_eco1 --modes $(MODES) $(VIEW_CHECK_FLAGS)
+
+# The NIC top holds the 1.1 abstract: outline, pins and obstructions must
+# not move, so the two abstracts must be the same file
+eco-abstract-check: eco-views views
+	diff -u $(VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef
+	@echo "eco-abstract-check: the abstract of 1.2 equals that of 1.1"
+
+# =============================================================================
+# Project checks on the ECO database
+# =============================================================================
+
+ECO_SIMULATION = build/sim_checks_eco1
+
+.PHONY: eco-check-spares eco-equivalence eco-scan-shift eco-reset-check
+
+eco-check-spares: $(ECO_RESULTS)/6_final.gds
+	scripts/check_spares --platform $(PLATFORM) --def $(ECO_RESULTS)/6_final.def \
+		--netlist $(ECO_RESULTS)/6_final.v --used $(ECO_REPORTS)/eco_spares.txt
+
+# The final netlist of the ECO proved against the patched RTL
+eco-equivalence: $(ECO_RESULTS)/6_final.gds eco-sources
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_RESULTS)/6_final.v RTL_FILES="$(ECO_RTL)" \
+		EQCHECK_DIR=build/eq_eco1
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory scan-shift SIMULATION_NETLIST=$(ECO_RESULTS)/6_final.v SIMULATION_DIR=$(ECO_SIMULATION)
+
+eco-reset-check: $(ECO_RESULTS)/6_final.gds eco-sources
+	@$(MAKE) --no-print-directory reset-check SIMULATION_NETLIST=$(ECO_RESULTS)/6_final.v SIMULATION_DIR=$(ECO_SIMULATION) \
+		RTL_FILES="$(ECO_RTL)"
