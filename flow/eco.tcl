@@ -122,10 +122,10 @@ proc net_driver {net} {
 }
 
 # Of the nets proved to carry a term in a polarity, the earliest once
-# loaded that keeps 50 ps of setup slack on its own paths; failing that,
-# the one that keeps the most. A load 50 um away costs about 100 ps over
-# the driver's strength in x, more for each new load already taken.
-proc term_net {term polarity near} {
+# loaded that keeps a floor of setup slack on its own paths; failing that,
+# the one that keeps the most. A load 50 um away costs about 100 ps over the
+# driver's strength in x, more for each new load already taken.
+proc term_net {term polarity near floor} {
     set best ""
     set fallback ""
     foreach choice $::eco_net($term) {
@@ -138,17 +138,18 @@ proc term_net {term polarity near} {
         set far [expr {double([distance [driver_place $net] $near]) / $::dbu}]
         set taps [expr {[dict exists $::taps $name] ? [dict get $::taps $name] : 0}]
         set cost [expr {100.0 * (1 + $taps) / $strength * max($far, 20.0) / 50.0}]
-        if {$slack - $cost >= 50 && ($best eq "" || $arrival + $cost < [lindex $best 1])} {
+        if {$slack - $cost >= $floor && ($best eq "" || $arrival + $cost < [lindex $best 1])} {
             set best [list $net [expr {$arrival + $cost}]]
         }
         if {$fallback eq "" || $slack - $cost > [lindex $fallback 1]} {
             set fallback [list $net [expr {$slack - $cost}]]
         }
     }
-    if {$best eq "" && $fallback eq ""} {
+    set pick [expr {$best ne "" ? $best : $fallback}]
+    if {$pick eq ""} {
         error "eco: no net carries $term in polarity $polarity"
     }
-    set net [lindex [expr {$best ne "" ? $best : $fallback}] 0]
+    set net [lindex $pick 0]
     dict incr ::taps [$net getName]
     return $net
 }
@@ -325,7 +326,7 @@ set groups {
 }
 
 set places [dict create bit0 [centre $bit0_gate] rdata0 [centre $rdata0] rdata1 [centre $rdata1] rdata2 [centre $rdata2] \
-    stray [centre $stray] core [driver_place [term_net core 1 [centre $stray]]]]
+    stray [centre $stray] core [driver_place [$block findNet [lindex [lindex $eco_net(core) 0] 0]]]]
 
 # The nearest group that holds every function free
 proc nearest_group {functions near} {
@@ -370,7 +371,23 @@ foreach {term register polarity} [list stray $stray 0 excess0 $excess0 0 excess1
     lappend eco_net($term) [list [[pin_net $register QN] getName] $polarity]
 }
 
-set terms {csr_in_reset {csr_reset 1} delayed_qn {csr_delayed 0} write_now {write_now 1} not_enable {enable 0} not_stray {stray 0} not_excess0 {excess0 0} not_excess1 {excess1 0} enable {enable 1} not_word_id {word_id 0} not_word_status {word_status 0} keep {keep 1} core {core 1}}
+# Terms of 1.1 with the slack, in ps, that a tap must leave on their own
+# paths: 60 where copies abound, 30 for the write performed, whose copies
+# are late and whose early ones lie on the counters' paths
+set terms {
+    csr_in_reset    {csr_reset 1 60}
+    delayed_qn      {csr_delayed 0 60}
+    write_now       {write_now 1 30}
+    not_stray       {stray 0 60}
+    not_excess0     {excess0 0 60}
+    not_excess1     {excess1 0 60}
+    enable          {enable 1 60}
+    not_enable      {enable 0 60}
+    not_word_id     {word_id 0 60}
+    not_word_status {word_status 0 60}
+    keep            {keep 1 60}
+    core            {core 1 60}
+}
 
 # A pin leaves its net for another; dont_touch nets (the spares' ties) keep
 # their setting
@@ -414,8 +431,8 @@ foreach {name joins gates} $groups {
             if {[dict exists $terms $signal]} {
                 # A term takes one net in each group
                 if {![dict exists $group_terms $group,$signal]} {
-                    lassign [dict get $terms $signal] term polarity
-                    dict set group_terms $group,$signal [term_net $term $polarity [centre $spare]]
+                    lassign [dict get $terms $signal] term polarity floor
+                    dict set group_terms $group,$signal [term_net $term $polarity [centre $spare] $floor]
                 }
                 set net [dict get $group_terms $group,$signal]
             } else {
