@@ -923,3 +923,103 @@ Whether a fill names an idle MSHR must be decided      The fill is checked once,
 once, when it arrives.                                 transfer, and the result travels with it
                                                        (section 5.2).
 =====================================================  =====================================================
+
+------------------------------------
+16 Release 1.2 as a metal-only ECO
+------------------------------------
+
+Release 1.2 changes two registers (ID reads 0x4B520002, STATUS bit 2 is the
+sticky FABRIC_ERROR flag; see the interface, section 10). The base layers of
+release 1.1 are fixed, since the NIC top holds its database, so the change
+reaches the layout as a metal-only ECO on the spare cells of section 8 of
+the integration notes. The RTL, the reference model and the testbench of 1.2
+are the patches in ``eco/``, applied to copies in the build folder. The
+committed ``rtl/``, ``model/`` and ``tb/`` stay as in 1.1, and ``make``
+still builds the 1.1 database exactly.
+
+16.1 Terms of 1.1
+=================
+
+The ECO joins nets that carry the terms below. Synthesis gave them no
+names, so ``scripts/eco_nets`` finds them by function: every net of the 1.1
+final netlist is simulated on random values of the registers, the target's
+own registers take every combination, and a net that matches and depends on
+those registers alone is proved to carry the term over every assignment of
+its support. The terms are written in ``eco/nets.txt``.
+
+=================  ==============================================  ======
+Term               Function over the registers of 1.1              Copies
+=================  ==============================================  ======
+read enable        access performed, or either domain in reset     5
+``!word_id``       ``req_addr[11:2]`` not 0                        1
+word STATUS        ``req_addr[11:2]`` equal to 1, either polarity  2
+write performed    access performed with ``req_write``             11
+CSR reset          the CSR reset synchronizer's output             7
+delayed CSR reset  its one-cycle copy                              2
+core reset         ``core_rst_n``                                  54
+counters' hold     ``core_rst_n`` and no counter clear             10
+stray fill         ``count_pulse[6]``                              5
+excess credits     ``excess_step[0]``, ``excess_step[1]``          3, 7
+=================  ==============================================  ======
+
+Where a term has several copies, the ECO taps the one that arrives first
+once the new load is counted (about 100 ps for a load 50 um away, over the
+driver's strength) while its own paths keep 60 ps of setup slack, 30 ps for
+the write performed, whose early copies lie on the counters' paths. A net
+that is a port is never tapped.
+
+16.2 Read path
+==============
+
+The read register's data inputs of bits 0 to 2 have 34 to 55 ps of setup
+slack at SS in 1.1, and the nearest spare group is over 40 um away, so no
+gate goes in series with them. Each bit's last gate is an OAI whose first
+group ORs the register's own QN with the load enable, and whose second group
+is low when the bit is to read 1.
+
+- ID bit 0 reads 0: the OR gate ahead of the last gate (OR4, on its ``B``
+  pin) takes, in place of its input with the most slack, that input ORed
+  with the decoded ID word. The input is already high for a write, a reset
+  or an idle cycle, so the next state changes only on a read of ID.
+- ID bit 1 reads 1: both pins of the first group take
+  ``AO22(QN, !enable, enable, keep)``, where ``keep`` is low on a read of
+  ID (enable high, no write performed, no reset, the ID word). The group is
+  then QN while the enable is low, as before, and low on a read of ID.
+- STATUS bit 2 reads the flag: the same, with ``keep`` low on a read of
+  STATUS while the flag is set.
+
+16.3 Flag
+=========
+
+The flag's register is the spare flip-flop of the group chosen below. Its
+clock pin was already on a ``clk`` leaf, so the clock tree is unchanged, and
+it updates at every edge, which equals the RTL's ``clk`` register. Its data
+input is ``AO22(flag, keep, fabric, core)``: the flag holds while no clear
+acts and the core is out of reset (``keep``, the counters' own hold term),
+and it sets when STRAY_FILLS or EXCESS_CREDITS counts outside a core reset.
+A clear with a count at the same edge leaves it set. The register's QN
+joins the ``clk`` chain hop that it lengthens least: its ``SI`` takes the
+net of the hop's first flop, the hop's second flop takes its ``QN``, and its
+``SE`` joins the second flop's enable net.
+
+16.4 Spare cells used
+=====================
+
+``flow/eco.tcl`` takes each group of functions from the nearest spare group
+that holds all of them free, measured from the cells that the group joins.
+The register block lies at x = 55 to 62 um between the macro columns, where
+no group stands, so the nearest groups stand 40 to 50 um away, on the rows
+at y = 105, 135 and 165 um. The mapping of the final database is listed
+below (``build/flow/reports/asap7/kagu_rau/eco1/eco_spares.txt``).
+
+============  =======================================  ===========================================  ===========================================
+Group         Cells used                               Function                                     Joins
+============  =======================================  ===========================================  ===========================================
+``spare_21``  aoi22, nor2, inv, nand2, or2, mux2, buf  ID bit 1, and no reset for the STATUS group  last gate of read bit 1
+``spare_17``  inv, or2                                 ID bit 0                                     OR4 of read bit 0
+``spare_20``  nor2, nand2, or2, inv, mux2              STATUS bit 2                                 last gate of read bit 2
+``spare_09``  flop, inv, or2, nor2, nand2, mux2        the flag, its count and next state           stray fill register, read bit 2, core reset
+============  =======================================  ===========================================  ===========================================
+
+Twenty cells of four groups are used. The other 24 groups are whole, and
+the four used groups keep their other cells tied.

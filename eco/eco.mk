@@ -65,7 +65,10 @@ $(STAMPS)/eco.sha: $(RESULTS)/6_final.gds
 
 # The nets that carry the joined terms, the change on the spares, and the
 # timing, leakage and Vt mix at each corner, before and after
+# The target goes first, so that a run stopped half way leaves none behind
+# a stamp that is already new
 $(ECO_RESULTS)/7_eco.odb: $(STAMPS)/eco.sha
+	rm -f $@
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	scripts/eco_nets --netlist $(RESULTS)/6_final.v --liberty $(ECO_LIBERTY) --targets eco/nets.txt \
 		--output $(ECO_RESULTS)/eco_nets.tcl > $(ECO_LOGS)/7_eco_nets.log 2>&1 \
@@ -92,6 +95,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(STAMPS)/eco_final.sha: $(ECO_RESULTS)/7_eco.odb
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_final.sha
+	rm -f $@
 	cp $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
@@ -103,7 +107,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_final.sha
 # Hand-off views of the ECO
 # =============================================================================
 
-# The views of the final database, written by the same recipe as 1.1's
+# The views of the final database, written by the same recipe as 1.1's in
+# a make of its own, which sees the ECO's results as its results and must
+# not take this rule for that recipe
 ECO_VIEWS = build/views_eco1
 
 INPUTS_eco_views = $(ECO_RESULTS)/6_final.gds $(INPUTS_views)
@@ -117,7 +123,7 @@ $(STAMPS)/eco_views.sha: $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 $(ECO_VIEWS)/$(TOP).lef: $(STAMPS)/eco_views.sha
 	rm -f $@
 	$(MAKE) --no-print-directory -o $(RESULTS)/6_final.gds -o $(STAMPS)/views.sha \
-		RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) $@
+		RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) ECO_VIEWS=$(ECO_VIEWS).unused $@
 
 eco-view-check: eco-views
 	scripts/check_views --views $(ECO_VIEWS) --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM) \
@@ -141,14 +147,15 @@ eco-check-spares: $(ECO_RESULTS)/6_final.gds
 	scripts/check_spares --platform $(PLATFORM) --def $(ECO_RESULTS)/6_final.def \
 		--netlist $(ECO_RESULTS)/6_final.v --used $(ECO_REPORTS)/eco_spares.txt
 
-# The final netlist of the ECO proved against the patched RTL
-eco-equivalence: $(ECO_RESULTS)/6_final.gds eco-sources
+# The final netlist of the ECO proved against the patched RTL through the
+# patched RTL synthesized afresh, which pairs with it register by register
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/$(TOP).v eco-sources
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_RESULTS)/6_final.v RTL_FILES="$(ECO_RTL)" \
-		EQCHECK_DIR=build/eq_eco1
+		EQCHECK_VIA=$(ECO_SYNTH)/$(TOP).v EQCHECK_DIR=build/eq_eco1
 
 eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory scan-shift SIMULATION_NETLIST=$(ECO_RESULTS)/6_final.v SIMULATION_DIR=$(ECO_SIMULATION)
 
 eco-reset-check: $(ECO_RESULTS)/6_final.gds eco-sources
 	@$(MAKE) --no-print-directory reset-check SIMULATION_NETLIST=$(ECO_RESULTS)/6_final.v SIMULATION_DIR=$(ECO_SIMULATION) \
-		RTL_FILES="$(ECO_RTL)"
+		RTL_FILES="$(ECO_RTL)" RESET_CHECK_ID=4b520002

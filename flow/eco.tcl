@@ -134,6 +134,9 @@ proc term_net {term polarity near floor} {
             continue
         }
         set net [$::block findNet $name]
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
         lassign [net_driver $net] arrival slack strength
         set far [expr {double([distance [driver_place $net] $near]) / $::dbu}]
         set taps [expr {[dict exists $::taps $name] ? [dict get $::taps $name] : 0}]
@@ -292,8 +295,9 @@ lassign [hold_group $rdata2] last2 bit2_pin bit2_partner bit2_enable
 #   hold2   = AO22(QN, disable, enable, keep2)      STATUS bit 2 reads the flag
 #
 #   flag    = INV(flag QN)
-#   calm    = AND2(!stray, !excess0)
-#   fabric  = NAND2(calm, !excess1)                 STRAY_FILLS or EXCESS_CREDITS counts
+#   counted = OR2(stray, excess0)
+#   quiet   = NOR2(counted, excess1)
+#   fabric  = NAND2(quiet, quiet)                   STRAY_FILLS or EXCESS_CREDITS counts
 #   next    = AO22(flag, keep, fabric, core)        keep = core and no clear
 set groups {
     id     {rdata1} {
@@ -319,8 +323,9 @@ set groups {
     flag   {stray rdata2 core} {
         flop  eco_flag_qn   {}
         inv   eco_flag      {A eco_flag_qn}
-        and2  eco_calm      {A not_stray    B not_excess0}
-        nand2 eco_fabric    {A eco_calm     B not_excess1}
+        or2   eco_counted   {A stray        B excess0}
+        nor2  eco_quiet     {A eco_counted  B excess1}
+        nand2 eco_fabric    {A eco_quiet    B eco_quiet}
         mux2  eco_flag_next {A1 eco_flag    A2 keep          B1 eco_fabric   B2 core}
     }
 }
@@ -362,7 +367,9 @@ proc signal_net {signal} {
     return [dict get $::signals $signal]
 }
 
-
+dict set signals bit0_input [$bit0_pin getNet]
+dict set signals rdata1_qn  [pin_net $rdata1 QN]
+dict set signals rdata2_qn  [pin_net $rdata2 QN]
 
 # The registers' own QN outputs join their copies, in the polarity of each
 # term
@@ -378,9 +385,9 @@ set terms {
     csr_in_reset    {csr_reset 1 60}
     delayed_qn      {csr_delayed 0 60}
     write_now       {write_now 1 30}
-    not_stray       {stray 0 60}
-    not_excess0     {excess0 0 60}
-    not_excess1     {excess1 0 60}
+    stray           {stray 1 60}
+    excess0         {excess0 1 60}
+    excess1         {excess1 1 60}
     enable          {enable 1 60}
     not_enable      {enable 0 60}
     not_word_id     {word_id 0 60}
@@ -393,6 +400,7 @@ set terms {
 # their setting
 set touched {}
 proc move_pin {iterm net} {
+    lappend ::touched [$net getName]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend ::touched [$old getName]
@@ -529,22 +537,26 @@ puts "eco: [llength $mapping] spare cells used"
 # Routes of the changed nets
 # =============================================================================
 
-# Every net on a used spare, and the tie nets that the spares left, is
-# routed again; no other wire moves
-foreach name [dict keys $used] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend touched [$net getName]
-        }
-    }
-}
-lappend touched [[[$chain_sink findITerm SI] getNet] getName]
+# Every net whose pins changed is routed again, the tie nets that the
+# spares left among them; no other wire moves. Each new or changed net must
+# have one driver and a load.
 set rerouted {}
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
+    }
+    set drivers 0
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers + [llength [$net getBTerms]] == 0 || ($drivers == 1 && $loads == 0 && ![string match spare_*_low $name])} {
+        error "eco: net $name has $drivers drivers and $loads loads"
     }
     lappend rerouted $name
     if {[$net getWire] ne "NULL"} {
