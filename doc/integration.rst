@@ -558,3 +558,82 @@ a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
 clock. It passed on the placed and final DEF and on the final netlist of
 run ``signoff-release-2``.
+
+---------------
+9 Release 1.2
+---------------
+
+Release 1.2 is a metal-only ECO on the final database of release 1.1. Every
+cell of 1.1, filler and tap included, keeps its master and its place, and
+the change takes 20 spare cells of four groups and 44 rerouted nets (run
+``eco-1``, the ECO stage on the rebuilt 1.1 database). The mapping and its
+reasons are given in section 16 of Kagu-RAU Specification.
+
+9.1 Register changes
+====================
+
+Two registers read differently in 1.2, as listed below. Every other
+register, port, link rule, latency and throughput figure is that of 1.1.
+
+==========  ======  =========================================  =======================
+Register    Offset  Release 1.2                                Release 1.1 and earlier
+==========  ======  =========================================  =======================
+ID          0x000   0x4B520002                                 0x4B520001
+STATUS      0x004   bit 2 FABRIC_ERROR, sticky (RO, reset 0)   bit 2 reads 0
+==========  ======  =========================================  =======================
+
+FABRIC_ERROR sets when STRAY_FILLS or EXCESS_CREDITS counts and clears with
+a COUNTER_CLEAR write or a core reset. A CSR reset alone leaves it as it is
+(Kagu-RAU Interface, section 10).
+
+9.2 What the top sees
+=====================
+
+The abstract of 1.2 is the same file as that of 1.1 (``make
+eco-abstract-check`` compares the two byte for byte and passed in run
+``eco-checks-1``), so outline, pins and obstructions are unchanged and the
+NIC top's floorplan stands. The spare flip-flop that holds the flag joins
+scan chain 6, which grows from 1,169 to 1,170 flip-flops, so a load of the
+longest chain takes 1,170 cycles; the shift simulation of the final
+netlist passed all 16 chains and 17,628 flip-flops (run ``eco-checks-1``).
+``make eco-views`` writes the views of the ECO database into
+``build/views_eco1/``, with the same files as section 7, and the view check
+passed its 13 items on them (run ``eco-checks-1``).
+
+9.3 Spares used and left
+========================
+
+The spare cells that 1.2 uses are listed below by group and cell.
+
+============  =======================================  ======================================
+Group         Cells                                    Function
+============  =======================================  ======================================
+``spare_21``  aoi22, nor2, inv, nand2, or2, mux2, buf  ID bit 1, and no reset for STATUS
+``spare_17``  inv, or2                                 ID bit 0
+``spare_20``  nor2, nand2, or2, inv, mux2              STATUS bit 2
+``spare_09``  flop, inv, or2, nor2, nand2, mux2        FABRIC_ERROR, its count and next state
+============  =======================================  ======================================
+
+The 288 spare cells left are listed below by function. The other 24 groups
+are whole, the cells left in the four used groups stay tied to their
+group's tie cell, and every tie cell still ties its group. ``make
+eco-check-spares`` counts the 20 cells in use with the logic, checks that
+each of them is connected, and checks every other spare as in section 8.3;
+it passed in run ``eco-checks-1``.
+
+==========  =====  =====
+Function    Used   Left
+==========  =====  =====
+``inv``     4      24
+``or2``     4      24
+``nand2``   3      25
+``nor2``    3      25
+``mux2``    3      25
+``aoi22``   1      27
+``buf``     1      27
+``flop``    1      27
+``and2``    0      28
+``xor2``    0      28
+``tielo``   0      28
+Total       20     288
+==========  =====  =====
