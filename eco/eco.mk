@@ -159,3 +159,17 @@ eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 eco-reset-check: $(ECO_RESULTS)/6_final.gds eco-sources
 	@$(MAKE) --no-print-directory reset-check SIMULATION_NETLIST=$(ECO_RESULTS)/6_final.v SIMULATION_DIR=$(ECO_SIMULATION) \
 		RTL_FILES="$(ECO_RTL)" RESET_CHECK_ID=4b520002
+
+# =============================================================================
+# DRC windows of the rerouted nets
+# =============================================================================
+
+# The windows that the ECO's rerouted nets cross, and which of them the
+# sign-off run in ECO_SIGNOFF_OUT judged
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco1
+
+.PHONY: eco-windows
+
+eco-windows: $(ECO_RESULTS)/6_final.gds
+	scripts/eco_windows --def $(ECO_RESULTS)/6_final.def --nets $(ECO_REPORTS)/eco_nets_rerouted.txt \
+		--drc $(ECO_SIGNOFF_OUT)/drc --python $(or $(PYTHON_EXE),python3)
