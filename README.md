@@ -141,13 +141,19 @@ The following are known and stay open:
   parasitics read back from SPEF, as sign-off reads them. The recovery stage
   can't add hold buffers, so it only keeps what routing left.
 - The integration runs (`route-int-2`, `record-1.1`) were made on a build
-  folder that kept an older floorplan, so the release run's clean build
-  differs from them, and their figures (+34.1 ps setup, +9.3 ps hold) are
-  not those of release 1.1.
+  folder that kept an older floorplan, so their figures (+34.1 ps setup,
+  +9.3 ps hold) are not those of release 1.1. The cause was the setup
+  margin of `flow/config_route.mk`, which the floorplan's repair reads and
+  its stamp did not cover; the stamp covers it now, and a clean build still
+  gives the 1.1 final DEF (`runs/traces-1.1.rst`).
 - Clock skew at the registers grew from 27.3 to 42.3 ps at SS, with the mean
-  insertion from 328.0 to 343.2 ps. The setup repair after the tree, now
-  aiming at 40 ps, moves register clocks for slack, which is the likely
-  cause. It was not traced further.
+  insertion from 328.0 to 343.2 ps. The growth comes from the SRAM leaf step
+  of the clock tree stage, whose feed buffers hang on the bank 1 clock gate,
+  not from the repairs; the 27 ps between the `u_tag` way 3 SRAM and its
+  capturing register is the derate on two long, separate branches, and the
+  path lost its slack when placement moved the LRU registers east
+  (`runs/traces-1.1.rst`). A later base layout would change the SRAM feeds
+  and keep the LRU registers by the tag column; 1.1 keeps its tree.
 - Global routing leaves 53 gcell edges one track over the adjusted capacity,
   against 7 for release 1.0, all with free tracks, and detailed routing
   ends with no violation.
@@ -194,8 +200,8 @@ copies it to `build/platform` without any SLVT cell.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the bad-input cases that need no build, bench, coverage and mutants through `signoff`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, the spare check, and equivalence of the routed netlist with the RTL |
-| `make signoff` | the GDS and views from a clean checkout, the whole `signoff` run, then the project's own checks: feed points, route check, spare check, equivalence of the routed and the final netlist, scan shift, four-state reset, Vt and implementation reports, the view check and the bad-input cases on the built database; it fails if any step fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives the release run |
+| `make ci` | the test command: the bad-input cases that need no build, bench, coverage and mutants through `signoff`, lock, design and bench of the ECO configuration `kagu_rau_eco1`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, the spare check, and equivalence of the routed netlist with the RTL |
+| `make signoff` | the GDS and views of 1.1 and of the ECO of 1.2 from a clean checkout, the whole `signoff` run of `kagu_rau`, then the project's own checks: feed points, route check, spare check, equivalence of the routed and the final netlist, scan shift, four-state reset, Vt and implementation reports, the view check and the bad-input cases on the built database; then the whole run of `kagu_rau_eco1` and the ECO's own checks; it fails if any step fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives the release run |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
 | `make route gds` | clock trees, scan chains in tree order, global and detailed routing, the recovery stage, the final database and the GDS |
 | `make recover` | the Vt swap and downsizing by slack on the routed database, with its setup, hold and leakage check (`5_4_recover.odb`) |
@@ -212,6 +218,11 @@ copies it to `build/platform` without any SLVT cell.
 | `make reset-check` | the final netlist and the RTL from unknown state through both resets, then through each reset alone with register reads running; every control output must be known, and a domain's valid and ready outputs 0 while it is in reset |
 | `make floorplan-picture` | the labelled floorplan of the final database in `build/flow/floorplan.png`, drawn by OpenROAD's viewer and ImageMagick (`magick`); it fails if a macro or the keep-out is missing |
 | `make implementation-report` | the Vt report of the final netlist and GDS, utilization, and insertion delay and skew of both trees at each corner, in `build/report` |
+| `make eco-sources` | the RTL, model and testbench of release 1.2: copies with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco eco-final` | the metal-only ECO of 1.2 on the 1.1 final database (terms by `scripts/eco_nets`, spares by `flow/eco.tcl`, incremental route, checks at each corner), then its final database and GDS as the flow variant `eco1` |
+| `make eco-views`, `make eco-view-check`, `make eco-abstract-check` | the views of the ECO in `build/views_eco1`, their check, and the abstract compared with that of 1.1 |
+| `make eco-check-spares`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-reset-check` | the own checks on the ECO database: the spares in use counted with the logic and the rest tied, equivalence with the patched RTL, scan shift, reset check |
+| `make eco-windows` | the DRC windows that the ECO's rerouted nets cross, and which of them the sign-off run in `ECO_SIGNOFF_OUT` judged |
 | `make -C model` | the two protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
