@@ -172,4 +172,4 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco1
 
 eco-windows: $(ECO_RESULTS)/6_final.gds
 	scripts/eco_windows --def $(ECO_RESULTS)/6_final.def --nets $(ECO_REPORTS)/eco_nets_rerouted.txt \
-		--drc $(ECO_SIGNOFF_OUT)/drc --python $(or $(PYTHON_EXE),python3)
+		--drc $(ECO_SIGNOFF_OUT)/drc
