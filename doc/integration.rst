@@ -8,7 +8,8 @@ SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
 half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
-This datasheet describes release 1.1. Its figures come from the release run
+This datasheet describes release 1.1, and in section 9 the metal-only ECO
+of release 1.2 on its database. The figures of sections 1 to 8 come from the release run
 ``signoff-release-2``, which built the block from a clean checkout, and from
 the project's own reports on that run's final database. The release run
 ``signoff-release-3`` on the release commit built the same final DEF from a
