@@ -609,10 +609,10 @@ The spare cells that 1.2 uses are listed below by group and cell.
 ============  =======================================  ======================================
 Group         Cells                                    Function
 ============  =======================================  ======================================
-``spare_21``  aoi22, nor2, inv, nand2, or2, mux2, buf  ID bit 1, and no reset for STATUS
+``spare_21``  aoi22, nor2, nand2, or2, mux2, buf       ID bit 1, and no reset for STATUS
 ``spare_17``  inv, or2                                 ID bit 0
 ``spare_20``  nor2, nand2, or2, inv, mux2              STATUS bit 2
-``spare_09``  flop, inv, or2, nor2, nand2, mux2        FABRIC_ERROR, its count and next state
+``spare_09``  flop, inv, buf, or2, nor2, nand2, mux2   FABRIC_ERROR, its count and next state
 ============  =======================================  ======================================
 
 The 288 spare cells left are listed below by function. The other 24 groups
@@ -625,13 +625,13 @@ it passed in run ``eco-checks-1``.
 ==========  =====  =====
 Function    Used   Left
 ==========  =====  =====
-``inv``     4      24
+``inv``     3      25
 ``or2``     4      24
 ``nand2``   3      25
 ``nor2``    3      25
 ``mux2``    3      25
 ``aoi22``   1      27
-``buf``     1      27
+``buf``     2      26
 ``flop``    1      27
 ``and2``    0      28
 ``xor2``    0      28

@@ -981,7 +981,8 @@ is low when the bit is to read 1.
   pin) takes, in place of its input with the most slack, that input ORed
   with the decoded ID word. The input is already high for a write, a reset
   or an idle cycle, so the next state changes only on a read of ID.
-- ID bit 1 reads 1: both pins of the first group take
+- ID bit 1 reads 1 (the decoded ID word comes from the bit 0 group, so
+  that the weak decoder drives one new load only): both pins of the first group take
   ``AO22(QN, !enable, enable, keep)``, where ``keep`` is low on a read of
   ID (enable high, no write performed, no reset, the ID word). The group is
   then QN while the enable is low, as before, and low on a read of ID.
@@ -997,10 +998,13 @@ it updates at every edge, which equals the RTL's ``clk`` register. Its data
 input is ``AO22(flag, keep, fabric, core)``: the flag holds while no clear
 acts and the core is out of reset (``keep``, the counters' own hold term),
 and it sets when STRAY_FILLS or EXCESS_CREDITS counts outside a core reset.
-A clear with a count at the same edge leaves it set. The register's QN
-joins the ``clk`` chain hop that it lengthens least: its ``SI`` takes the
-net of the hop's first flop, the hop's second flop takes its ``QN``, and its
-``SE`` joins the second flop's enable net.
+A clear with a count at the same edge leaves it set. The register joins
+the ``clk`` chain hop that it lengthens least: its ``SI`` takes the net of
+the hop's first flop, the hop's second flop takes its ``QN`` through the
+group's buffer, and its ``SE`` joins the second flop's enable net. The same
+buffer drives the flag to the STATUS group, since the flip-flop's own
+output, with those two far loads, broke the 320 ps slew limit at SS in run
+``signoff-eco-2``.
 
 16.4 Spare cells used
 =====================
@@ -1015,10 +1019,10 @@ below (``build/flow/reports/asap7/kagu_rau/eco1/eco_spares.txt``).
 ============  =======================================  ===========================================  ===========================================
 Group         Cells used                               Function                                     Joins
 ============  =======================================  ===========================================  ===========================================
-``spare_21``  aoi22, nor2, inv, nand2, or2, mux2, buf  ID bit 1, and no reset for the STATUS group  last gate of read bit 1
+``spare_21``  aoi22, nor2, nand2, or2, mux2, buf       ID bit 1, and no reset for the STATUS group  last gate of read bit 1
 ``spare_17``  inv, or2                                 ID bit 0                                     OR4 of read bit 0
 ``spare_20``  nor2, nand2, or2, inv, mux2              STATUS bit 2                                 last gate of read bit 2
-``spare_09``  flop, inv, or2, nor2, nand2, mux2        the flag, its count and next state           stray fill register, read bit 2, core reset
+``spare_09``  flop, inv, buf, or2, nor2, nand2, mux2   the flag, its count and next state           stray fill register, read bit 2, core reset
 ============  =======================================  ===========================================  ===========================================
 
 Twenty cells of four groups are used. The other 24 groups are whole, and

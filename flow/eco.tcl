@@ -282,19 +282,19 @@ lassign [hold_group $rdata2] last2 bit2_pin bit2_partner bit2_enable
 #
 #   settled = AOI22(core, !csr_delayed, 0, 0)
 #   calm    = NOR2(settled, csr_in_reset)           no reset
-#   id_word = INV(!word_id)
-#   other   = NAND2(calm, id_word)
+#   other   = NAND2(calm, id_word)                  id_word from the bit 0 group
 #   keep1   = OR2(other, write_now)                 low on a read of ID
 #   hold1   = AO22(QN, !enable, enable, keep1)      ID bit 1 reads 1
 #   calm_cp = BUF(calm)                             for the STATUS group
 #
-#   shown   = NOR2(!word_status, flag QN)           STATUS addressed with the flag set
+#   shown   = NOR2(!word_status, flag_far)          STATUS addressed with the flag set
 #   other   = NAND2(calm_cp, shown)
 #   keep2   = OR2(other, write_now)                 low on a read of STATUS with the flag set
 #   disable = INV(enable)
 #   hold2   = AO22(QN, disable, enable, keep2)      STATUS bit 2 reads the flag
 #
 #   flag    = INV(flag QN)
+#   far     = BUF(flag QN)                          the far loads: STATUS, the scan chain
 #   counted = OR2(stray, excess0)
 #   quiet   = NOR2(counted, excess1)
 #   fabric  = NAND2(quiet, quiet)                   STRAY_FILLS or EXCESS_CREDITS counts
@@ -303,8 +303,7 @@ set groups {
     id     {rdata1} {
         aoi22 eco_settled   {A1 core        A2 delayed_qn}
         nor2  eco_calm_read {A eco_settled  B csr_in_reset}
-        inv   eco_id_live   {A not_word_id}
-        nand2 eco_id_other  {A eco_calm_read B eco_id_live}
+        nand2 eco_id_other  {A eco_calm_read B eco_id_word}
         or2   eco_id_keep   {A eco_id_other B write_now}
         mux2  eco_id_hold   {A1 rdata1_qn   A2 not_enable    B1 enable       B2 eco_id_keep}
         buf   eco_calm_copy {A eco_calm_read}
@@ -314,7 +313,7 @@ set groups {
         or2   eco_id_force0 {A bit0_input   B eco_id_word}
     }
     status {rdata2} {
-        nor2  eco_shown     {A not_word_status B eco_flag_qn}
+        nor2  eco_shown     {A not_word_status B eco_flag_far}
         nand2 eco_status_other {A eco_calm_copy B eco_shown}
         or2   eco_status_keep {A eco_status_other B write_now}
         inv   eco_status_enable_n {A enable}
@@ -323,6 +322,7 @@ set groups {
     flag   {stray rdata2 core} {
         flop  eco_flag_qn   {}
         inv   eco_flag      {A eco_flag_qn}
+        buf   eco_flag_far  {A eco_flag_qn}
         or2   eco_counted   {A stray        B excess0}
         nor2  eco_quiet     {A eco_counted  B excess1}
         nand2 eco_fabric    {A eco_quiet    B eco_quiet}
@@ -509,7 +509,7 @@ set hop_net [[$chain_sink findITerm SI] getNet]
 set enable_net [[$chain_sink findITerm SE] getNet]
 move_pin [$flag_flop findITerm SI] $hop_net
 move_pin [$flag_flop findITerm SE] $enable_net
-move_pin [$chain_sink findITerm SI] [signal_net eco_flag_qn]
+move_pin [$chain_sink findITerm SI] [signal_net eco_flag_far]
 puts [format "eco: scan hop %s -> %s -> %s, %.1f um longer" [$chain_source getName] [$flag_flop getName] \
     [$chain_sink getName] [expr {double($cost) / $dbu}]]
 

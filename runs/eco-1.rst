@@ -12,8 +12,10 @@ beside the 1.1 build, which stays as it was.
 1 Runs
 ======
 
-The runs are listed below. All ran on this machine from commit ``dcf8176``
-and the ECO-only commits after it, which leave the 1.1 flow as it is.
+The runs are listed below. All ran on this machine; ``eco-1`` and
+``signoff-eco-2`` from commit ``dcf8176``, ``eco-2`` and the runs on its
+database from the commit that records them. The commits after ``dcf8176``
+change the ECO and the documents only, and leave the 1.1 flow as it is.
 
 =======================  ==============================================================================
 Run                      What it did
@@ -27,7 +29,13 @@ Run                      What it did
                          reset check, view check
 ``tb-bench-4``,          the testbench patch: bench, coverage and mutants of ``kagu_rau_eco1`` on the
 ``tb-bench-5``           patched RTL and bench
-``signoff-eco-2``        ``signoff run signoff/kagu_rau_eco1.toml --record`` on the ECO database
+``signoff-eco-2``        ``signoff run signoff/kagu_rau_eco1.toml --record`` on the ECO database of
+                         ``eco-1``: SIGNOFF FAIL on the slew of two nets alone (below)
+``eco-2``                ``make eco eco-final`` again with the slew fix: the flag's far loads on a spare
+                         buffer, the ID decoder tapped once
+``eco-checks-2``         equivalence, spare check and scan shift on the database of ``eco-2``
+``signoff-eco-3``        ``signoff run --only bench,size,placement,slack,electrical,frozen,routing,goals``
+                         on the database of ``eco-2``
 =======================  ==============================================================================
 
 2 The change on the spares
@@ -68,3 +76,76 @@ Standard-cell leakage at TT                         19.802 uW         19.801 uW
 Nets routed again                                   \-                44
 Router violations after the incremental route       \-                0
 ==================================================  ================  ================
+
+3 DRC windows
+=============
+
+Sign-off's DRC judges a draw of a fifth of the die's 630 windows (30 x 21,
+9.745 x 9.951 um). ``make eco-windows`` placed the 126 windows that
+``signoff-eco-2`` judged on that grid and read the wires of the 44 rerouted
+nets from the ECO's final DEF: the nets cross 69 windows, and the run
+judged 18 of them, with no marker beyond the stock rules. The release run
+of 1.2 was not made, so no release draw is known yet. The 18 windows are
+listed below (column, row; x and y in um).
+
+===========  ===============  ===============  =================================================
+Window       x                y                Rerouted nets in it
+===========  ===============  ===============  =================================================
+6, 7         58.47 - 68.22    69.66 - 79.61    ``eco_flag_qn``, a core reset copy
+6, 8         58.47 - 68.22    79.61 - 89.56    ``eco_flag_qn``
+6, 9         58.47 - 68.22    89.56 - 99.51    ``eco_flag_qn``, a core reset copy
+7, 9         68.22 - 77.96    89.56 - 99.51    a core reset copy
+6, 10        58.47 - 68.22    99.51 - 109.47   ``eco_flag_qn``, a core reset copy
+8, 10        77.96 - 87.71    99.51 - 109.47   a core reset copy
+5, 11        48.73 - 58.47    109.47 - 119.42  a core reset copy
+6, 11        58.47 - 68.22    109.47 - 119.42  ``eco_flag_qn``, a core reset copy
+7, 11        68.22 - 77.96    109.47 - 119.42  the counters' hold, stray and excess copies
+6, 12        58.47 - 68.22    119.42 - 129.37  ``eco_flag_qn``, the counters' hold
+5, 13        48.73 - 58.47    129.37 - 139.32  ``!word_status``, the write performed, hold
+8, 13        77.96 - 87.71    129.37 - 139.32  the OR4 input of ID bit 0
+9, 13        87.71 - 97.45    129.37 - 139.32  the OR4 input of ID bit 0
+10, 14       97.45 - 107.20   139.32 - 149.27  ``!word_id``, ``eco_id_force0``
+5, 15        48.73 - 58.47    149.27 - 159.22  a stray copy, a core reset copy
+10, 15       97.45 - 107.20   149.27 - 159.22  ``!word_id``
+5, 16        48.73 - 58.47    159.22 - 169.17  read bit 1's QN, ``eco_status_hold`` and others
+10, 17       97.45 - 107.20   169.17 - 179.13  the read enable and its complement, a CSR reset copy
+===========  ===============  ===============  =================================================
+
+The windows of the four used groups (10,16; 1,16; 7,10; and 10,13 of group
+17) were not in the draw. The other 51 crossed windows were not judged by
+the deck. The router's own check after the incremental route found no
+violation on the whole design (run ``eco-1``).
+
+4 Sign-off
+==========
+
+The whole run ``signoff-eco-2`` on the database of ``eco-1`` gave::
+
+    FAIL  electrical   slew/func/SS, slew/shift/SS: 6 pins over; worst spare_20_nor2/B 0.3743 ns (at most 0.32)
+    PASS  frozen       base_layers, clock_tree, pins, pin_order, outline, ports, layer/M8, M9, V7, V8: 0 changes
+    PASS  goals        9 of 9 items passed (cells_added, _removed, _moved, _resized 0; setup 0.021079 ns, hold 0.008066 ns)
+    PASS  equiv        17637 of 17637 registers' next states proved equal to the synthesised netlist
+    PASS  drc          3 of 3 items passed (126 windows, 0 markers beyond the stock rules)
+    figures: ... wire_length_um=1.1768e+06 power_mw=226.66 setup_slack_ns=0.021079 hold_slack_ns=0.008066 ...
+    SIGNOFF FAIL kagu_rau_eco1 (not signed off): 28 passed; failed: electrical; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+Every other check passed, the bench, coverage, mutants, the gate-level
+runs of both netlists, the RTL check of the ECO netlist against the
+patched RTL, the crossings, the timing audits (exceptions, constrained,
+clocks, sdc), LVS, IR drop and power among them. The record was written,
+not compared, since the configuration had none. Sign-off's frozen check
+counts 60 nets whose wires differ from 1.1's, against the 44 that the
+stage routed again; the difference, wires of neighbouring nets that the
+incremental router moved, was not traced.
+
+The slew fault lies on two nets of the ECO: the flag register's ``QN``
+(an SDFHx1 driving the STATUS group at x = 12 um and the next flop of scan
+chain 6 at the far end of a 150 um net) at 368 to 374 ps, and the ID
+decoder's output (an OR4x1 of 1.1) with two new loads at 321 to 322 ps,
+against the 320 ps limit at SS. Run ``eco-2`` puts the flag's far loads on
+the flag group's spare buffer and takes the decoded ID word for bit 1 from
+the bit 0 group's inverter, so that the decoder drives one new load. The
+stage's own extraction then gives +25.8 ps of setup into ID bit 1 (the
+extra hop) and +25.80 ps worst setup at SS, with hold at FF unchanged at
++12.15 ps.

@@ -42,6 +42,19 @@ empty. Two aims of the recovery work are missed and stay open: worst setup
 Figures that rest on the typical-only SRAM views or the specification's
 macro power are estimates.
 
+**Release 1.2 (metal-only ECO on 1.1) is built and checked, not yet
+released.** ID reads 0x4B520002 and STATUS bit 2 is the sticky
+FABRIC_ERROR flag, made on 20 spare cells of four groups with 44 nets
+routed again and no cell added, removed, moved or resized (run `eco-1`,
+`runs/eco-1.rst`). Its sign-off configuration `kagu_rau_eco1`, with the
+frozen table and the ECO's goals, was run on the ECO database
+(`signoff-eco-2`, SIGNOFF_ECO2_VERDICT), and every own check of the ECO
+passed (`eco-checks-1`): equivalence with the patched RTL through its fresh
+synthesis, spare check, scan shift (chain 6 now 1,170 flops), reset check,
+view check, and an abstract byte-equal to that of 1.1. The release run of
+1.2 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, both
+configurations) has not been made, so 1.2 has no release commit yet.
+
 ## Releases
 
 Each release hands the following to chip integration:
@@ -55,13 +68,15 @@ Each release hands the following to chip integration:
 | Specification and interface | `doc/specification.rst`, `doc/interface.rst` |
 | Sign-off configuration, limits and run records | `signoff/`, `runs/` |
 
-The two releases are listed below. Both are built from the same RTL, outline,
-pins, keep-out, limits and testbench.
+The releases are listed below. All are built from the same RTL, outline,
+pins, keep-out, limits and testbench; 1.2 adds the patches of `eco/` and its
+ECO on the 1.1 database.
 
 | Release | Commit | Release run | What it closed |
 |---|---|---|---|
 | 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout, outline goal, views, datasheet |
 | 1.1 | `ec57e7f` | `signoff-release-3`, SIGNOFF PASS (29 passed); the same layout as `signoff-release-2` on `05538be` | area and power recovery from the frozen RTL: scan chains in clock-tree order, earlier SRAM clock taps, spare cells, Vt and size recovery after routing, bad-input cases of the own checks |
+| 1.2 | not released (candidate on `main`) | none yet; `signoff-eco-2` on the ECO database | metal-only ECO on the 1.1 database: ID 0x4B520002 and STATUS.FABRIC_ERROR on spare cells |
 
 Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 `runs/release-1.1.rst`).
