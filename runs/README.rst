@@ -61,6 +61,14 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``recovery-1.1``        05538be   power report     \-        \-        \-         \-                \-              79,071 cells, 226.66 mW    ``release-1.1.rst``
 ``record-1.1b``         05538be   sign-off, part   +21.1     0         +8.9       \-                \-              release build figures      ``release-1.1.rst``
 ``signoff-release-3``   ec57e7f   SIGNOFF PASS     +21.1     0         +8.9       53 over reserve   0 beyond stock  29 passed, own checks      ``release-1.1.rst``
+``base-figures-1``      dcf8176   sign-off, part   +21.1     0         +8.9       \-                \-              1.1 rebuilt, same DEF      ``eco-1.rst``
+``tb-bench-5``          698353c+  testbench        \-        \-        \-         \-                \-              27/30, 19/20 (ECO)         ``eco-1.rst``
+``eco-1``               dcf8176   ECO, GDS         +29.95    0         +12.15     \-                0               20 spares, 44 nets         ``eco-1.rst``
+``signoff-eco-2``       dcf8176   sign-off, whole  +21.1     0         +8.1       \-                0 beyond stock  slew fail, 2 nets          ``eco-1.rst``
+``eco-2``               9a7c054   ECO, GDS         +25.80    0         +12.15     \-                0               20 spares, 44 nets         ``eco-1.rst``
+``signoff-eco-3``       9a7c054   sign-off, part   +21.1     0         +9.7       \-                \-              8 checks pass              ``eco-1.rst``
+``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``
+``trace-fix``           20521ac+  GDS              \-        \-        \-         \-                \-              1.1 DEF e462a1c1           ``traces-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

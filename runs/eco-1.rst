@@ -14,7 +14,7 @@ beside the 1.1 build, which stays as it was.
 
 The runs are listed below. All ran on this machine; ``eco-1`` and
 ``signoff-eco-2`` from commit ``dcf8176``, ``eco-2`` and the runs on its
-database from the commit that records them. The commits after ``dcf8176``
+database from commit ``9a7c054``. The commits after ``dcf8176``
 change the ECO and the documents only, and leave the 1.1 flow as it is.
 
 =======================  ==============================================================================
@@ -149,3 +149,58 @@ the bit 0 group's inverter, so that the decoder drives one new load. The
 stage's own extraction then gives +25.8 ps of setup into ID bit 1 (the
 extra hop) and +25.80 ps worst setup at SS, with hold at FF unchanged at
 +12.15 ps.
+
+The partial run ``signoff-eco-3`` on the database of ``eco-2`` passed
+every check that it ran (bench, size, placement, slack, electrical,
+frozen, routing and goals; the worst slew at SS is now 289.8 ps on a
+cell of 1.1), and the equivalence, spare check and scan shift passed on
+that database (``eco-checks-2``). The whole run and the release run of
+1.2 were not made on it.
+
+5 Before and after
+==================
+
+Release 1.1 against 1.2 is listed below: 1.1 from ``signoff-release-3``
+and ``base-figures-1`` (``signoff run --only slack,routing,power,ir`` on
+the rebuilt 1.1 database, the same DEF), 1.2 from ``signoff-eco-3`` (the
+layout of ``eco-2``) and, where that run did not measure, ``signoff-eco-2``
+(the layout of ``eco-1``, which differs in two nets).
+
+===============================================  ====================  ====================
+Figure                                           1.1                   1.2
+===============================================  ====================  ====================
+Worst setup, ``func`` SS, TT, FF (ps)            +21.06, +164.9,       +21.08, +165.2,
+                                                 +233.2                +234.0
+Worst hold, ``func`` SS, TT, FF (ps)             +34.50, +21.07,       +34.50, +21.07,
+                                                 +8.87                 +9.71
+Worst setup, ``shift`` SS, TT, FF (ps)           +708.0, +771.6,       +707.9, +771.6,
+                                                 +804.9                +804.9
+Worst hold, ``shift`` SS, TT, FF (ps)            +34.50, +21.07,       +34.50, +21.07,
+                                                 +8.87                 +9.71
+Setup into ID bits 0 and 1, STATUS bit 2, SS     +34.4, +40.7, +55.1   +32.0, +25.8, +50.8
+(stage's own extraction, ps)
+Setup into the flag's register, SS (ps)          (spare, tied)         +196.6
+Worst slew at SS                                 \-                    289.8 ps (limit 320)
+Wire length                                      1,175,520 um          1,176,804 um (``signoff-eco-2``)
+Total power at TT, workload (estimate)           226.66 mW             226.66 mW (``signoff-eco-2``)
+Static IR drop, VDD and VSS                      1.42%, 1.35%          1.42%, 1.35% (``signoff-eco-2``)
+DRC windows judged, markers beyond stock         126, 0                126, 0 (``signoff-eco-2``)
+Cells added, removed, moved, resized             \-                    0, 0, 0, 0
+Nets rerouted                                    \-                    44 by the stage; 60 changed wires
+                                                                       in sign-off's count (``signoff-eco-2``)
+===============================================  ====================  ====================
+
+The goals of the ECO hold: setup and hold within 5 ps of 1.1's or better
+(+21.08 ps against +21.06 ps, +9.71 ps against +8.87 ps), and no cell
+added, removed, moved or resized.
+
+6 Not done
+==========
+
+The release run of 1.2 (``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, both configurations and every own check) was not made, and
+the whole sign-off run was made only on the database of ``eco-1``; the fix
+of ``eco-2`` was checked by the partial run and the own checks above. The
+record of ``kagu_rau_eco1`` in ``runs/signoff.csv`` holds the figures of
+``signoff-eco-2``. The reset check and the view check ran on the database
+of ``eco-1`` only (``eco-checks-1``).

@@ -48,8 +48,12 @@ FABRIC_ERROR flag, made on 20 spare cells of four groups with 44 nets
 routed again and no cell added, removed, moved or resized (run `eco-1`,
 `runs/eco-1.rst`). Its sign-off configuration `kagu_rau_eco1`, with the
 frozen table and the ECO's goals, was run on the ECO database
-(`signoff-eco-2`, SIGNOFF_ECO2_VERDICT), and every own check of the ECO
-passed (`eco-checks-1`): equivalence with the patched RTL through its fresh
+(`signoff-eco-2`): it failed the electrical check alone, on the slew of two
+nets of the ECO at SS, which run `eco-2` fixed with a spare buffer, and the
+partial run `signoff-eco-3` on that layout passed slack, electrical,
+frozen, routing and goals. Every own check of the ECO passed on the layout
+of `eco-1` (`eco-checks-1`), and equivalence, spare check and scan shift
+again on that of `eco-2` (`eco-checks-2`): equivalence with the patched RTL through its fresh
 synthesis, spare check, scan shift (chain 6 now 1,170 flops), reset check,
 view check, and an abstract byte-equal to that of 1.1. The release run of
 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, both
@@ -92,6 +96,18 @@ Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 | Worst setup, worst hold (sign-off, all modes and corners) | +47.1 ps, +13.2 ps | +21.1 ps, +8.9 ps |
 | `clk` skew at the registers, SS | 27.3 ps | 42.3 ps |
 
+Release 1.2 against 1.1 is listed below (`runs/eco-1.rst`; 1.2 from
+`signoff-eco-3` on the layout of `eco-2`, or `signoff-eco-2` where named).
+
+| Figure | 1.1 (`signoff-release-3`) | 1.2 |
+|---|---|---|
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals) |
+| Spare cells used, nets rerouted | | 20 of 308 in 4 groups; 44 nets (60 changed wires in `signoff-eco-2`'s count) |
+| Worst setup, worst hold (sign-off, all modes and corners) | +21.06 ps, +8.87 ps | +21.08 ps, +9.71 ps (goals: within 5 ps) |
+| Worst slew at SS | | 289.8 ps against 320 |
+| Wire length, power at TT, IR drop VDD/VSS | 1,175,520 um, 226.66 mW, 1.42%/1.35% | 1,176,804 um, 226.66 mW, 1.42%/1.35% (`signoff-eco-2`) |
+| Abstract (outline, pins, obstructions) | | the same file as 1.1's (`eco-checks-1`) |
+
 ## Targets
 
 Each measured figure names the run that gave it (`runs/README.rst`). The
@@ -129,7 +145,14 @@ was measured.
 | Forwarding and coalescer loops close | +33.2 ps and +30.1 ps, LVT 5.2% and 11.4% of their cells (42.1% and 59.8% in 1.0) | yes |
 | Spare cells, one group per about 30 x 30 um | 28 groups of 11 cells, checked by `make check-spares` | yes |
 
-The records of the last runs are `runs/release-1.1.rst` (release 1.1 against
+At 1.2 (the layout of `eco-2` on `main`, not yet released) the targets
+above stand as in 1.1, with worst setup +21.08 ps and worst hold +9.71 ps
+(`signoff-eco-3`), 16 chains of 17,628 flops shifting through
+(`eco-checks-2`), and the views and their check as in 1.1
+(`eco-checks-1`).
+
+The records of the last runs are `runs/eco-1.rst` (release 1.2),
+`runs/traces-1.1.rst`, `runs/release-1.1.rst` (release 1.1 against
 1.0), `runs/baseline-1.0.rst`, `runs/scan-order.rst`, `runs/clock-hold.rst`,
 `runs/spares.rst`, `runs/power-recovery.rst`, and for release 1.0
 `runs/closure.rst` and `runs/timing-classes.rst`.
@@ -137,6 +160,19 @@ The records of the last runs are `runs/release-1.1.rst` (release 1.1 against
 ## Weaknesses and what was not checked
 
 The following are known and stay open:
+
+- Release 1.2 has no release run yet: the whole sign-off run of
+  `kagu_rau_eco1` was made on the layout of `eco-1`, which failed the slew
+  limit on two ECO nets, and the fixed layout of `eco-2` passed a partial
+  run and the equivalence, spare and scan checks, but not yet the whole
+  run, the reset check or the view check. `make signoff
+  SIGNOFF_FLAGS=--release` on a clean checkout of the commit that holds
+  these records is the next step.
+- Sign-off's DRC judged 18 of the 69 windows that the ECO's rerouted nets
+  cross, none of the four used spare groups among them (`runs/eco-1.rst`);
+  the router's own check found no violation over the whole design.
+- The ECO's stage routed 44 nets again, and sign-off counts 60 nets whose
+  wires changed; the difference was not traced.
 
 - Worst setup at sign-off is +21.1 ps, 3.9 ps short of the 25 ps that the
   recovery work aimed for, on the `u_tag` SRAM output paths into the
