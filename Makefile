@@ -359,9 +359,15 @@ bumps-check: $(RESULTS)/6_final.gds
 	scripts/bump_sources $(RESULTS)/6_final.def build/bumps.toml
 	diff -u $(BUMPS) build/bumps.toml
 
-# The whole sign-off and the project's own checks, of 1.1 and then of the
-# ECO of 1.2. Every step runs even after a failure, so one call measures
-# every open item, and the target fails at the end if any of them failed.
+# The whole sign-off and the project's own checks, of 1.1 and of the ECO of
+# 1.2. The two configurations run side by side, each with SIGNOFF_JOBS jobs
+# and its own log in build/signoff, while the own checks run; each log is
+# printed when its run ends. Every step runs even after a failure, so one call
+# measures every open item, and the target fails at the end if any of them
+# failed. With --record in SIGNOFF_FLAGS the ECO's run starts when the base
+# run has ended, so that the two never write runs/signoff.csv at once. The
+# DRC windows of the ECO's rerouted nets are listed from the ECO run's drc
+# reports once it has ended.
 OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check implementation-report view-check \
 	cases-database
 ECO_OWN_CHECKS = eco-check-spares eco-equivalence eco-scan-shift eco-reset-check eco-view-check eco-abstract-check
@@ -372,20 +378,22 @@ ECO_SIGNOFF_CONFIG = signoff/kagu_rau_eco1.toml
 
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef eco-sources $(ECO_SYNTH)/$(TOP).v $(ECO_RESULTS)/6_final.gds \
 		$(ECO_VIEWS)/$(TOP).lef
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	@failed=""; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) \
+		>build/signoff/$(TOP).log 2>&1 & base=$$!; \
+	(case " $(SIGNOFF_FLAGS) " in *" --record "*) while kill -0 $$base 2>/dev/null; do sleep 30; done;; esac; \
+	 signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1) \
+		>build/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 \
-		|| failed="$$failed signoff-eco1"; \
-	for check in $(ECO_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	wait $$base || failed="$$failed signoff"; cat build/signoff/$(TOP).log; \
+	wait $$eco || failed="$$failed signoff-eco1"; cat build/signoff/$(TOP)_eco1.log; \
+	$(MAKE) --no-print-directory eco-windows || failed="$$failed eco-windows"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be
 # committed after a change that moves them
-SIGNOFF_JOBS  ?= 8
+SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=

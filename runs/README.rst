@@ -67,6 +67,8 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``signoff-eco-2``       dcf8176   sign-off, whole  +21.1     0         +8.1       \-                0 beyond stock  slew fail, 2 nets          ``eco-1.rst``
 ``eco-2``               9a7c054   ECO, GDS         +25.80    0         +12.15     \-                0               20 spares, 44 nets         ``eco-1.rst``
 ``signoff-eco-3``       9a7c054   sign-off, part   +21.1     0         +9.7       \-                \-              8 checks pass              ``eco-1.rst``
+``record-eco-2``        3ee2ce9   sign-off, part   +21.1     0         +9.7       \-                \-              eco1 record anew           ``eco-1.rst``
+``eco-checks-3``        3ee2ce9   own checks       \-        \-        \-         \-                \-              reset, views, abstract     ``eco-1.rst``
 ``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``
 ``trace-fix``           20521ac+  GDS              \-        \-        \-         \-                \-              1.1 DEF e462a1c1           ``traces-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================

@@ -36,6 +36,11 @@ Run                      What it did
 ``eco-checks-2``         equivalence, spare check and scan shift on the database of ``eco-2``
 ``signoff-eco-3``        ``signoff run --only bench,size,placement,slack,electrical,frozen,routing,goals``
                          on the database of ``eco-2``
+``record-eco-2``         ``signoff run --only size,bench,placement,slack,power,routing,frozen,goals
+                         --record`` on the database of ``eco-2``: the record of ``kagu_rau_eco1`` in
+                         ``runs/signoff.csv`` anew (hold +9.707 ps, setup +21.076 ps), 8 passed
+``eco-checks-3``         reset check, view check (13 of 13) and abstract comparison on the database of
+                         ``eco-2``: each passed
 =======================  ==============================================================================
 
 2 The change on the spares
@@ -200,7 +205,7 @@ added, removed, moved or resized.
 The release run of 1.2 (``make signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, both configurations and every own check) was not made, and
 the whole sign-off run was made only on the database of ``eco-1``; the fix
-of ``eco-2`` was checked by the partial run and the own checks above. The
+of ``eco-2`` was checked by the partial runs and the own checks above. The
 record of ``kagu_rau_eco1`` in ``runs/signoff.csv`` holds the figures of
-``signoff-eco-2``. The reset check and the view check ran on the database
-of ``eco-1`` only (``eco-checks-1``).
+``record-eco-2`` where that run measured them, and those of
+``signoff-eco-2`` for the exceptions, which it did not run.

@@ -23,11 +23,11 @@ kagu_rau_eco1,core_area_um2,58949.4
 kagu_rau_eco1,die_area_um2,61096.6
 kagu_rau_eco1,excepted_endpoints,8
 kagu_rau_eco1,exceptions,10
-kagu_rau_eco1,hold_slack_ns,0.008066
+kagu_rau_eco1,hold_slack_ns,0.009707
 kagu_rau_eco1,max_delays_ns,0.888889
 kagu_rau_eco1,period_ns,0.888889
 kagu_rau_eco1,power_mw,226.658
-kagu_rau_eco1,setup_slack_ns,0.021079
+kagu_rau_eco1,setup_slack_ns,0.021076
 kagu_rau_eco1,synth_cells,63762
 kagu_rau_eco1,timed_endpoints,78236
-kagu_rau_eco1,wire_length_um,1.1768e+06
+kagu_rau_eco1,wire_length_um,1.17681e+06

@@ -52,10 +52,11 @@ frozen table and the ECO's goals, was run on the ECO database
 nets of the ECO at SS, which run `eco-2` fixed with a spare buffer, and the
 partial run `signoff-eco-3` on that layout passed slack, electrical,
 frozen, routing and goals. Every own check of the ECO passed on the layout
-of `eco-1` (`eco-checks-1`), and equivalence, spare check and scan shift
-again on that of `eco-2` (`eco-checks-2`): equivalence with the patched RTL through its fresh
+of `eco-1` (`eco-checks-1`), and again on that of `eco-2` (`eco-checks-2`,
+`eco-checks-3`): equivalence with the patched RTL through its fresh
 synthesis, spare check, scan shift (chain 6 now 1,170 flops), reset check,
-view check, and an abstract byte-equal to that of 1.1. The release run of
+view check, and an abstract byte-equal to that of 1.1. The record of
+`kagu_rau_eco1` was written anew on the layout of `eco-2` (`record-eco-2`). The release run of
 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, both
 configurations) has not been made, so 1.2 has no release commit yet.
 
@@ -164,8 +165,7 @@ The following are known and stay open:
 - Release 1.2 has no release run yet: the whole sign-off run of
   `kagu_rau_eco1` was made on the layout of `eco-1`, which failed the slew
   limit on two ECO nets, and the fixed layout of `eco-2` passed a partial
-  run and the equivalence, spare and scan checks, but not yet the whole
-  run, the reset check or the view check. `make signoff
+  run and every own check, but not yet the whole run. `make signoff
   SIGNOFF_FLAGS=--release` on a clean checkout of the commit that holds
   these records is the next step.
 - Sign-off's DRC judged 18 of the 69 windows that the ECO's rerouted nets
@@ -252,7 +252,7 @@ copies it to `build/platform` without any SLVT cell.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: the bad-input cases that need no build, bench, coverage and mutants through `signoff`, lock, design and bench of the ECO configuration `kagu_rau_eco1`, the flow at full size through detailed routing, the early sign-off check on the placed design, the floorplan and scan check, the route check against `tb/pending`, the spare check, and equivalence of the routed netlist with the RTL |
-| `make signoff` | the GDS and views of 1.1 and of the ECO of 1.2 from a clean checkout, the whole `signoff` run of `kagu_rau`, then the project's own checks: feed points, route check, spare check, equivalence of the routed and the final netlist, scan shift, four-state reset, Vt and implementation reports, the view check and the bad-input cases on the built database; then the whole run of `kagu_rau_eco1` and the ECO's own checks; it fails if any step fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives the release run |
+| `make signoff` | the GDS and views of 1.1 and of the ECO of 1.2 from a clean checkout, then the whole `signoff` runs of `kagu_rau` and `kagu_rau_eco1` side by side (`SIGNOFF_JOBS` = 6 jobs each, logs in `build/signoff/NAME.log`, printed as each ends) while the project's own checks run: feed points, route check, spare check, equivalence of the routed and the final netlist, scan shift, four-state reset, Vt and implementation reports, the view check and the bad-input cases on the built database, then the ECO's own checks; last, the DRC windows that the ECO's rerouted nets cross, from the ECO run's drc reports; it fails if any step fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (the ECO's run then starts after the base run), and `SIGNOFF_FLAGS=--release` gives the release run |
 | `make place` | synthesis, floorplan, grid and placement in `build/flow` |
 | `make route gds` | clock trees, scan chains in tree order, global and detailed routing, the recovery stage, the final database and the GDS |
 | `make recover` | the Vt swap and downsizing by slack on the routed database, with its setup, hold and leakage check (`5_4_recover.odb`) |
