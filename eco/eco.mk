@@ -173,3 +173,11 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco1
 eco-windows: $(ECO_RESULTS)/6_final.gds
 	scripts/eco_windows --def $(ECO_RESULTS)/6_final.def --nets $(ECO_REPORTS)/eco_nets_rerouted.txt \
 		--drc $(ECO_SIGNOFF_OUT)/drc
+
+# The nets whose pins or wires differ between the final DEFs of 1.1 and of
+# the ECO, against the nets that the stage routed again
+.PHONY: eco-net-diff
+
+eco-net-diff: $(ECO_RESULTS)/6_final.gds
+	scripts/def_net_diff $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+		--expected $(ECO_REPORTS)/eco_nets_rerouted.txt

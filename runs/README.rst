@@ -69,6 +69,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``signoff-eco-3``       9a7c054   sign-off, part   +21.1     0         +9.7       \-                \-              8 checks pass              ``eco-1.rst``
 ``record-eco-2``        3ee2ce9   sign-off, part   +21.1     0         +9.7       \-                \-              eco1 record anew           ``eco-1.rst``
 ``eco-checks-3``        3ee2ce9   own checks       \-        \-        \-         \-                \-              reset, views, abstract     ``eco-1.rst``
+``net-diff-2``          e0ae484+  net report       \-        \-        \-         \-                \-              48 nets differ, 4 moved    ``eco-1.rst``
 ``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``
 ``trace-fix``           20521ac+  GDS              \-        \-        \-         \-                \-              1.1 DEF e462a1c1           ``traces-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================

@@ -41,6 +41,8 @@ Run                      What it did
                          ``runs/signoff.csv`` anew (hold +9.707 ps, setup +21.076 ps), 8 passed
 ``eco-checks-3``         reset check, view check (13 of 13) and abstract comparison on the database of
                          ``eco-2``: each passed
+``net-diff-2``           ``make eco-net-diff`` on the databases of 1.1 and ``eco-2``: 82,393 nets before,
+                         82,413 after, 20 added, 28 differ, 4 of them not routed by the stage
 =======================  ==============================================================================
 
 2 The change on the spares
@@ -141,8 +143,15 @@ patched RTL, the crossings, the timing audits (exceptions, constrained,
 clocks, sdc), LVS, IR drop and power among them. The record was written,
 not compared, since the configuration had none. Sign-off's frozen check
 counts 60 nets whose wires differ from 1.1's, against the 44 that the
-stage routed again; the difference, wires of neighbouring nets that the
-incremental router moved, was not traced.
+stage routed again; on that layout the difference was not traced net by
+net. On the layout of ``eco-2`` sign-off counts 48 (``signoff-eco-3``), and
+``make eco-net-diff`` (``scripts/def_net_diff``, run ``net-diff-2``), which
+compares the NETS sections of the two final DEFs net by net, finds the 44
+nets of the stage (20 new, 24 with new pins and wires) and four more,
+``_000166_``, ``_032793_``, ``_042632_`` and ``net15669``, whose pins are
+unchanged and whose wires the detailed router moved at x = 56 to 58 um,
+y = 128 to 145 um, where wires of five of the ECO's nets (``net10390``,
+``net6875``, ``net22243``, ``net1815``, ``_032644_``) run past them.
 
 The slew fault lies on two nets of the ECO: the flag register's ``QN``
 (an SDFHx1 driving the STATUS group at x = 12 um and the next flop of scan

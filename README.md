@@ -171,8 +171,11 @@ The following are known and stay open:
 - Sign-off's DRC judged 18 of the 69 windows that the ECO's rerouted nets
   cross, none of the four used spare groups among them (`runs/eco-1.rst`);
   the router's own check found no violation over the whole design.
-- The ECO's stage routed 44 nets again, and sign-off counts 60 nets whose
-  wires changed; the difference was not traced.
+- The ECO's stage routed 44 nets again, and sign-off counts 48 nets whose
+  wires changed on the layout of `eco-2`: the other four are neighbours
+  whose wires the detailed router moved, with their pins unchanged
+  (`make eco-net-diff`, `runs/eco-1.rst`). The 60 of the earlier layout of
+  `eco-1` were not traced net by net.
 
 - Worst setup at sign-off is +21.1 ps, 3.9 ps short of the 25 ps that the
   recovery work aimed for, on the `u_tag` SRAM output paths into the
@@ -273,7 +276,7 @@ copies it to `build/platform` without any SLVT cell.
 | `make eco eco-final` | the metal-only ECO of 1.2 on the 1.1 final database (terms by `scripts/eco_nets`, spares by `flow/eco.tcl`, incremental route, checks at each corner), then its final database and GDS as the flow variant `eco1` |
 | `make eco-views`, `make eco-view-check`, `make eco-abstract-check` | the views of the ECO in `build/views_eco1`, their check, and the abstract compared with that of 1.1 |
 | `make eco-check-spares`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-reset-check` | the own checks on the ECO database: the spares in use counted with the logic and the rest tied, equivalence with the patched RTL, scan shift, reset check |
-| `make eco-windows` | the DRC windows that the ECO's rerouted nets cross, and which of them the sign-off run in `ECO_SIGNOFF_OUT` judged |
+| `make eco-windows`, `make eco-net-diff` | the DRC windows that the ECO's rerouted nets cross and which of them a sign-off run judged (`ECO_SIGNOFF_OUT`, by default that of `make signoff`); the nets whose pins or wires differ between the final DEFs of 1.1 and of the ECO, against those that the stage routed again |
 | `make -C model` | the two protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
