@@ -181,3 +181,20 @@ eco-windows: $(ECO_RESULTS)/6_final.gds
 eco-net-diff: $(ECO_RESULTS)/6_final.gds
 	scripts/def_net_diff $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
 		--expected $(ECO_REPORTS)/eco_nets_rerouted.txt
+
+# The picture of the ECO's rerouted nets (yellow) and used spare groups
+# (green) over the west half of the die, drawn by OpenROAD's viewer and made
+# smaller by ImageMagick (magick) for doc/images
+ECO_PICTURE_AREA   = 0 60 115 190
+ECO_PICTURE_GROUPS = spare_09 spare_17 spare_20 spare_21
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	rm -f build/flow/eco1_nets.png
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def NETS=$(ECO_REPORTS)/eco_nets_rerouted.txt \
+		PLATFORM_DIR=$(PLATFORM) AREA="$(ECO_PICTURE_AREA)" GROUPS="$(ECO_PICTURE_GROUPS)" \
+		IMAGE=build/flow/eco1_nets_full.png openroad -no_init -exit flow/eco_picture.tcl \
+		> build/flow/eco1_picture.log 2>&1 || { tail -15 build/flow/eco1_picture.log; exit 1; }
+	test -s build/flow/eco1_nets_full.png
+	magick build/flow/eco1_nets_full.png -resize 920x -colors 64 build/flow/eco1_nets.png
