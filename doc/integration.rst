@@ -9,7 +9,9 @@ half that rate), two active-low resets and 16 scan chains. The ports and
 their behaviour are specified in Kagu-RAU Interface.
 
 This datasheet describes release 1.1, and in section 9 the metal-only ECO
-of release 1.2 on its database. The figures of sections 1 to 8 come from the release run
+of release 1.2 on its database, which changes wires only and leaves the
+figures of sections 1 to 8 as they are except where section 9 says. The
+figures of sections 1 to 8 come from the release run
 ``signoff-release-2``, which built the block from a clean checkout, and from
 the project's own reports on that run's final database. The release run
 ``signoff-release-3`` on the release commit built the same final DEF from a
@@ -566,9 +568,15 @@ run ``signoff-release-2``.
 
 Release 1.2 is a metal-only ECO on the final database of release 1.1. Every
 cell of 1.1, filler and tap included, keeps its master and its place, and
-the change takes 20 spare cells of four groups and 44 rerouted nets (run
-``eco-1``, the ECO stage on the rebuilt 1.1 database). The mapping and its
-reasons are given in section 16 of Kagu-RAU Specification.
+the change takes 20 spare cells of four groups and 44 rerouted nets (the
+ECO stage on the rebuilt 1.1 database). The mapping and its reasons are
+given in section 16 of Kagu-RAU Specification. The figures of this section
+come from the release run ``signoff-release-4``, which built 1.1 and the
+ECO from a clean checkout of the release commit ``1889cf2`` and signed off
+both (SIGNOFF PASS for ``kagu_rau`` and ``kagu_rau_eco1``, every project
+check passing). Worst setup is +21.08 ps and worst hold +9.71 ps over
+every mode and corner (1.1: +21.06 ps and +8.87 ps); power, IR drop and
+the slew and DRC figures are those of 1.1.
 
 9.1 Register changes
 ====================
@@ -592,14 +600,15 @@ a COUNTER_CLEAR write or a core reset. A CSR reset alone leaves it as it is
 
 The abstract of 1.2 is the same file as that of 1.1 (``make
 eco-abstract-check`` compares the two byte for byte and passed in run
-``eco-checks-1``), so outline, pins and obstructions are unchanged and the
+``signoff-release-4``), so outline, pins and obstructions are unchanged and the
 NIC top's floorplan stands. The spare flip-flop that holds the flag joins
 scan chain 6, which grows from 1,169 to 1,170 flip-flops, so a load of the
 longest chain takes 1,170 cycles; the shift simulation of the final
-netlist passed all 16 chains and 17,628 flip-flops (run ``eco-checks-1``).
+netlist passed all 16 chains and 17,628 flip-flops (run ``signoff-release-4``).
 ``make eco-views`` writes the views of the ECO database into
 ``build/views_eco1/``, with the same files as section 7, and the view check
-passed its 13 items on them (run ``eco-checks-1``).
+passed its 13 items on them, the models within 2.48 ps of flat timing
+(run ``signoff-release-4``).
 
 9.3 Spares used and left
 ========================
@@ -620,7 +629,7 @@ are whole, the cells left in the four used groups stay tied to their
 group's tie cell, and every tie cell still ties its group. ``make
 eco-check-spares`` counts the 20 cells in use with the logic, checks that
 each of them is connected, and checks every other spare as in section 8.3;
-it passed in run ``eco-checks-1``.
+it passed in run ``signoff-release-4``.
 
 ==========  =====  =====
 Function    Used   Left

@@ -70,6 +70,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``record-eco-2``        3ee2ce9   sign-off, part   +21.1     0         +9.7       \-                \-              eco1 record anew           ``eco-1.rst``
 ``eco-checks-3``        3ee2ce9   own checks       \-        \-        \-         \-                \-              reset, views, abstract     ``eco-1.rst``
 ``net-diff-2``          e0ae484+  net report       \-        \-        \-         \-                \-              48 nets differ, 4 moved    ``eco-1.rst``
+``signoff-release-4``   1889cf2   SIGNOFF PASS     +21.1     0         +9.7       \-                0 beyond stock  both configurations        ``eco-1.rst``
 ``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``
 ``trace-fix``           20521ac+  GDS              \-        \-        \-         \-                \-              1.1 DEF e462a1c1           ``traces-1.1.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================

@@ -14,8 +14,10 @@ beside the 1.1 build, which stays as it was.
 
 The runs are listed below. All ran on this machine; ``eco-1`` and
 ``signoff-eco-2`` from commit ``dcf8176``, ``eco-2`` and the runs on its
-database from commit ``9a7c054``. The commits after ``dcf8176``
-change the ECO and the documents only, and leave the 1.1 flow as it is.
+database from commit ``9a7c054``, and the release run ``signoff-release-4``
+from a clean checkout of commit ``1889cf2``. The commits after ``dcf8176``
+change the ECO, the sign-off target and the documents only, and leave the
+1.1 flow as it is.
 
 =======================  ==============================================================================
 Run                      What it did
@@ -43,6 +45,9 @@ Run                      What it did
                          ``eco-2``: each passed
 ``net-diff-2``           ``make eco-net-diff`` on the databases of 1.1 and ``eco-2``: 82,393 nets before,
                          82,413 after, 20 added, 28 differ, 4 of them not routed by the stage
+``signoff-release-4``    ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1889cf2``
+                         with an empty build folder and home: 1.1 and the ECO built from the RTL, both
+                         configurations SIGNOFF PASS, every own check passed (section 4)
 =======================  ==============================================================================
 
 2 The change on the spares
@@ -84,44 +89,57 @@ Nets routed again                                   \-                44
 Router violations after the incremental route       \-                0
 ==================================================  ================  ================
 
+The picture ``doc/images/kagu_rau_eco1_nets.png`` (``make eco-picture`` on
+the final DEF of ``eco-2``, the same file as the release build's) shows the
+44 nets in yellow and the four used groups in green, over x = 0 to 115 um
+and y = 60 to 190 um.
+
 3 DRC windows
 =============
 
 Sign-off's DRC judges a draw of a fifth of the die's 630 windows (30 x 21,
-9.745 x 9.951 um). ``make eco-windows`` placed the 126 windows that
-``signoff-eco-2`` judged on that grid and read the wires of the 44 rerouted
-nets from the ECO's final DEF: the nets cross 69 windows, and the run
-judged 18 of them, with no marker beyond the stock rules. The release run
-of 1.2 was not made, so no release draw is known yet. The 18 windows are
-listed below (column, row; x and y in um).
+9.745 x 9.951 um). At the end of the release run ``signoff-release-4``,
+``make eco-windows`` placed the 126 windows that the run's ``kagu_rau_eco1``
+check judged on that grid and read the wires of the 44 rerouted nets from
+the ECO's final DEF: the nets cross 70 windows, and the run judged 18 of
+them, with no marker beyond the stock rules in any judged window. The 18
+are listed below (column, row; x and y in um; the clip's name in the run's
+drc folder). The nets that the tool names are those of the final netlist:
+``eco_*`` nets are the ECO's own, the others nets of 1.1 that it joins.
 
-===========  ===============  ===============  =================================================
-Window       x                y                Rerouted nets in it
-===========  ===============  ===============  =================================================
-6, 7         58.47 - 68.22    69.66 - 79.61    ``eco_flag_qn``, a core reset copy
-6, 8         58.47 - 68.22    79.61 - 89.56    ``eco_flag_qn``
-6, 9         58.47 - 68.22    89.56 - 99.51    ``eco_flag_qn``, a core reset copy
-7, 9         68.22 - 77.96    89.56 - 99.51    a core reset copy
-6, 10        58.47 - 68.22    99.51 - 109.47   ``eco_flag_qn``, a core reset copy
-8, 10        77.96 - 87.71    99.51 - 109.47   a core reset copy
-5, 11        48.73 - 58.47    109.47 - 119.42  a core reset copy
-6, 11        58.47 - 68.22    109.47 - 119.42  ``eco_flag_qn``, a core reset copy
-7, 11        68.22 - 77.96    109.47 - 119.42  the counters' hold, stray and excess copies
-6, 12        58.47 - 68.22    119.42 - 129.37  ``eco_flag_qn``, the counters' hold
-5, 13        48.73 - 58.47    129.37 - 139.32  ``!word_status``, the write performed, hold
-8, 13        77.96 - 87.71    129.37 - 139.32  the OR4 input of ID bit 0
-9, 13        87.71 - 97.45    129.37 - 139.32  the OR4 input of ID bit 0
-10, 14       97.45 - 107.20   139.32 - 149.27  ``!word_id``, ``eco_id_force0``
-5, 15        48.73 - 58.47    149.27 - 159.22  a stray copy, a core reset copy
-10, 15       97.45 - 107.20   149.27 - 159.22  ``!word_id``
-5, 16        48.73 - 58.47    159.22 - 169.17  read bit 1's QN, ``eco_status_hold`` and others
-10, 17       97.45 - 107.20   169.17 - 179.13  the read enable and its complement, a CSR reset copy
-===========  ===============  ===============  =================================================
+===========  ===============  ===============  =========  =============================================================================
+Window       x                y                Clip       Rerouted nets in it
+===========  ===============  ===============  =========  =============================================================================
+6, 7         58.47 - 68.22    69.66 - 79.61    window89   ``eco_flag_far``, ``net21606``
+6, 8         58.47 - 68.22    79.61 - 89.56    window59   ``eco_flag_far``, ``net21606``
+6, 9         58.47 - 68.22    89.56 - 99.51    window5    ``eco_flag_far``, ``net22243``
+7, 9         68.22 - 77.96    89.56 - 99.51    window36   ``net21606``
+6, 10        58.47 - 68.22    99.51 - 109.47   window0    ``eco_flag_far``, ``net22243``
+8, 10        77.96 - 87.71    99.51 - 109.47   window41   ``net22243``
+5, 11        48.73 - 58.47    109.47 - 119.42  window6    ``net22243``
+6, 11        58.47 - 68.22    109.47 - 119.42  window1    ``eco_flag_far``, ``net22243``
+7, 11        68.22 - 77.96    109.47 - 119.42  window37   ``_016605_``, ``_017420_``, ``net10390``, ``net11752`` and 2 more
+6, 12        58.47 - 68.22    119.42 - 129.37  window54   ``eco_flag_far``, ``net10390``
+5, 13        48.73 - 58.47    129.37 - 139.32  window84   ``_032644_``, ``net10390``, ``net22243``, ``net6875``
+8, 13        77.96 - 87.71    129.37 - 139.32  window111  ``_043161_``
+9, 13        87.71 - 97.45    129.37 - 139.32  window42   ``_043161_``
+10, 14       97.45 - 107.20   139.32 - 149.27  window40   ``_042708_``, ``eco_id_force0``, ``eco_id_word``
+5, 15        48.73 - 58.47    149.27 - 159.22  window77   ``net1815``, ``net22243``
+10, 15       97.45 - 107.20   149.27 - 159.22  window46   ``_042708_``, ``eco_id_word``
+5, 16        48.73 - 58.47    159.22 - 169.17  window71   ``_000034_``, ``eco_calm_copy``, ``eco_status_hold``, ``net15987`` and 2 more
+10, 17       97.45 - 107.20   169.17 - 179.13  window33   ``_043159_``, ``_043160_``, ``net42144``
+===========  ===============  ===============  =========  =============================================================================
 
-The windows of the four used groups (10,16; 1,16; 7,10; and 10,13 of group
-17) were not in the draw. The other 51 crossed windows were not judged by
-the deck. The router's own check after the incremental route found no
-violation on the whole design (run ``eco-1``).
+The other 52 crossed windows were not judged by the deck, the windows of
+the four used groups among them (7,10 of group 9; 10,16 of group 21; 1,16
+of group 20; 10,13 of group 17). The router's own check after the incremental
+route found no violation on the whole design (run ``eco-2``). The deck
+counts 101,633 markers in the 14 stock rules on the ECO, 19 more than on
+1.1 (101,614); the base run judged the same 126 grid places (``make
+eco-windows`` on its drc folder gives the same 18), and the stock rules are
+not judged.
+The layout of ``eco-1``, judged by ``signoff-eco-2``, crossed 69 windows,
+18 of them judged.
 
 4 Sign-off
 ==========
@@ -168,53 +186,88 @@ The partial run ``signoff-eco-3`` on the database of ``eco-2`` passed
 every check that it ran (bench, size, placement, slack, electrical,
 frozen, routing and goals; the worst slew at SS is now 289.8 ps on a
 cell of 1.1), and the equivalence, spare check and scan shift passed on
-that database (``eco-checks-2``). The whole run and the release run of
-1.2 were not made on it.
+that database (``eco-checks-2``).
+
+The release run ``signoff-release-4`` is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``1889cf2``, with an
+empty build folder and home. It built 1.1 from the RTL (final DEF SHA-256
+``e462a1c1...70c7b``, the same file as release 1.1's) and the ECO on it
+(final DEF ``d76b2a5c...``, the same file as that of ``eco-2``), ran the two
+configurations side by side, and gave::
+
+    PASS  frozen       10 of 10 items passed (base_layers, clock_tree, pins, pin_order, outline, ports, layer/M8, M9, V7, V8: 0 changes)
+    PASS  goals        9 of 9 items passed
+            note: nets_rerouted = 48, with no bound
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... wire_length_um=1.1768e+06 power_mw=226.66 setup_slack_ns=0.021076 hold_slack_ns=0.009707 ...
+    SIGNOFF PASS kagu_rau_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check_spares: the 20 spares in use are connected, and every other spare is tied off and unloaded
+    eqcheck: PASS build/flow/results/asap7/kagu_rau/eco1/6_final.v: EQUIVALENT to the RTL through build/eco/synth/kagu_rau.v
+    scan_shift: PASS: 16 chains, 17628 flops
+    reset_check: PASS: scenarios both, core, csr
+    check_views: 13 passed, 0 failed
+    eco-abstract-check: the abstract of 1.2 equals that of 1.1
+    eco_windows: 44 nets cross 70 of the 30 x 21 windows (9.745 x 9.951 um); the run judged 126, 18 of them crossed
+    make signoff: every step passed
+
+The lock passed in both configurations, and every own check of 1.1 passed
+as in release 1.1 (feed points, route check, spare check, both
+equivalences, scan shift of 17,627 flops, reset check, Vt and
+implementation reports, view check, 18 database cases). The ECO's Vt
+report of the final netlist and GDS found no SLVT cell and no SLVT shape
+(``build/views_eco1/vt.rst``). The worst slew at SS is 289.8 ps, on a cell
+of 1.1. The ECO's view check found its models within 2.48 ps of flat
+timing at SS and 2.09 ps at FF.
 
 5 Before and after
 ==================
 
-Release 1.1 against 1.2 is listed below: 1.1 from ``signoff-release-3``
-and ``base-figures-1`` (``signoff run --only slack,routing,power,ir`` on
-the rebuilt 1.1 database, the same DEF), 1.2 from ``signoff-eco-3`` (the
-layout of ``eco-2``) and, where that run did not measure, ``signoff-eco-2``
-(the layout of ``eco-1``, which differs in two nets).
+Release 1.1 against 1.2 is listed below, both from the release run
+``signoff-release-4`` (its ``kagu_rau`` run on the rebuilt 1.1 database,
+whose figures equal those of 1.1's release run ``signoff-release-3``, and
+its ``kagu_rau_eco1`` run on the ECO). Rows marked "stage" come from the
+ECO stage's own extraction (run ``eco-2``).
 
 ===============================================  ====================  ====================
 Figure                                           1.1                   1.2
 ===============================================  ====================  ====================
 Worst setup, ``func`` SS, TT, FF (ps)            +21.06, +164.9,       +21.08, +165.2,
-                                                 +233.2                +234.0
+                                                 +233.1                +234.0
 Worst hold, ``func`` SS, TT, FF (ps)             +34.50, +21.07,       +34.50, +21.07,
                                                  +8.87                 +9.71
 Worst setup, ``shift`` SS, TT, FF (ps)           +708.0, +771.6,       +707.9, +771.6,
                                                  +804.9                +804.9
 Worst hold, ``shift`` SS, TT, FF (ps)            +34.50, +21.07,       +34.50, +21.07,
                                                  +8.87                 +9.71
+Setup into the CSR read data bits 0, 1, 2 at SS  +51.6, +65.5, +92.0   +49.4, +60.7, +82.8
+(worst over every register read, ps)
+Hold into the same bits at FF (ps)               +45.3, +49.4, +43.3   +45.3, +71.0, +78.8
 Setup into ID bits 0 and 1, STATUS bit 2, SS     +34.4, +40.7, +55.1   +32.0, +25.8, +50.8
-(stage's own extraction, ps)
-Setup into the flag's register, SS (ps)          (spare, tied)         +196.6
-Worst slew at SS                                 \-                    289.8 ps (limit 320)
-Wire length                                      1,175,520 um          1,176,804 um (``signoff-eco-2``)
-Total power at TT, workload (estimate)           226.66 mW             226.66 mW (``signoff-eco-2``)
-Static IR drop, VDD and VSS                      1.42%, 1.35%          1.42%, 1.35% (``signoff-eco-2``)
-DRC windows judged, markers beyond stock         126, 0                126, 0 (``signoff-eco-2``)
+(stage)
+Setup and hold of the flag's register (ps)       (spare, tied)         +213.3 at SS, +49.9 at FF
+Worst slew at SS (limit 320 ps)                  289.8 ps              289.8 ps
+Wire length                                      1,175,524 um          1,176,813 um
+Total power at TT, workload (estimate)           226.66 mW             226.66 mW
+Static IR drop, VDD and VSS                      1.42%, 1.35%          1.42%, 1.35%
+DRC windows judged, markers beyond stock         126, 0                126, 0
 Cells added, removed, moved, resized             \-                    0, 0, 0, 0
-Nets rerouted                                    \-                    44 by the stage; 60 changed wires
-                                                                       in sign-off's count (``signoff-eco-2``)
+Nets rerouted                                    \-                    44 by the stage; 48 changed in
+                                                                       sign-off's count
 ===============================================  ====================  ====================
 
 The goals of the ECO hold: setup and hold within 5 ps of 1.1's or better
 (+21.08 ps against +21.06 ps, +9.71 ps against +8.87 ps), and no cell
-added, removed, moved or resized.
+added, removed, moved or resized. The read data bits' worst paths are
+those of the read multiplexer over every register; the ECO's terms join
+it, which costs bits 1 and 2 at most 9.2 ps of setup at SS.
 
 6 Not done
 ==========
 
-The release run of 1.2 (``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout, both configurations and every own check) was not made, and
-the whole sign-off run was made only on the database of ``eco-1``; the fix
-of ``eco-2`` was checked by the partial runs and the own checks above. The
-record of ``kagu_rau_eco1`` in ``runs/signoff.csv`` holds the figures of
-``record-eco-2`` where that run measured them, and those of
-``signoff-eco-2`` for the exceptions, which it did not run.
+The whole sign-off run was made on the layout of ``eco-2`` only as part of
+the release run; the earlier whole run ``signoff-eco-2`` was on the layout
+of ``eco-1``. The 60 changed nets that ``signoff-eco-2`` counted on that
+layout were not traced net by net. The DRC deck judged 18 of the 70
+windows that the rerouted nets cross (section 3). Scan capture and ATPG
+were not run on the ECO, as on 1.1.

@@ -19,46 +19,43 @@ SRAM macros.
 
 The picture is the final database of release 1.1, built by its release runs
 `signoff-release-2` and `signoff-release-3` (the same DEF), drawn by `make floorplan-picture` with the wiring
-hidden. It shows the eight data banks of four ways, the tag, event-queue
+hidden. Release 1.2 changes wires only, so its cells, macros, pins and
+keep-out are those of the picture (frozen check of `signoff-release-4`). It shows the eight data banks of four ways, the tag, event-queue
 and replay-buffer macros, the monitor keep-out and the pins of each
 interface.
 
-**Status: release 1.1 (commit `ec57e7f`) is signed off.** Its release run
-`signoff-release-3`, `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of that commit with an empty build folder and home, rebuilt the
-block from the RTL and gave `SIGNOFF PASS` with 29 checks passing, the lock,
-the outline goal and the record among them, and every project check of
-`make signoff` passing, the view check and the 15 database cases included.
-Its final DEF is the same file as that of the first release run
-`signoff-release-2` (commit `05538be`, which differs from `ec57e7f` in
-records and documents only), so the figures of that run, which the tables
-below and the datasheet name, are those of the release layout; the two runs
-gave the same sign-off figures. `signoff-release-2` had failed the record
-check alone, since the record then held an integration layout's wire length
-(`runs/release-1.1.rst`). Release 1.0 (commit `b8ef5ba`, run
-`signoff-release-1`) stays buildable from its commit. `tb/pending` is
-empty. Two aims of the recovery work are missed and stay open: worst setup
-+21.1 ps against +25, and worst hold +8.9 ps against +10 (Targets below).
-Figures that rest on the typical-only SRAM views or the specification's
-macro power are estimates.
+**Status: release 1.2 (commit `1889cf2`) is signed off.** Its release run
+`signoff-release-4`, `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of that commit with an empty build folder and home, built release
+1.1 from the RTL (the same final DEF as release 1.1, SHA-256
+`e462a1c1...70c7b`), then the metal-only ECO of 1.2 on it (the same final
+DEF as run `eco-2`), and gave `SIGNOFF PASS` for both configurations:
+`kagu_rau` with 29 checks passing and `kagu_rau_eco1` with 30, the lock,
+the record, the frozen table (base layers, clock tree, pins, pin order,
+outline, ports, M8 and M9 with their vias: 0 changes) and the ECO's goals
+(no cell added, removed, moved or resized; setup +21.08 ps and hold +9.71
+ps against 1.1's +21.06 ps and +8.87 ps) among them. Every project check
+of `make signoff` passed on both databases, the view check, the spare
+check, equivalence, scan shift, the reset check and the comparison of the
+1.2 abstract with 1.1's (byte-equal) included (`runs/eco-1.rst`).
 
-**Release 1.2 (metal-only ECO on 1.1) is built and checked, not yet
-released.** ID reads 0x4B520002 and STATUS bit 2 is the sticky
-FABRIC_ERROR flag, made on 20 spare cells of four groups with 44 nets
-routed again and no cell added, removed, moved or resized (run `eco-1`,
-`runs/eco-1.rst`). Its sign-off configuration `kagu_rau_eco1`, with the
-frozen table and the ECO's goals, was run on the ECO database
-(`signoff-eco-2`): it failed the electrical check alone, on the slew of two
-nets of the ECO at SS, which run `eco-2` fixed with a spare buffer, and the
-partial run `signoff-eco-3` on that layout passed slack, electrical,
-frozen, routing and goals. Every own check of the ECO passed on the layout
-of `eco-1` (`eco-checks-1`), and again on that of `eco-2` (`eco-checks-2`,
-`eco-checks-3`): equivalence with the patched RTL through its fresh
-synthesis, spare check, scan shift (chain 6 now 1,170 flops), reset check,
-view check, and an abstract byte-equal to that of 1.1. The record of
-`kagu_rau_eco1` was written anew on the layout of `eco-2` (`record-eco-2`). The release run of
-1.2 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, both
-configurations) has not been made, so 1.2 has no release commit yet.
+Release 1.2 gives ID the value 0x4B520002 and STATUS bit 2 the sticky
+FABRIC_ERROR flag, on 20 spare cells of four groups, with 44 nets routed
+again by the ECO stage (48 changed in sign-off's count). The picture below
+shows those nets (yellow) and the four used spare groups (green) on the
+west half of the die of the release build, with the wiring of every other
+net hidden, drawn by `make eco-picture` (OpenROAD's viewer and
+ImageMagick) from the ECO's final DEF.
+
+![Rerouted nets and used spare groups of release 1.2](doc/images/kagu_rau_eco1_nets.png)
+
+Release 1.1 (commit `ec57e7f`, run `signoff-release-3`) and release 1.0
+(commit `b8ef5ba`, run `signoff-release-1`) stay buildable from their
+commits, and `make` still builds the 1.1 database exactly. `tb/pending` is empty. Two
+aims of the recovery work of 1.1 are missed and stay open at 1.2: worst
+setup +21.1 ps against +25, and worst hold +9.7 ps (1.1: +8.9 ps) against
++10 (Targets below). Figures that rest on the typical-only SRAM views or
+the specification's macro power are estimates.
 
 ## Releases
 
@@ -68,7 +65,8 @@ Each release hands the following to chip integration:
 |---|---|
 | RTL, frozen at `632adee` with `COALESCE_ENTRIES` = 1 | `rtl/` |
 | Constraints of `func` and `shift` | `constraints/`, and resolved on the final database in `build/views` |
-| GDS, abstract, timing models at SS and FF, netlist, SPEF at SS, TT and FF, Vt report | `make views` into `build/views` (not committed) |
+| GDS, abstract, timing models at SS and FF, netlist, SPEF at SS, TT and FF, Vt report | `make views` into `build/views` for 1.1, `make eco-views` into `build/views_eco1` for 1.2 (not committed) |
+| RTL, model and testbench changes of 1.2, its ECO stage and sign-off configuration | `eco/`, `flow/eco.tcl`, `signoff/kagu_rau_eco1.toml` |
 | Datasheet for the NIC top, with the spare cells | `doc/integration.rst` |
 | Specification and interface | `doc/specification.rst`, `doc/interface.rst` |
 | Sign-off configuration, limits and run records | `signoff/`, `runs/` |
@@ -81,7 +79,7 @@ ECO on the 1.1 database.
 |---|---|---|---|
 | 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout, outline goal, views, datasheet |
 | 1.1 | `ec57e7f` | `signoff-release-3`, SIGNOFF PASS (29 passed); the same layout as `signoff-release-2` on `05538be` | area and power recovery from the frozen RTL: scan chains in clock-tree order, earlier SRAM clock taps, spare cells, Vt and size recovery after routing, bad-input cases of the own checks |
-| 1.2 | not released (candidate on `main`) | none yet; `signoff-eco-2` on the ECO database | metal-only ECO on the 1.1 database: ID 0x4B520002 and STATUS.FABRIC_ERROR on spare cells |
+| 1.2 | `1889cf2` | `signoff-release-4`, SIGNOFF PASS for `kagu_rau` (29 passed) and `kagu_rau_eco1` (30 passed), every own check passing | metal-only ECO on the 1.1 database: ID 0x4B520002 and STATUS.FABRIC_ERROR on 20 spare cells, frozen base layers, views with the 1.1 abstract |
 
 Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 `runs/release-1.1.rst`).
@@ -97,43 +95,52 @@ Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 | Worst setup, worst hold (sign-off, all modes and corners) | +47.1 ps, +13.2 ps | +21.1 ps, +8.9 ps |
 | `clk` skew at the registers, SS | 27.3 ps | 42.3 ps |
 
-Release 1.2 against 1.1 is listed below (`runs/eco-1.rst`; 1.2 from
-`signoff-eco-3` on the layout of `eco-2`, or `signoff-eco-2` where named).
+Release 1.2 against 1.1 is listed below, both from the release run
+`signoff-release-4` (its `kagu_rau` run on the rebuilt 1.1 database, whose
+figures equal those of `signoff-release-3`), with the per-mode and
+per-corner figures in `runs/eco-1.rst`.
 
-| Figure | 1.1 (`signoff-release-3`) | 1.2 |
+| Figure | 1.1 | 1.2 |
 |---|---|---|
 | Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals) |
-| Spare cells used, nets rerouted | | 20 of 308 in 4 groups; 44 nets (60 changed wires in `signoff-eco-2`'s count) |
+| Spare cells used, nets rerouted | 0 of 308 | 20 of 308 in 4 groups; 44 nets by the stage, 48 changed in sign-off's count |
 | Worst setup, worst hold (sign-off, all modes and corners) | +21.06 ps, +8.87 ps | +21.08 ps, +9.71 ps (goals: within 5 ps) |
-| Worst slew at SS | | 289.8 ps against 320 |
-| Wire length, power at TT, IR drop VDD/VSS | 1,175,520 um, 226.66 mW, 1.42%/1.35% | 1,176,804 um, 226.66 mW, 1.42%/1.35% (`signoff-eco-2`) |
-| Abstract (outline, pins, obstructions) | | the same file as 1.1's (`eco-checks-1`) |
+| Setup into the CSR read data bits 0, 1, 2 at SS | +51.6, +65.5, +92.0 ps | +49.4, +60.7, +82.8 ps |
+| The flag's register, setup at SS and hold at FF | (spare, tied) | +213.3 ps, +49.9 ps |
+| Worst slew at SS | 289.8 ps against 320 | 289.8 ps |
+| Wire length, power at TT, IR drop VDD/VSS | 1,175,524 um, 226.66 mW, 1.42%/1.35% | 1,176,813 um, 226.66 mW, 1.42%/1.35% |
+| DRC: windows judged, markers beyond stock | 126, 0 | 126, 0; 18 of the 70 windows that the rerouted nets cross |
+| Abstract (outline, pins, obstructions) | | the same file as 1.1's |
 
 ## Targets
 
 Each measured figure names the run that gave it (`runs/README.rst`). The
-figures are those of release 1.1 and its release run `signoff-release-2`
-unless another run is named.
+figures are those of release 1.2 at commit `1889cf2`, from its release run
+`signoff-release-4` (the `kagu_rau_eco1` configuration on the ECO database), unless
+another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +21.1 ps worst setup slack over every mode and corner | `signoff-release-2` |
-| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-release-2` |
-| Hold (SS and FF) | 8 ps uncertainty | +8.9 ps worst hold slack (FF, a `fill_data` input) | `signoff-release-2` |
-| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks); port registers within 18.8 ps of the mean arrival at SS, against 44.4 | `signoff-release-2` |
-| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `signoff-release-2` (goals) |
-| Static IR drop | 3% per rail | VDD 1.42%, VSS 1.35% at 226.7 mW (estimate: macro power from the specification) | `signoff-release-2` |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the final netlist, 0 SLVT shapes in the GDS | `signoff-release-2` (Vt report) |
-| Hit latency | at most 7 cycles | 6 cycles | `signoff-release-2` (bench) |
-| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-release-2` (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 79,071 at one entry, 308 spares among them, plus 9,489 taps (85,115 in release 1.0) | `signoff-release-2` |
+| Core clock `clk` (SS 0.63 V 100 C) | 1.125 GHz, 27 ps setup uncertainty, 5% OCV | +21.1 ps worst setup slack over every mode and corner | `signoff-release-4` |
+| CSR clock `csr_clk` | 562.5 MHz, 50 ps | met | `signoff-release-4` |
+| Hold (SS and FF) | 8 ps uncertainty | +9.7 ps worst hold slack (FF, a `fill_data` input) | `signoff-release-4` |
+| Port budgets | request 400 ps, fill 445 ps in; response and event 355 ps, writeback and miss 445 ps out; AXI4-Lite 710 ps | met (slack, sdc and clocks checks); port registers within 18.8 ps of the mean arrival at SS, against 44.4 (1.1's tree, which the ECO leaves as it is) | `signoff-release-4`; `signoff-release-2` (implementation report) |
+| Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | `signoff-release-4` (goals) |
+| Static IR drop | 3% per rail | VDD 1.42%, VSS 1.35% at 226.7 mW (estimate: macro power from the specification) | `signoff-release-4` |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells in the final netlist, 0 SLVT shapes in the GDS | `signoff-release-4` (Vt report) |
+| Hit latency | at most 7 cycles | 6 cycles | `signoff-release-4` (bench) |
+| Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | `signoff-release-4` (bench) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` set to come nearest | 79,071 at one entry, 308 spares among them (20 in use, 288 left), plus 9,489 taps (85,115 in release 1.0) | `signoff-release-4` |
 | SRAM macros | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,627 flops shift through at gate level | `signoff-release-2` (scan shift) |
-| DRC | no class of error beyond a stock block's | 0 markers beyond the stock rules in the 126 of 630 windows of the default draw (release 1.0: 333 windows over six draws) | `signoff-release-2` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | 13 of 13 view-check items; models within 2.48 ps of flat timing | `signoff-release-2` (view check) |
+| Scan | full scan, 16 chains | 16 chains of 17,628 flops shift through at gate level (the flag's spare flop on chain 6) | `signoff-release-4` (scan shift) |
+| DRC | no class of error beyond a stock block's | 0 markers beyond the stock rules in the 126 of 630 windows of the default draw (release 1.0: 333 windows over six draws) | `signoff-release-4` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of both modes | 13 of 13 view-check items; models within 2.48 ps of flat timing; the abstract byte-equal to 1.1's | `signoff-release-4` (view check) |
+| ECO goals | no cell added, removed, moved or resized; setup and hold within 5 ps of 1.1's | 0, 0, 0, 0; +21.08 ps against +21.06 ps, +9.71 ps against +8.87 ps | `signoff-release-4` (goals) |
 
 The aims of the recovery work of release 1.1 are listed below with what
-was measured.
+was measured on 1.1 (`signoff-release-2` and its reports). The two that
+were missed stay open at 1.2, whose ECO was held to 1.1's slack, not to
+the aims: setup +21.08 ps and hold +9.71 ps there (`signoff-release-4`).
 
 | Aim | Measured | Met |
 |---|---|---|
@@ -146,12 +153,6 @@ was measured.
 | Forwarding and coalescer loops close | +33.2 ps and +30.1 ps, LVT 5.2% and 11.4% of their cells (42.1% and 59.8% in 1.0) | yes |
 | Spare cells, one group per about 30 x 30 um | 28 groups of 11 cells, checked by `make check-spares` | yes |
 
-At 1.2 (the layout of `eco-2` on `main`, not yet released) the targets
-above stand as in 1.1, with worst setup +21.08 ps and worst hold +9.71 ps
-(`signoff-eco-3`), 16 chains of 17,628 flops shifting through
-(`eco-checks-2`), and the views and their check as in 1.1
-(`eco-checks-1`).
-
 The records of the last runs are `runs/eco-1.rst` (release 1.2),
 `runs/traces-1.1.rst`, `runs/release-1.1.rst` (release 1.1 against
 1.0), `runs/baseline-1.0.rst`, `runs/scan-order.rst`, `runs/clock-hold.rst`,
@@ -162,21 +163,15 @@ The records of the last runs are `runs/eco-1.rst` (release 1.2),
 
 The following are known and stay open:
 
-- Release 1.2 has no release run yet: the whole sign-off run of
-  `kagu_rau_eco1` was made on the layout of `eco-1`, which failed the slew
-  limit on two ECO nets, and the fixed layout of `eco-2` passed a partial
-  run and every own check, but not yet the whole run. `make signoff
-  SIGNOFF_FLAGS=--release` on a clean checkout of the commit that holds
-  these records is the next step.
-- Sign-off's DRC judged 18 of the 69 windows that the ECO's rerouted nets
-  cross, none of the four used spare groups among them (`runs/eco-1.rst`);
-  the router's own check found no violation over the whole design.
+- Sign-off's DRC judged 18 of the 70 windows that the ECO's rerouted nets
+  cross in the release run `signoff-release-4`, none of the four used
+  spare groups among them (`runs/eco-1.rst`); the router's own check found
+  no violation over the whole design.
 - The ECO's stage routed 44 nets again, and sign-off counts 48 nets whose
   wires changed on the layout of `eco-2`: the other four are neighbours
   whose wires the detailed router moved, with their pins unchanged
   (`make eco-net-diff`, `runs/eco-1.rst`). The 60 of the earlier layout of
   `eco-1` were not traced net by net.
-
 - Worst setup at sign-off is +21.1 ps, 3.9 ps short of the 25 ps that the
   recovery work aimed for, on the `u_tag` SRAM output paths into the
   pseudo-LRU registers. The recovery stage times its swaps on parasitics
@@ -188,9 +183,12 @@ The following are known and stay open:
   Two attempts were made at this aim and at the hold aim below; a third
   (the stage timed on parasitics read back from SPEF with a larger margin
   for macro paths, and a hold margin of 13 ps in the flow's repairs) needs
-  a new layout and was not run before this release.
-- Worst hold at sign-off is +8.9 ps at FF, 1.1 ps short of the 10 ps aimed
-  for, on a `fill_data` input. The flow repairs hold to 10 ps on parasitics
+  a new base layout and was not run: 1.2 keeps the base layers of 1.1, and
+  its ECO moves worst setup by 0.02 ps.
+- Worst hold at sign-off is +8.9 ps at FF on 1.1 and +9.7 ps on 1.2, 1.1
+  ps and 0.3 ps short of the 10 ps aimed for, on the same `fill_data` input
+  path in both (`fill_data[36]`; why it gains 0.84 ps on 1.2 was not
+  traced). The flow repairs hold to 10 ps on parasitics
   extracted in its session, which see such paths better than the same
   parasitics read back from SPEF, as sign-off reads them. The recovery stage
   can't add hold buffers, so it only keeps what routing left.
@@ -277,6 +275,7 @@ copies it to `build/platform` without any SLVT cell.
 | `make eco-views`, `make eco-view-check`, `make eco-abstract-check` | the views of the ECO in `build/views_eco1`, their check, and the abstract compared with that of 1.1 |
 | `make eco-check-spares`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-reset-check` | the own checks on the ECO database: the spares in use counted with the logic and the rest tied, equivalence with the patched RTL, scan shift, reset check |
 | `make eco-windows`, `make eco-net-diff` | the DRC windows that the ECO's rerouted nets cross and which of them a sign-off run judged (`ECO_SIGNOFF_OUT`, by default that of `make signoff`); the nets whose pins or wires differ between the final DEFs of 1.1 and of the ECO, against those that the stage routed again |
+| `make eco-picture` | the ECO's rerouted nets and used spare groups over the west half of the die in `build/flow/eco1_nets.png`, copied to `doc/images/kagu_rau_eco1_nets.png` |
 | `make -C model` | the two protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
