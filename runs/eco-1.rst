@@ -225,7 +225,8 @@ timing at SS and 2.09 ps at FF.
 
 Release 1.1 against 1.2 is listed below, both from the release run
 ``signoff-release-4`` (its ``kagu_rau`` run on the rebuilt 1.1 database,
-whose figures equal those of 1.1's release run ``signoff-release-3``, and
+the same final DEF as release 1.1, whose slack, wire length and power
+equal, to the digits recorded, 1.1's record in ``runs/signoff.csv``, and
 its ``kagu_rau_eco1`` run on the ECO). Rows marked "stage" come from the
 ECO stage's own extraction (run ``eco-2``).
 

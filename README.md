@@ -19,10 +19,10 @@ SRAM macros.
 
 The picture is the final database of release 1.1, built by its release runs
 `signoff-release-2` and `signoff-release-3` (the same DEF), drawn by `make floorplan-picture` with the wiring
-hidden. Release 1.2 changes wires only, so its cells, macros, pins and
-keep-out are those of the picture (frozen check of `signoff-release-4`). It shows the eight data banks of four ways, the tag, event-queue
+hidden. It shows the eight data banks of four ways, the tag, event-queue
 and replay-buffer macros, the monitor keep-out and the pins of each
-interface.
+interface. Release 1.2 changes wires only, so its cells, macros, pins and
+keep-out are those of the picture (frozen check of `signoff-release-4`).
 
 **Status: release 1.2 (commit `1889cf2`) is signed off.** Its release run
 `signoff-release-4`, `make signoff SIGNOFF_FLAGS=--release` on a clean
@@ -51,8 +51,8 @@ ImageMagick) from the ECO's final DEF.
 
 Release 1.1 (commit `ec57e7f`, run `signoff-release-3`) and release 1.0
 (commit `b8ef5ba`, run `signoff-release-1`) stay buildable from their
-commits, and `make` still builds the 1.1 database exactly. `tb/pending` is empty. Two
-aims of the recovery work of 1.1 are missed and stay open at 1.2: worst
+commits, and `make` still builds the 1.1 database exactly. `tb/pending`
+is empty. Two aims of the recovery work of 1.1 are missed and stay open at 1.2: worst
 setup +21.1 ps against +25, and worst hold +9.7 ps (1.1: +8.9 ps) against
 +10 (Targets below). Figures that rest on the typical-only SRAM views or
 the specification's macro power are estimates.
@@ -96,8 +96,9 @@ Release 1.1 against 1.0 is listed below (`runs/baseline-1.0.rst`,
 | `clk` skew at the registers, SS | 27.3 ps | 42.3 ps |
 
 Release 1.2 against 1.1 is listed below, both from the release run
-`signoff-release-4` (its `kagu_rau` run on the rebuilt 1.1 database, whose
-figures equal those of `signoff-release-3`), with the per-mode and
+`signoff-release-4` (its `kagu_rau` run on the rebuilt 1.1 database, the
+same final DEF as release 1.1, whose slack, wire length and power equal, to
+the digits recorded, 1.1's record in `runs/signoff.csv`), with the per-mode and
 per-corner figures in `runs/eco-1.rst`.
 
 | Figure | 1.1 | 1.2 |
@@ -214,9 +215,9 @@ The following are known and stay open:
   the specification's macro power to the views' own, so power and IR drop
   are estimates on the pessimistic side. Almost all of the 5.3 mW of leakage
   at TT is the SRAM views' own, which no cell change moves.
-- The DRC deck judged 126 of the die's 630 windows of release 1.1, in the
-  default draw of the release run, and 333 over six draws of release 1.0.
-  The rest were not judged.
+- The DRC deck judged 126 of the die's 630 windows of releases 1.1 and 1.2,
+  in the default draw of their release runs, and 333 over six draws of
+  release 1.0. The rest were not judged.
 - Four mutants survive (`runs/mutants.rst`). Each is argued, not proved,
   equivalent at the ports.
 - Scan capture and ATPG were not run; the shift simulation proves the chains
