@@ -164,15 +164,18 @@ eco-reset-check: $(ECO_RESULTS)/6_final.gds eco-sources
 # DRC windows of the rerouted nets
 # =============================================================================
 
-# The windows that the ECO's rerouted nets cross, and which of them the
-# sign-off run in ECO_SIGNOFF_OUT judged
+# The windows that the ECO's rerouted nets and used spares cross, and which
+# of them the sign-off run in ECO_SIGNOFF_OUT judged; ECO_DRC_DRAWS may name
+# the output folders of further runs of the drc check (other seeds), whose
+# windows are counted with it
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco1
+ECO_DRC_DRAWS   ?=
 
 .PHONY: eco-windows
 
 eco-windows: $(ECO_RESULTS)/6_final.gds
 	scripts/eco_windows --def $(ECO_RESULTS)/6_final.def --nets $(ECO_REPORTS)/eco_nets_rerouted.txt \
-		--drc $(ECO_SIGNOFF_OUT)/drc
+		--spares $(ECO_REPORTS)/eco_spares.txt --drc $(ECO_SIGNOFF_OUT)/drc $(foreach draw,$(ECO_DRC_DRAWS),--drc $(draw)/drc)
 
 # The nets whose pins or wires differ between the final DEFs of 1.1 and of
 # the ECO, against the nets that the stage routed again
@@ -198,3 +201,36 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 		> build/flow/eco1_picture.log 2>&1 || { tail -15 build/flow/eco1_picture.log; exit 1; }
 	test -s build/flow/eco1_nets_full.png
 	magick build/flow/eco1_nets_full.png -resize 920x -colors 64 build/flow/eco1_nets.png
+
+# =============================================================================
+# Clock arrivals of 1.1 and of the ECO
+# =============================================================================
+
+# The register clock arrivals of both final databases at one corner, each in
+# a session of its own, and what moved: the mean arrival, the reference
+# register of the port budgets, the registers and the nets' capacitance. The
+# parasitics are the hand-off views' unless ARRIVAL_SPEF_BASE and
+# ARRIVAL_SPEF_ECO name others (such as a sign-off run's parasitics folder).
+ARRIVAL_CORNER    ?= fast
+ARRIVAL_TAG        = $(if $(filter fast,$(ARRIVAL_CORNER)),FF,$(if $(filter slow,$(ARRIVAL_CORNER)),SS,TT))
+ARRIVAL_SPEF_BASE ?= $(VIEWS)/$(TOP)_$(ARRIVAL_TAG).spef
+ARRIVAL_SPEF_ECO  ?= $(ECO_VIEWS)/$(TOP)_$(ARRIVAL_TAG).spef
+ARRIVAL_DIR       ?= build/report/arrivals
+
+.PHONY: eco-arrival-trace
+
+eco-arrival-trace: views eco-views
+	mkdir -p $(ARRIVAL_DIR)
+	for variant in base eco1; do \
+		spef=$(ARRIVAL_SPEF_BASE); [ $$variant = eco1 ] && spef=$(ARRIVAL_SPEF_ECO); \
+		rm -f $(ARRIVAL_DIR)/$${variant}_$(ARRIVAL_TAG).tsv; \
+		ARRIVALS_CORNER=$(ARRIVAL_CORNER) PLATFORM_DIR=$(PLATFORM) \
+			ARRIVALS_ODB=build/flow/results/asap7/$(TOP)/$$variant/6_final.odb ARRIVALS_SPEF=$$spef \
+			ARRIVALS_FILE=$(ARRIVAL_DIR)/$${variant}_$(ARRIVAL_TAG).tsv \
+			$(LAYOUT_SESSION) flow/clock_arrivals.tcl > $(ARRIVAL_DIR)/$${variant}_$(ARRIVAL_TAG).log 2>&1 \
+			|| { tail -20 $(ARRIVAL_DIR)/$${variant}_$(ARRIVAL_TAG).log; exit 1; }; \
+	done
+	scripts/clock_arrival_diff $(ARRIVAL_DIR)/base_$(ARRIVAL_TAG).tsv $(ARRIVAL_DIR)/eco1_$(ARRIVAL_TAG).tsv \
+		--spef $(ARRIVAL_SPEF_BASE) $(ARRIVAL_SPEF_ECO) > $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt \
+		|| { cat $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt; exit 1; }
+	cat $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt
