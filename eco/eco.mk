@@ -231,6 +231,7 @@ eco-arrival-trace: views eco-views
 			|| { tail -20 $(ARRIVAL_DIR)/$${variant}_$(ARRIVAL_TAG).log; exit 1; }; \
 	done
 	scripts/clock_arrival_diff $(ARRIVAL_DIR)/base_$(ARRIVAL_TAG).tsv $(ARRIVAL_DIR)/eco1_$(ARRIVAL_TAG).tsv \
-		--spef $(ARRIVAL_SPEF_BASE) $(ARRIVAL_SPEF_ECO) > $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt \
+		--spef $(ARRIVAL_SPEF_BASE) $(ARRIVAL_SPEF_ECO) \
+		--near $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_nets_rerouted.txt > $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt \
 		|| { cat $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt; exit 1; }
 	cat $(ARRIVAL_DIR)/diff_$(ARRIVAL_TAG).txt
