@@ -48,6 +48,11 @@ Run                      What it did
 ``signoff-release-4``    ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1889cf2``
                          with an empty build folder and home: 1.1 and the ECO built from the RTL, both
                          configurations SIGNOFF PASS, every own check passed (section 4)
+``arrival-trace-1``      ``make eco-arrival-trace`` (commit ``8696d56``) on the final databases of 1.1 and
+                         of the ECO (the same DEFs as ``signoff-release-4``) with the views' parasitics
+                         at FF (section 6)
+``arrival-trace-2``      the same with the FF parasitics of the two sign-off runs of
+                         ``signoff-release-4`` (``ARRIVAL_SPEF_BASE``, ``ARRIVAL_SPEF_ECO``)
 =======================  ==============================================================================
 
 2 The change on the spares
@@ -263,7 +268,59 @@ added, removed, moved or resized. The read data bits' worst paths are
 those of the read multiplexer over every register; the ECO's terms join
 it, which costs bits 1 and 2 at most 9.2 ps of setup at SS.
 
-6 Not done
+6 Hold at the fill_data input
+=============================
+
+The worst hold at FF is the same path in both sign-off runs of
+``signoff-release-4``, from ``fill_data[36]`` through its input buffer and
+one hold buffer to ``u_miss.fill_entry_data[548]``, and gains 0.84 ps on the
+ECO (+8.867 to +9.707 ps). Sign-off's path reports show where: the
+capture clock (201.1 ps at the register), the hold time and the data
+path from the input (50.7 ps) are the same in both, and only the clock
+edge that the input delay counts from moved, from 173.0 to 173.8 ps. The
+port budgets count from the mean clock arrival at the registers, through a
+reference register whose arrival stands for the mean (``-reference_pin``),
+and the effective constraints of the two runs name another register:
+``g_bank[6].u_bank.victim_word[46]`` for 1.1 and
+``u_ingress.t_request[130]`` for the ECO, at FF; at SS the reference also
+changed (``u_miss.wb_entry_line[59]`` to a register of ``g_bank[3]``).
+
+``make eco-arrival-trace`` lists every register's clock arrival on both
+databases in a timer session of one corner, with the same constraints, and
+compares them. With the views' parasitics (``arrival-trace-1``) and with
+sign-off's (``arrival-trace-2``) it finds:
+
+- No clock cell, pin or wire of the tree changed (the frozen check, and
+  ``make eco-net-diff``), but 4,925 nets (4,976 with sign-off's parasitics)
+  besides the 44 rerouted ones have another total capacitance, 91 of them
+  clock nets (``clknet_leaf_22__020325_`` 5.73 to 6.74 fF, the most). Of
+  those nets 4,873 (4,915) have a wire within about 2 um of a rerouted
+  net's wire, so the change is the coupling to the new wires; the other 52
+  (61) were not traced.
+- The clock arrival of 5,579 registers (2,942) moved by 0.001 ps or more,
+  at most 0.38 ps (0.51 ps), in ``u_event_queue`` and ``u_ingress`` on the
+  west side, where the new wires run. The mean arrival of ``clk`` moved by
+  +0.0038 ps (+0.0017 ps); that of ``csr_clk`` by less than 0.001 ps.
+- The reference that the constraints resolve is the register whose mid
+  arrival (the mean of its earliest and latest) lies nearest the mean.
+  Near the mean, registers whose mid arrivals lie within 0.005 ps of each
+  other have early arrivals over 1.2 ps apart, since the early and late
+  derates split cell and wire delay differently. The tiny shift of the
+  mean therefore picked another register, whose early arrival lies 0.48
+  ps earlier (views' parasitics) or 0.51 ps later (sign-off's) than the
+  old one's. In sign-off's own run the new reference is 0.8 ps later,
+  which is the whole hold gain of the path. The timer session here resolves
+  other reference registers than sign-off's run does, so sign-off's choice
+  itself was not reproduced; the mechanism is the same in all three.
+
+The 0.84 ps is therefore no change of the block's paths: it is the port
+budgets' reference moving with a mean that the coupling of the new wires
+shifted by thousandths of a picosecond. Any port path's slack at sign-off
+can move so by up to about 1 ps with a change anywhere on the die, in
+either direction; the worst hold of 1.2 is read with that in mind, and the
+block's port figures in the views are taken from their own reference.
+
+7 Not done
 ==========
 
 The whole sign-off run was made on the layout of ``eco-2`` only as part of
