@@ -48,7 +48,7 @@ Run                      What it did
 ``signoff-release-4``    ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1889cf2``
                          with an empty build folder and home: 1.1 and the ECO built from the RTL, both
                          configurations SIGNOFF PASS, every own check passed (section 4)
-``arrival-trace-1``      ``make eco-arrival-trace`` (commit ``8696d56``) on the final databases of 1.1 and
+``arrival-trace-1``      ``make eco-arrival-trace`` (commit ``2c8f507``) on the final databases of 1.1 and
                          of the ECO (the same DEFs as ``signoff-release-4``) with the views' parasitics
                          at FF (section 6)
 ``arrival-trace-2``      the same with the FF parasitics of the two sign-off runs of
@@ -283,7 +283,8 @@ reference register whose arrival stands for the mean (``-reference_pin``),
 and the effective constraints of the two runs name another register:
 ``g_bank[6].u_bank.victim_word[46]`` for 1.1 and
 ``u_ingress.t_request[130]`` for the ECO, at FF; at SS the reference also
-changed (``u_miss.wb_entry_line[59]`` to a register of ``g_bank[3]``).
+changed (``u_miss.wb_entry_line[59]`` to
+``g_bank[3].u_bank.entry_data[3][14]``).
 
 ``make eco-arrival-trace`` lists every register's clock arrival on both
 databases in a timer session of one corner, with the same constraints, and
@@ -293,19 +294,21 @@ sign-off's (``arrival-trace-2``) it finds:
 - No clock cell, pin or wire of the tree changed (the frozen check, and
   ``make eco-net-diff``), but 4,925 nets (4,976 with sign-off's parasitics)
   besides the 44 rerouted ones have another total capacitance, 91 of them
-  clock nets (``clknet_leaf_22__020325_`` 5.73 to 6.74 fF, the most). Of
+  clock nets (``clknet_leaf_22__020325_`` 5.73 to 6.74 fF with the views'
+  parasitics, the most). Of
   those nets 4,873 (4,915) have a wire within about 2 um of a rerouted
   net's wire, so the change is the coupling to the new wires; the other 52
   (61) were not traced.
 - The clock arrival of 5,579 registers (2,942) moved by 0.001 ps or more,
-  at most 0.38 ps (0.51 ps), in ``u_event_queue`` and ``u_ingress`` on the
+  at most 0.42 ps (0.57 ps), in ``u_event_queue`` and ``u_ingress`` on the
   west side, where the new wires run. The mean arrival of ``clk`` moved by
   +0.0038 ps (+0.0017 ps); that of ``csr_clk`` by less than 0.001 ps.
 - The reference that the constraints resolve is the register whose mid
   arrival (the mean of its earliest and latest) lies nearest the mean.
-  Near the mean, registers whose mid arrivals lie within 0.005 ps of each
-  other have early arrivals over 1.2 ps apart, since the early and late
-  derates split cell and wire delay differently. The tiny shift of the
+  The 22 to 27 registers whose mid arrivals lie within 0.005 ps of the
+  mean have early arrivals 1.30 ps (views' parasitics) and 1.80 ps
+  (sign-off's) apart, since the early and late derates split cell and
+  wire delay differently. The tiny shift of the
   mean therefore picked another register, whose early arrival lies 0.48
   ps earlier (views' parasitics) or 0.51 ps later (sign-off's) than the
   old one's. In sign-off's own run the new reference is 0.8 ps later,
@@ -316,9 +319,20 @@ sign-off's (``arrival-trace-2``) it finds:
 The 0.84 ps is therefore no change of the block's paths: it is the port
 budgets' reference moving with a mean that the coupling of the new wires
 shifted by thousandths of a picosecond. Any port path's slack at sign-off
-can move so by up to about 1 ps with a change anywhere on the die, in
-either direction; the worst hold of 1.2 is read with that in mind, and the
-block's port figures in the views are taken from their own reference.
+can move so, in either direction and by up to that spread (about 1.3 to
+1.8 ps here), with a change anywhere on the die; the worst hold of 1.2 is
+read with that in mind. The excerpt of ``arrival-trace-2``, with sign-off's
+parasitics::
+
+    clk: mean arrival 186.5613 -> 186.5630 ps (+0.0017)
+      reference before: u_miss.fill_entry_data[841]$_DFF_P_/CLK
+      reference after: u_tag.lru[220][1]$_DFFE_PP_/CLK
+      reference early arrival +0.5099 ps, late arrival -0.5068 ps (another register)
+      before: 22 registers with a mid arrival within 0.005 ps of the mean, early arrivals 172.2384 to 174.0361 ps (1.7977 apart)
+    registers whose arrival moved by 0.001 ps or more: 2942
+      u_event_queue.read_half$_DFFE_PP_/CLK: early +0.5146, late +0.5672 ps
+    nets: 20 new, 0 gone, 5000 with another total capacitance, 91 of them clock nets
+    nets whose capacitance changed, the 44 rerouted apart: 4976; 4915 with a wire within about 2 um of a rerouted net's wire, 61 without
 
 7 Not done
 ==========

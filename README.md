@@ -188,8 +188,14 @@ The following are known and stay open:
   its ECO moves worst setup by 0.02 ps.
 - Worst hold at sign-off is +8.9 ps at FF on 1.1 and +9.7 ps on 1.2, 1.1
   ps and 0.3 ps short of the 10 ps aimed for, on the same `fill_data` input
-  path in both (`fill_data[36]`; why it gains 0.84 ps on 1.2 was not
-  traced). The flow repairs hold to 10 ps on parasitics
+  path in both (`fill_data[36]`). The 0.84 ps that it gains on 1.2 is no
+  change of the path: the coupling of the ECO's new wires moved the mean
+  clock arrival by 0.002 to 0.004 ps, and the port budgets' reference
+  register, the one whose arrival lies nearest the mean, became another
+  whose early arrival is 0.8 ps later (`runs/eco-1.rst`, section 6, runs
+  `arrival-trace-1` and `-2`). Every port path's slack at sign-off can move
+  so by up to 1.3 to 1.8 ps, the spread of early arrivals among the
+  registers next to the mean, with a change anywhere on the die. The flow repairs hold to 10 ps on parasitics
   extracted in its session, which see such paths better than the same
   parasitics read back from SPEF, as sign-off reads them. The recovery stage
   can't add hold buffers, so it only keeps what routing left.
