@@ -48,7 +48,7 @@ Run                      What it did
 ``signoff-release-4``    ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1889cf2``
                          with an empty build folder and home: 1.1 and the ECO built from the RTL, both
                          configurations SIGNOFF PASS, every own check passed (section 4)
-``arrival-trace-1``      ``make eco-arrival-trace`` (commit ``2c8f507``) on the final databases of 1.1 and
+``arrival-trace-1``      ``make eco-arrival-trace`` (commit ``d6d115d``) on the final databases of 1.1 and
                          of the ECO (the same DEFs as ``signoff-release-4``) with the views' parasitics
                          at FF (section 6)
 ``arrival-trace-2``      the same with the FF parasitics of the two sign-off runs of
@@ -295,10 +295,12 @@ sign-off's (``arrival-trace-2``) it finds:
   ``make eco-net-diff``), but 4,925 nets (4,976 with sign-off's parasitics)
   besides the 44 rerouted ones have another total capacitance, 91 of them
   clock nets (``clknet_leaf_22__020325_`` 5.73 to 6.74 fF with the views'
-  parasitics, the most). Of
-  those nets 4,873 (4,915) have a wire within about 2 um of a rerouted
-  net's wire, so the change is the coupling to the new wires; the other 52
-  (61) were not traced.
+  parasitics, the most). Of those nets 4,873 (4,915) have a wire less
+  than 2 um in x and y from a rerouted net's wire, 4,919 (4,961) one less
+  than 4 um and all (4,967) one less than 7 um, so the change is the
+  coupling to the new wires and the extraction's view of their
+  neighbourhood; the 9 nets of sign-off's parasitics that lie farther
+  were not traced.
 - The clock arrival of 5,579 registers (2,942) moved by 0.001 ps or more,
   at most 0.42 ps (0.57 ps), in ``u_event_queue`` and ``u_ingress`` on the
   west side, where the new wires run. The mean arrival of ``clk`` moved by
@@ -332,7 +334,8 @@ parasitics::
     registers whose arrival moved by 0.001 ps or more: 2942
       u_event_queue.read_half$_DFFE_PP_/CLK: early +0.5146, late +0.5672 ps
     nets: 20 new, 0 gone, 5000 with another total capacitance, 91 of them clock nets
-    nets whose capacitance changed, the 44 rerouted apart: 4976; 4915 with a wire within about 2 um of a rerouted net's wire, 61 without
+    nets whose capacitance changed, the 44 rerouted apart: 4976; 4915 with a wire less than 2 um in x and y from a rerouted net's wire, 61 without (such as _011018_, _011373_, _011747_, _011773_)
+    nets whose capacitance changed, the 44 rerouted apart: 4976; 4967 with a wire less than 7 um in x and y from a rerouted net's wire, 9 without (such as _011018_, _011747_, _025471_, _043873_)
 
 7 Not done
 ==========
