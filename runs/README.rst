@@ -71,6 +71,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``eco-checks-3``        3ee2ce9   own checks       \-        \-        \-         \-                \-              reset, views, abstract     ``eco-1.rst``
 ``net-diff-2``          e0ae484+  net report       \-        \-        \-         \-                \-              48 nets differ, 4 moved    ``eco-1.rst``
 ``signoff-release-4``   1889cf2   SIGNOFF PASS     +21.1     0         +9.7       \-                0 beyond stock  both configurations        ``eco-1.rst``
+``drc-eco-s301..306``   1889cf2   sign-off, DRC    \-        \-        \-         \-                0 beyond stock  38 of 70 ECO windows       ``eco-1.rst``
 ``arrival-trace-1``     d6d115d   clock report     \-        \-        \-         \-                \-              reference moved, views     ``eco-1.rst``
 ``arrival-trace-2``     d6d115d   clock report     \-        \-        \-         \-                \-              reference moved, sign-off  ``eco-1.rst``
 ``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``

@@ -146,6 +146,53 @@ not judged.
 The layout of ``eco-1``, judged by ``signoff-eco-2``, crossed 69 windows,
 18 of them judged.
 
+Six further draws judged the ECO's GDS of the release run. Runs
+``drc-eco-s301`` to ``drc-eco-s306`` are ``signoff run
+signoff/kagu_rau_eco1.toml --only drc --seed N -j 2`` with N = 301 to 306,
+each with its own ``--out``, side by side in the release build of
+``signoff-release-4`` (the clean checkout of ``1889cf2``); each took 57 to
+62 minutes and passed, with no marker beyond the stock rules. ``make
+eco-windows ECO_DRC_DRAWS=...`` with their folders and
+``scripts/drc_windows`` on the seven runs, with the placement of windows
+mended as told below, gave::
+
+    kagu_rau_eco1                pass         126   126            0        101633
+    drc-eco-s301                 pass         126    72            0        103686
+    drc-eco-s302                 pass         126    45            0        102139
+    drc-eco-s303                 pass         126    32            0         99921
+    drc-eco-s304                 pass         126    23            0        100579
+    drc-eco-s305                 pass         126    15            0        102904
+    drc-eco-s306                 pass         126    15            0         99984
+    328 distinct windows of 630 judged in all
+    eco_windows: the 7 runs judged 328 distinct windows, 38 of the 70 crossed
+    eco_windows: the 20 used spares lie in 4 windows, 3 of them judged
+
+The seven draws judged 38 of the 70 windows that the rerouted nets cross,
+and the windows of groups 9, 17 and 21; that of group 20 (1,16) was not
+judged. Later draws added ever fewer windows (15 new in each of the last
+two), so the command's draw favours some windows over others, and more
+draws were not made. The 32 crossed windows that no draw judged are 7,8;
+3,12; 7,12; 1 to 4 and 7,13; 1 to 4, 7 and 8,14; 1, 7, 8 and 9,15; 1 to 4,
+7 and 8,16; 1 to 4, 6, 7 and 8,17; and 8,18: most lie in columns 1 to 4,
+rows 12 to 17 (x = 9.7 to 48.7 um, y = 119.4 to 179.1 um), where the
+flag's and STATUS nets run to the register block. They were not checked
+by the deck; the router's check found no violation there.
+
+Placing the windows of these draws showed a fault of ``scripts/drc_windows``
+(which ``eco_windows`` shares): it took a window's place from the widest
+layer extent that fits one window, and in two clips (``window119`` of
+``drc-eco-s302``, ``window115`` of ``drc-eco-s305``) one layer's shapes
+reached 8 um below the window, which put the window one row too low and,
+in the first, on the place of another (the script failed, as it must on
+two windows at one place). The script now places a window by the layer
+extents that end on a window edge plus the clip margin, and keeps the old
+rule only where no extent ends there. On the 882 clips of the seven runs
+and the 126 of the release run's ``kagu_rau`` check it places every clip
+as before except those two, so the 18 of 70 above stand. The draws of
+release 1.0 (``runs/closure.rst``, section 3) were counted with the old
+rule and their folders are no longer kept, so their 333 windows were not
+counted again.
+
 4 Sign-off
 ==========
 
@@ -344,5 +391,7 @@ The whole sign-off run was made on the layout of ``eco-2`` only as part of
 the release run; the earlier whole run ``signoff-eco-2`` was on the layout
 of ``eco-1``. The 60 changed nets that ``signoff-eco-2`` counted on that
 layout were not traced net by net. The DRC deck judged 18 of the 70
-windows that the rerouted nets cross (section 3). Scan capture and ATPG
+windows that the rerouted nets cross in the release run, and 38 of them
+over seven draws; 32 were not judged, the window of spare group 20 among
+them (section 3). Scan capture and ATPG
 were not run on the ECO, as on 1.1.

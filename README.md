@@ -166,8 +166,13 @@ The following are known and stay open:
 
 - Sign-off's DRC judged 18 of the 70 windows that the ECO's rerouted nets
   cross in the release run `signoff-release-4`, none of the four used
-  spare groups among them (`runs/eco-1.rst`); the router's own check found
-  no violation over the whole design.
+  spare groups among them, and 38 of the 70 over that run and six further
+  draws of other seeds (`drc-eco-s301` to `-s306`, each passing with no
+  marker beyond the stock rules), three of the four groups among them.
+  The other 32, most of them west of x = 49 um between y = 119 and 179 um
+  and the window of spare group 20 among them, were not judged by the deck
+  (`runs/eco-1.rst`, section 3); the router's own check found no
+  violation over the whole design.
 - The ECO's stage routed 44 nets again, and sign-off counts 48 nets whose
   wires changed on the layout of `eco-2`: the other four are neighbours
   whose wires the detailed router moved, with their pins unchanged
@@ -222,8 +227,10 @@ The following are known and stay open:
   are estimates on the pessimistic side. Almost all of the 5.3 mW of leakage
   at TT is the SRAM views' own, which no cell change moves.
 - The DRC deck judged 126 of the die's 630 windows of releases 1.1 and 1.2,
-  in the default draw of their release runs, and 333 over six draws of
-  release 1.0. The rest were not judged.
+  in the default draw of their release runs, 328 over seven draws of 1.2,
+  and 333 over six draws of release 1.0 (counted with an older placement of
+  the windows that misplaced two of the 1.2 draws' 882 clips). The rest
+  were not judged.
 - Four mutants survive (`runs/mutants.rst`). Each is argued, not proved,
   equivalent at the ports.
 - Scan capture and ATPG were not run; the shift simulation proves the chains
