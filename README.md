@@ -288,7 +288,8 @@ copies it to `build/platform` without any SLVT cell.
 | `make eco eco-final` | the metal-only ECO of 1.2 on the 1.1 final database (terms by `scripts/eco_nets`, spares by `flow/eco.tcl`, incremental route, checks at each corner), then its final database and GDS as the flow variant `eco1` |
 | `make eco-views`, `make eco-view-check`, `make eco-abstract-check` | the views of the ECO in `build/views_eco1`, their check, and the abstract compared with that of 1.1 |
 | `make eco-check-spares`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-reset-check` | the own checks on the ECO database: the spares in use counted with the logic and the rest tied, equivalence with the patched RTL, scan shift, reset check |
-| `make eco-windows`, `make eco-net-diff` | the DRC windows that the ECO's rerouted nets cross and which of them a sign-off run judged (`ECO_SIGNOFF_OUT`, by default that of `make signoff`); the nets whose pins or wires differ between the final DEFs of 1.1 and of the ECO, against those that the stage routed again |
+| `make eco-windows`, `make eco-net-diff` | the DRC windows that the ECO's rerouted nets and used spares cross and which of them a sign-off run judged (`ECO_SIGNOFF_OUT`, by default that of `make signoff`, and the drc runs of other seeds named in `ECO_DRC_DRAWS`); the nets whose pins or wires differ between the final DEFs of 1.1 and of the ECO, against those that the stage routed again |
+| `make eco-arrival-trace` | every register's clock arrival on the final databases of 1.1 and of the ECO at one corner (`ARRIVAL_CORNER`, FF by default), and what moved: the mean arrival, the port budgets' reference register, the registers, and the nets whose capacitance changed by their distance from the rerouted wires, in `build/report/arrivals` |
 | `make eco-picture` | the ECO's rerouted nets and used spare groups over the west half of the die in `build/flow/eco1_nets.png`, copied to `doc/images/kagu_rau_eco1_nets.png` |
 | `make -C model` | the two protocol models (outside CI) |
 
@@ -320,7 +321,7 @@ top, with the checks of `make view-check` and their limits.
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, placement, clock, routing and scan scripts |
-| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset, Vt and view checks, the reports, the timing classes, the congestion map, the DRC window count and the floorplan picture |
+| `scripts/` | platform set-up without SLVT, the floorplan, route, scan shift, reset, Vt and view checks, the reports, the timing classes, the congestion map, the DRC window count, the ECO's net and clock arrival comparisons and the floorplan picture |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | the locked limits, the sign-off configuration and open items |
 | `doc/` | specification, interface, integration datasheet and design review |
