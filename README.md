@@ -200,7 +200,8 @@ The following are known and stay open:
   whose early arrival is 0.8 ps later (`runs/eco-1.rst`, section 6, runs
   `arrival-trace-1` and `-2`). Every port path's slack at sign-off can move
   so by up to 1.3 to 1.8 ps, the spread of early arrivals among the
-  registers next to the mean, with a change anywhere on the die. The flow repairs hold to 10 ps on parasitics
+  registers next to the mean, with a change anywhere on the die. The flow
+  repairs hold to 10 ps on parasitics
   extracted in its session, which see such paths better than the same
   parasitics read back from SPEF, as sign-off reads them. The recovery stage
   can't add hold buffers, so it only keeps what routing left.
