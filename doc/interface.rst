@@ -8,7 +8,8 @@ test-and-set on 64-bit words of a 46-bit byte address space. The words are
 held in a 64 KB write-back line cache (256 sets, 4 ways, 64-byte lines). The
 block returns the old word of every request, reports newly set bits as
 events, and moves lines to and from the host fabric over credit links. This
-document specifies what is seen at the ports and registers.
+document specifies what is seen at the ports and registers of release 2.0,
+which is offered in two speed grades with the same function (section 2).
 
 -------
 1 Ports
@@ -21,7 +22,7 @@ an asynchronous reset or a scan port.
 ==================  ===  =====  =======  =============================================================
 Port                Dir  Width  Clock    Meaning
 ==================  ===  =====  =======  =============================================================
-``clk``             in   1      -        Core clock, 1.125 GHz
+``clk``             in   1      -        Core clock, 1.125 GHz or 1.2 GHz by speed grade (section 2)
 ``csr_clk``         in   1      -        Register clock, ``clk`` divided by two, rising edges aligned
 ``rst_n``           in   1      -        Core reset, active low, asynchronous at the port
 ``csr_rst_n``       in   1      -        Register reset, active low, asynchronous at the port
@@ -76,11 +77,44 @@ or ARPROT. In functional operation ``scan_en`` is held at 0 and
 2 Clocks
 --------
 
-``clk`` runs at 1.125 GHz (888.889 ps). ``csr_clk`` runs at 562.5 MHz and
-is made outside the block by dividing ``clk`` by two, so that every rising
-edge of ``csr_clk`` coincides with a rising edge of ``clk``. The two clocks
-are synchronous. In the scan shift mode both clock ports carry the same
-100 MHz scan clock and ``scan_en`` is 1.
+The block is built once and signed off at two speed grades, whose clocks
+are listed below. ``csr_clk`` is made outside the block by dividing ``clk``
+by two, so that every rising edge of ``csr_clk`` coincides with a rising
+edge of ``clk``. The two clocks are synchronous.
+
+=========  ======================  ==============  ==========================
+Grade      Sign-off configuration  ``clk`` period  ``csr_clk``
+=========  ======================  ==============  ==========================
+1.125 GHz  ``kagu_rau``            888.889 ps      562.5 MHz (1,777.778 ps)
+1.2 GHz    ``kagu_rau_1200``       833.333 ps      600 MHz (1,666.667 ps)
+=========  ======================  ==============  ==========================
+
+Function, latency and throughput in cycles, register map and reset rules are
+the same in both grades. In the scan shift mode both clock ports carry the
+same 100 MHz scan clock in either grade and ``scan_en`` is 1.
+
+The port budgets of the functional mode are listed below for each grade.
+Each is the input or output delay that the top may spend outside the block,
+counted from the mean clock arrival at the block's registers, with a minimum
+delay of 0. The 1.2 GHz budgets keep the share of the period that the
+1.125 GHz budgets have (x 0.9375).
+
+===================================================  ===========  ===============  =============
+Ports                                                Clock        1.125 GHz (ps)   1.2 GHz (ps)
+===================================================  ===========  ===============  =============
+``req_valid``, ``req_data``, ``rsp_ready``,          ``clk``      400              375
+``evt_ready`` in
+``req_ready``, ``rsp_*``, ``evt_*`` out              ``clk``      355              332.8
+``fill_valid``, ``fill_id``, ``fill_data``,          ``clk``      445              417.2
+``wb_credit``, ``miss_credit`` in
+``fill_credit``, ``wb_*``, ``miss_*`` out            ``clk``      445              417.2
+``axil_*`` in and out                                ``csr_clk``  710              665.6
+``scan_in[14:0]``, ``scan_out[14:0]``                ``clk``      178              166.7
+``scan_in[15]``, ``scan_out[15]``                    ``csr_clk``  356              333.3
+===================================================  ===========  ===============  =============
+
+In the shift mode, which is common to both grades, the functional ``clk``
+ports take 445 ps, the AXI4-Lite ports 710 ps and the scan ports 2.0 ns.
 
 All link timing in this document counts rising edges of ``clk``. The
 register port counts rising edges of ``csr_clk``.
@@ -256,11 +290,12 @@ its fill. The fill is checked in the cycle after its transfer. A stray fill
 is dropped when it reaches the head of the two-entry fill buffer and no fill
 is being installed, and its fill credit is then returned on
 ``fill_credit``. With nothing ahead of it, ``fill_credit`` rises at the
-second edge after the transfer. STRAY_FILLS counts it, and the cache is not
-changed.
+second edge after the transfer. STRAY_FILLS counts it, STATUS.FABRIC_ERROR
+is set (section 10), and the cache is not changed.
 
 A pulse on ``miss_credit`` or ``wb_credit`` that would raise the block's
-credit count above its start value is ignored and EXCESS_CREDITS counts it.
+credit count above its start value is ignored, EXCESS_CREDITS counts it and
+STATUS.FABRIC_ERROR is set.
 
 ----------------
 6 Address window
@@ -406,14 +441,14 @@ read 0. Writes honour ``axil_wstrb`` per byte.
 =======  ===============  ======  ==========  =====================================================================
 Address  Name             Access  Reset       Fields
 =======  ===============  ======  ==========  =====================================================================
-0x000    ID               RO      0x4B520002  Block identifier and version (release 1.2; 0x4B520001 in 1.1 and earlier)
-0x004    STATUS           RO      0x00000000  bit 0 INIT_DONE (tag clearing finished), bit 1 IDLE, bit 2 FABRIC_ERROR (from release 1.2)
+0x000    ID               RO      0x4B520002  Block identifier 0x4B52 in bits [31:16], version 2 in bits [15:0]
+0x004    STATUS           RO      0x00000000  bit 0 INIT_DONE (tag clearing finished), bit 1 IDLE, bit 2 FABRIC_ERROR (sticky)
 0x010    WINDOW_BASE_LO   RW      0x00000000  Line address [31:0] of the lowest line inside the window
 0x014    WINDOW_BASE_HI   RW      0x00000000  bits [7:0] line address [39:32]
 0x018    WINDOW_LIMIT_LO  RW      0xFFFFFFFF  Line address [31:0] of the highest line inside the window
 0x01C    WINDOW_LIMIT_HI  RW      0x000000FF  bits [7:0] line address [39:32]
 0x020    EVENT_AGE        RW      0x00000100  bits [15:0] cycles after allocation from which a window entry may leave
-0x030    COUNTER_CLEAR    WO      -           Writing 1 to bit 0 (``axil_wstrb`` bit 0 set) clears every counter. Reads 0
+0x030    COUNTER_CLEAR    WO      -           Writing 1 to bit 0 (``axil_wstrb`` bit 0 set) clears every counter and STATUS.FABRIC_ERROR. Reads 0
 0x040    REQUESTS         RO      0           Requests accepted on the request link
 0x044    HITS             RO      0           Operations executed on a present line, replays included
 0x048    MISSES           RO      0           Requests parked (new miss, or line already being fetched)
@@ -424,43 +459,43 @@ Address  Name             Access  Reset       Fields
 0x05C    EXCESS_CREDITS   RO      0           Miss and writeback credits ignored as excess
 =======  ===============  ======  ==========  =====================================================================
 
-Release 1.2 changes two registers and nothing else; 1.1 and earlier read
-as the notes below say.
-
-- ID reads 0x4B520002, version 2 in the low half, so that software can tell
-  a 1.2 part from a 1.1 part, which reads 0x4B520001.
-- STATUS bit 2, FABRIC_ERROR (RO, reset 0), is set when STRAY_FILLS or
-  EXCESS_CREDITS counts, at the ``clk`` edge at which the counter counts, so
-  a read that returns a changed counter also returns the flag set. It stays
-  set until a COUNTER_CLEAR write clears it, at the counters' clear edge. A
-  count that reaches STRAY_FILLS or EXCESS_CREDITS at the clear edge leaves
-  the flag set, as it leaves that counter at 1. The core reset (``rst_n``)
-  clears the flag; a CSR reset (``csr_rst_n``) alone leaves it as it is, as
-  it leaves the counters. A driver thus polls one bit for fabric protocol
-  errors instead of reading two counters. In 1.1 and earlier STATUS bit 2
-  reads 0.
-
 STATUS.IDLE is 1 when tag clearing has finished and nothing is held
 anywhere in the block. The input, the pipeline, the miss entries, the
 parked requests, the write buffers, the fill and writeback buffers, the
 response queue, the coalescing windows and the event queue are then all
 empty.
 
+STATUS.FABRIC_ERROR flags a fabric protocol error, so that a driver can
+poll one bit instead of reading two counters. It is set at the ``clk`` edge
+at which STRAY_FILLS or EXCESS_CREDITS counts (section 5.3), so a read that
+returns a changed counter also returns the flag set. It stays set until a
+COUNTER_CLEAR write clears it at the counters' clear edge. A count that
+reaches STRAY_FILLS or EXCESS_CREDITS at the clear edge leaves the flag
+set, as it leaves that counter at 1. The core reset (``rst_n``) clears the
+flag, and a register reset (``csr_rst_n``) alone leaves it as it is, as it
+leaves the counters.
+
 The counters are 32 bits and wrap. A counter includes a transfer or
 operation no later than 4 ``clk`` cycles after it happens, so counters read
-once the block has been idle for 4 cycles are exact. An excess credit on both links in the same cycle raises EXCESS_CREDITS by two at one edge. A counter clear acts at one ``clk`` edge between
-the last write handshake and the write response. Counts that reach a counter
-before that edge are cleared, and a count that reaches it at that edge is
-kept, so the counter then reads 1. Because of the counting delay, a transfer
-made in the last 4 cycles before the clear edge may fall on either side.
-When the block is idle, and was also idle at the last clear, REQUESTS equals
-HITS plus WINDOW_ERRORS, and MISSES is at least the number of miss
-transfers.
+once the block has been idle for 4 cycles are exact. An excess credit on
+both links in the same cycle raises EXCESS_CREDITS by two at one edge. A
+counter clear acts at one ``clk`` edge between the last write handshake and
+the write response. Counts that reach a counter before that edge are
+cleared, and a count that reaches it at that edge is kept, so the counter
+then reads 1. Because of the counting delay, a transfer made in the last 4
+cycles before the clear edge may fall on either side. When the block is
+idle, and was also idle at the last clear, REQUESTS equals HITS plus
+WINDOW_ERRORS, and MISSES is at least the number of miss transfers.
 
 Writing a RO register is ignored and answered OKAY. A read of COUNTER_CLEAR
 returns 0 with OKAY. An address not in the table (0x008, 0x00C, 0x024 to
 0x02C, 0x034 to 0x03C and 0x060 to 0xFFC) is unmapped. A read of it returns
 0 with SLVERR, and a write to it is ignored and answered SLVERR.
+
+Release 2.0 has the register map of release 1.2, which introduced
+FABRIC_ERROR. Releases 1.1 and earlier read ID as 0x4B520001 (version 1),
+and their STATUS bit 2 is reserved and reads 0. Every other register is the
+same in all releases.
 
 -------------------
 11 AXI4-Lite access
@@ -520,12 +555,12 @@ start of a reset without a transfer.
 =====================
 
 A core reset (``rst_n``) alone clears the cache, the miss entries, the
-coalescing windows, the queues, the configuration registers and the
-counters. Everything in flight when the core domain enters reset is
-discarded. No response, event, miss or writeback is sent for a request
-accepted before it. Dirty lines are discarded without a writeback, so after
-a core reset the value of every word is the fabric's copy, which includes
-every writeback transferred before the reset.
+coalescing windows, the queues, the configuration registers, the counters
+and STATUS.FABRIC_ERROR. Everything in flight when the core domain enters
+reset is discarded. No response, event, miss or writeback is sent for a
+request accepted before it. Dirty lines are discarded without a writeback,
+so after a core reset the value of every word is the fabric's copy, which
+includes every writeback transferred before the reset.
 
 The fabric resets its side of the links with the same port. It discards the
 misses it holds, sends no fill for them and returns no credit owed before the
@@ -553,12 +588,13 @@ write reappears, whatever the number of accesses made before the reset.
 
 A register reset (``csr_rst_n``) alone abandons the access in progress. Its
 response is never sent, and ``axil_bvalid`` and ``axil_rvalid`` fall. A
-write whose two handshakes were taken before ``csr_rst_n`` fell takes
-effect exactly once. A write whose last handshake falls at edges 1 to 3 of
-the reset takes effect once or not at all. The configuration and the
-counters are kept, the cache and the links run on, and no access is
-performed or repeated because of the reset, whatever the number of accesses
-made before it. An access offered from edge 3' on is served normally.
+write whose two handshakes were taken before ``csr_rst_n`` fell takes effect
+exactly once. A write whose last handshake falls at edges 1 to 3 of the
+reset takes effect once or not at all. The configuration, the counters and
+STATUS.FABRIC_ERROR are kept, the cache and the links run on, and no access
+is performed or repeated because of the reset, whatever the number of
+accesses made before it. An access offered from edge 3' on is served
+normally.
 
 12.4 Both resets
 ================

@@ -30,6 +30,15 @@ class kr_tb_model;
   bit [39:0]   answered_line;
   string       message;
 
+  // edges of stray fills and excess credits, and the last counter clear
+  longint      fabric_errors[$];
+  longint      fabric_clear_low;
+  longint      fabric_clear_high;
+  longint      fabric_count_read;
+  longint      fabric_flag_read;
+  bit          stray_zero_read;
+  bit          excess_zero_read;
+
   function new(bit [63:0] salt);
     this.salt = salt;
     errors_accepted = 0;
@@ -37,6 +46,7 @@ class kr_tb_model;
     last_error_answered = -1;
     answered_line = 40'd0;
     message = "";
+    fabric_reset();
   endfunction
 
   // ===========================================================================
@@ -257,6 +267,74 @@ class kr_tb_model;
     return 1'b1;
   endfunction
 
+  // ===========================================================================
+  // STATUS.FABRIC_ERROR
+  // ===========================================================================
+  // The flag is set at the edge at which STRAY_FILLS or EXCESS_CREDITS counts,
+  // so it follows the same counting delay and clear edge as the counters.
+  function void fabric_reset();
+    fabric_errors.delete();
+    fabric_clear_low = -1;
+    fabric_clear_high = -1;
+    fabric_count_read = -1;
+    fabric_flag_read = -1;
+    stray_zero_read = 1'b0;
+    excess_zero_read = 1'b0;
+  endfunction
+
+  function void fabric_error(longint cycle);
+    fabric_errors.push_back(cycle);
+  endfunction
+
+  // A counter clear in progress forgets what earlier reads have shown.
+  function void fabric_clear_started();
+    fabric_count_read = -1;
+    fabric_flag_read = -1;
+    stray_zero_read = 1'b0;
+    excess_zero_read = 1'b0;
+  endfunction
+
+  // Counts up to edge low are cleared for certain, and counts after edge
+  // high are kept for certain.
+  function void fabric_clear(longint low, longint high);
+    while (fabric_errors.size() > 0 && fabric_errors[0] <= low) void'(fabric_errors.pop_front());
+    fabric_clear_low = low;
+    fabric_clear_high = high;
+  endfunction
+
+  // the flag for a read taken at edge taken: 1 must, 0 must not, -1 either
+  function int fabric_flag(longint taken, bit clear_overlaps);
+    if (fabric_errors.size() == 0) return 0;
+    if (clear_overlaps) return -1;
+    if (fabric_count_read >= 0 && taken > fabric_count_read) return 1;
+    foreach (fabric_errors[index]) begin
+      if (fabric_errors[index] > fabric_clear_high && fabric_errors[index] <= taken - 4) return 1;
+    end
+    return -1;
+  endfunction
+
+  // The flag and the two counters change at one edge, so a counter read
+  // nonzero sets the flag for every later read, and a flag read 1 rules out
+  // two later counter reads of 0 until the next clear.
+  function bit fabric_counter_read(bit stray, bit [31:0] value, longint taken, longint answered);
+    if (value != 32'd0) begin
+      if (fabric_count_read < 0) fabric_count_read = answered;
+      return 1'b1;
+    end
+    if (fabric_flag_read < 0 || taken <= fabric_flag_read) return 1'b1;
+    if (stray) stray_zero_read = 1'b1;
+    else excess_zero_read = 1'b1;
+    if (stray_zero_read && excess_zero_read) begin
+      message = "STRAY_FILLS and EXCESS_CREDITS read 0 after STATUS.FABRIC_ERROR read 1";
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function void fabric_flag_seen(longint answered);
+    if (fabric_flag_read < 0) fabric_flag_read = answered;
+  endfunction
+
   // Core reset: the cache and every request in flight are lost, and each
   // word falls back to the fabric's copy.
   function void reset();
@@ -268,6 +346,7 @@ class kr_tb_model;
     errors_answered = 0;
     error_cycles.delete();
     last_error_answered = -1;
+    fabric_reset();
   endfunction
 
 endclass
