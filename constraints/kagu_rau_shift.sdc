@@ -99,14 +99,14 @@ set_output_delay {*}$csr_edge -min 0   $axil_outputs
 
 # rst_n is asynchronous and feeds only the first stage of its clk synchronizer.
 # The wire is bounded as in functional mode.
-set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 833.333 -from [get_ports rst_n]
 
 # A synchronizer input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
 # csr_rst_n is asynchronous and feeds only the first stage of its csr_clk
 # synchronizer. The wire is bounded as in functional mode.
-set_max_delay -ignore_clock_latency 888.889 -from [get_ports csr_rst_n]
+set_max_delay -ignore_clock_latency 833.333 -from [get_ports csr_rst_n]
 
 # A synchronizer input has no hold requirement
 set_false_path -hold -from [get_ports csr_rst_n]

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# kagu_rau_common.toml  Sign-off settings that the block and its ECO share
+# kagu_rau_common.toml  Sign-off settings that both speed grades share
 # -----------------------------------------------------------------------------
 
 # The timing audit visits each of the 1,779 ports twice, which took longer
@@ -43,13 +43,8 @@ reason = "registers are word aligned, so the byte offset is ignored"
 # Modes
 # =============================================================================
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/kagu_rau_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kagu_rau_shift.sdc"]
+# Each configuration names its modes, since the func constraints take the
+# grade (KR_GRADE); shift mode and its port budgets are common to both grades.
 
 # Scan ports in shift mode: the scan clock is 10 ns, so the functional
 # budgets of each edge are kept as they are
@@ -64,14 +59,6 @@ name      = ["axil_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.710]
 output_ns = [0.0, 0.710]
-
-# Scan ports: a chain's first and last flops sit beside their pins, so a fifth
-# of the functional period serves in func, and 2 ns of the 10 ns scan clock in shift
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.178]
-output_ns = [0.0, 0.178]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
