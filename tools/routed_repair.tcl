@@ -12,11 +12,12 @@ repair_clock_tree \
 
 # The last incremental global route detours some nets after the repair there,
 # and extraction differs from the global-route estimate; this repair times the
-# routed wires, mends setup and hold, and routes the changes again. Setup
-# aims at 35 ps, so that the recovery stage starts above its 30 ps margin.
+# routed wires, mends setup and hold (13 ps, as before routing), and routes
+# the changes again. Setup aims at 35 ps, so that the recovery stage starts
+# above its 30 ps margin.
 repair_routed_timing \
     -setup_margin 35 \
-    -hold_margin 10 \
+    -hold_margin 13 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 
