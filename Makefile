@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/grade.mk
 
 TOP       = kagu_rau
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -14,7 +15,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route recover gds floorplan-picture views view-check route-check check-floorplan check-spares FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route recover gds floorplan-picture views view-check route-check check-floorplan check-spares sram-clock-gates FORCE
 
 all: place
 
@@ -46,7 +47,7 @@ $(PLATFORM)/config.mk: $(STAMPS)/platform.sha
 # Synthesis
 # =============================================================================
 
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/kagu_rau_func.sdc $(PLATFORM)/config.mk
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/kagu_rau_func.sdc flow/grade.mk $(PLATFORM)/config.mk
 
 synth: $(SYNTH)/$(TOP).v
 
@@ -104,7 +105,7 @@ build/flow/place.png: $(STAMPS)/place_picture.sha
 # Clock trees: SRAM clocks, CSR balance, repair at both corners
 # =============================================================================
 
-LAYOUT_CONFIG = flow/config.mk flow/config_route.mk tools/tools.mk
+LAYOUT_CONFIG = flow/config.mk flow/config_route.mk flow/grade.mk tools/tools.mk
 
 INPUTS_cts = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) flow/kagu_rau_flow.sdc constraints/kagu_rau_func.sdc \
 	flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl flow/timing_summary.tcl
@@ -230,6 +231,10 @@ build/flow/floorplan.png: $(STAMPS)/floorplan_picture.sha
 VIEWS      = build/views
 VIEW_CHECK = build/view_check
 MODES      = func shift
+GRADES     = 1125 1200
+
+# The func constraints are written at each grade, shift once
+SDC_VIEWS  = func:1125 func:1200 shift:$(KR_GRADE)
 
 INPUTS_views = $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(LAYOUT_CONFIG) \
 	flow/views.tcl flow/views_sdc.tcl flow/libraries.tcl scripts/abstract_pin_clearance scripts/vt_report $(VIEW_SETTINGS) \
@@ -254,10 +259,13 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
 		--output $(VIEWS)/$(TOP).lef.new
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	for mode in $(MODES); do \
-		VIEW_MODE=$$mode RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
-			$(LAYOUT_SESSION) flow/views_sdc.tcl > $(VIEWS)/logs/views_sdc_$$mode.log 2>&1 \
-			|| { tail -20 $(VIEWS)/logs/views_sdc_$$mode.log; exit 1; }; \
+	for view in $(SDC_VIEWS); do \
+		mode=$${view%%:*}; grade=$${view##*:}; name=$(TOP)_$$mode; \
+		if [ $$mode = func ]; then name=$${name}_$$grade; fi; \
+		VIEW_MODE=$$mode KR_GRADE=$$grade VIEW_NAME=$$name \
+			RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+			$(LAYOUT_SESSION) flow/views_sdc.tcl > $(VIEWS)/logs/views_sdc_$${mode}_$$grade.log 2>&1 \
+			|| { tail -20 $(VIEWS)/logs/views_sdc_$${mode}_$$grade.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory vt-report REPORT_DIR=$(VIEWS) REPORT_RESULTS=$(RESULTS)
 	mv $(VIEWS)/$(TOP).lef.new $@
@@ -266,9 +274,14 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
 # a bad copy in place of one view (scripts/check_views --help)
 VIEW_CHECK_FLAGS ?=
 
+# The timing models serve both grades; each grade's check reads its own func
+# constraints and budgets
 view-check: views
-	scripts/check_views --views $(VIEWS) --def $(RESULTS)/6_final.def --platform $(PLATFORM) \
-		--work $(VIEW_CHECK) --modes $(MODES) $(VIEW_CHECK_FLAGS)
+	for grade in $(GRADES); do \
+		KR_GRADE=$$grade scripts/check_views --views $(VIEWS) --def $(RESULTS)/6_final.def --platform $(PLATFORM) \
+			--work $(VIEW_CHECK)/$$grade --modes $(MODES) --sdc func=$(VIEWS)/$(TOP)_func_$$grade.sdc \
+			$(VIEW_CHECK_FLAGS) || exit 1; \
+	done
 
 # =============================================================================
 # Continuous-integration gate on the routed design
@@ -276,14 +289,21 @@ view-check: views
 
 ROUTE_CHECK = build/flow/route_check
 
+# kagu_rau at 1.125 GHz in func and shift, kagu_rau_1200 at 1.2 GHz in func;
+# shift is common to both grades
 route-check: $(RESULTS)/5_route.odb
 	rm -rf $(ROUTE_CHECK)
-	mkdir -p $(ROUTE_CHECK)
+	mkdir -p $(ROUTE_CHECK)/1125 $(ROUTE_CHECK)/1200
 	for mode in func shift; do \
-		CHECK_MODE=$$mode RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK) PLATFORM_DIR=$(PLATFORM) \
-			$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/facts_$$mode.log 2>&1; \
+		CHECK_MODE=$$mode KR_GRADE=1125 RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK)/1125 PLATFORM_DIR=$(PLATFORM) \
+			$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/1125/facts_$$mode.log 2>&1; \
 	done
-	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK) --modes func shift --pending tb/pending
+	CHECK_MODE=func KR_GRADE=1200 RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK)/1200 PLATFORM_DIR=$(PLATFORM) \
+		$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/1200/facts_func.log 2>&1
+	status=0; \
+	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK)/1125 --modes func shift --pending tb/pending || status=1; \
+	scripts/route_check --design $(TOP)_1200 --dir $(ROUTE_CHECK)/1200 --modes func --pending tb/pending || status=1; \
+	exit $$status
 
 # =============================================================================
 # Floorplan and scan targets
@@ -307,11 +327,22 @@ check-spares: $(RESULTS)/5_route.odb
 		$(if $(SPARES_NETLIST),--netlist $(SPARES_NETLIST))
 
 # =============================================================================
+# SRAM clock gates
+# =============================================================================
+
+# Every macro clock pin of the final netlist behind the same clock gate as in
+# the synthesized netlist, and one feed buffer per gate output toward its
+# SRAMs (Kagu-RAU Design Review, DR-15)
+sram-clock-gates: $(RESULTS)/6_final.gds
+	mkdir -p build/report
+	scripts/sram_clock_gates --reference $(SYNTH)/$(TOP).v --netlist $(RESULTS)/6_final.v \
+		--output build/report/sram_clock_gates.rst
+
+# =============================================================================
 # Equivalence
 # =============================================================================
 
 include tools/equivalence.mk
-include eco/eco.mk
 include flow/report.mk
 include tools/simulation.mk
 
@@ -333,20 +364,22 @@ cases-database:
 # Continuous integration
 # =============================================================================
 
-SIGNOFF_CONFIG = signoff/kagu_rau.toml
+SIGNOFF_CONFIG      = signoff/kagu_rau.toml
+SIGNOFF_CONFIG_1200 = signoff/kagu_rau_1200.toml
 
 .PHONY: ci ci-function ci-flow ci-early
 
 ci: cases ci-function ci-flow ci-early check-floorplan route-check check-spares equivalence
 
-ci-function: eco-sources
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function-eco1
+	signoff run $(SIGNOFF_CONFIG_1200) --only lock --out build/signoff/ci-function-1200
 
 ci-flow: route
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG_1200) --early $(RESULTS)/3_place.def --out build/signoff/ci-early-1200
 
 # =============================================================================
 # Sign-off
@@ -359,37 +392,31 @@ bumps-check: $(RESULTS)/6_final.gds
 	scripts/bump_sources $(RESULTS)/6_final.def build/bumps.toml
 	diff -u $(BUMPS) build/bumps.toml
 
-# The whole sign-off and the project's own checks, of 1.1 and of the ECO of
-# 1.2. The two configurations run side by side, each with SIGNOFF_JOBS jobs
-# and its own log in build/signoff, while the own checks run; each log is
-# printed when its run ends. Every step runs even after a failure, so one call
-# measures every open item, and the target fails at the end if any of them
-# failed. With --record in SIGNOFF_FLAGS the ECO's run starts when the base
-# run has ended, so that the two never write runs/signoff.csv at once. The
-# DRC windows of the ECO's rerouted nets are listed from the ECO run's drc
-# reports once it has ended.
-OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check implementation-report view-check \
-	cases-database
-ECO_OWN_CHECKS = eco-check-spares eco-equivalence eco-scan-shift eco-reset-check eco-view-check eco-abstract-check
-
-ECO_SIGNOFF_CONFIG = signoff/kagu_rau_eco1.toml
+# The whole sign-off of both grades and the project's own checks. The two
+# configurations run side by side on the one database, each with
+# SIGNOFF_JOBS jobs and its own log in build/signoff, while the own checks
+# run; each log is printed when its run ends. Every step runs even after a
+# failure, so one call measures every open item, and the target fails at the
+# end if any of them failed. With --record in SIGNOFF_FLAGS the 1.2 GHz run
+# starts when the 1.125 GHz run has ended, so that the two never write
+# runs/signoff.csv at once.
+OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check sram-clock-gates \
+	implementation-report view-check cases-database
 
 .PHONY: signoff bumps-check
 
-signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef eco-sources $(ECO_SYNTH)/$(TOP).v $(ECO_RESULTS)/6_final.gds \
-		$(ECO_VIEWS)/$(TOP).lef
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).lef
 	@failed=""; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) \
 		>build/signoff/$(TOP).log 2>&1 & base=$$!; \
 	(case " $(SIGNOFF_FLAGS) " in *" --record "*) while kill -0 $$base 2>/dev/null; do sleep 30; done;; esac; \
-	 signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1) \
-		>build/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	 signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1200) \
+		>build/signoff/$(TOP)_1200.log 2>&1 & fast=$$!; \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$base || failed="$$failed signoff"; cat build/signoff/$(TOP).log; \
-	wait $$eco || failed="$$failed signoff-eco1"; cat build/signoff/$(TOP)_eco1.log; \
-	$(MAKE) --no-print-directory eco-windows || failed="$$failed eco-windows"; \
+	wait $$fast || failed="$$failed signoff-1200"; cat build/signoff/$(TOP)_1200.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -20,6 +20,7 @@ export ASAP7_USE_VT = LVT RVT
 export CORNER       = WC
 export CORNERS      = slow fast
 export SDC_FILE     = $(FLOW_DIR)/kagu_rau_flow.sdc
+include $(FLOW_DIR)/grade.mk
 export NUM_CORES    = 8
 
 # =============================================================================

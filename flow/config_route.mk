@@ -17,6 +17,13 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf B
                   -max_skew 40 -max_slew 30 -sink_clustering_max_diameter 40 -apply_ndr none
 
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock_prepare.tcl
+
+# Gated SRAMs are clocked at most this many ps before the registers behind
+# their gate, at SS (flow/clock_finish.tcl)
+export KAGU_SRAM_LEAD = 10
+
+# Register leaves that arrive this many ps before the mean get a buffer
+export KAGU_LEAF_TRIM = 12
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once the
@@ -27,7 +34,9 @@ export KAGU_FLOW_SDC          = $(FLOW_DIR)/kagu_rau_flow.sdc
 # Hold and setup are repaired at both corners with a margin for extraction.
 # Setup keeps 40 ps after the tree, because global routing took 11 ps of it
 # and the recovery stage after routing swaps cells down to a 30 ps margin.
-export HOLD_SLACK_MARGIN  = 10
+# Hold keeps 13 ps: the flow's repair at 10 ps left 8.9 ps at sign-off in
+# release 1.1, whose SPEF-read timing of the port paths is 1 to 2 ps worse.
+export HOLD_SLACK_MARGIN  = 13
 export SETUP_SLACK_MARGIN = 40
 
 # =============================================================================

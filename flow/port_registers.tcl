@@ -139,3 +139,51 @@ set north [list $core_left [expr {$core_top - $depth}] $core_right $core_top]
 edge_region west_ports  $west  {req_* rsp_* evt_*}
 edge_region east_ports  $east  {fill_* wb_* miss_*}
 edge_region north_ports $north {axil_*}
+
+# =============================================================================
+# Pseudo-LRU registers beside the tag column
+# =============================================================================
+
+# The 768 pseudo-LRU registers of u_tag take their write enable from the hit
+# compare of the tag SRAMs' read data, and the victim choice reads them. Left
+# free, placement drew them 200 um east of the tag column in release 1.1,
+# which cost the SRAM output paths into them their slack. They join an
+# inclusive region in the middle band just east of the tag column, between the
+# lower and upper tag SRAMs, as the port registers are kept by their pins.
+set tag_right 0.0
+set band_bottom 0.0
+set band_top 1.0e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x34"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set tag_right [expr {max($tag_right, double([$box xMax]) / $dbu)}]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+        set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}]
+    } else {
+        set band_top [expr {min($band_top, double([$box yMin]) / $dbu)}]
+    }
+}
+if {$tag_right == 0.0 || $band_top > $core_top} {
+    error "port_registers.tcl: the tag column is not placed"
+}
+set lru_members {}
+foreach inst [$block getInsts] {
+    if {[string match {u_tag.lru\\\[*} [$inst getName]] && [is_flop $inst] && [$inst getGroup] eq "NULL"} {
+        lappend lru_members $inst
+    }
+}
+if {[llength $lru_members] != 768} {
+    error "port_registers.tcl: [llength $lru_members] pseudo-LRU registers, 768 planned"
+}
+set lru_box [list [expr {$tag_right + 0.5}] [expr {$band_bottom + 2.0}] [expr {$tag_right + 33.0}] [expr {$band_top - 2.0}]]
+set region [odb::dbRegion_create $block lru_registers]
+$region setRegionType INCLUSIVE
+lassign [lmap value $lru_box {expr {round($value * $dbu)}}] left bottom right top
+odb::dbBox_create $region $left $bottom $right $top
+set group [odb::dbGroup_create $region lru_registers]
+foreach inst $lru_members {
+    $group addInst $inst
+}
+puts [format "Pseudo-LRU registers %5d flops in %.1f %.1f %.1f %.1f um" [llength $lru_members] {*}$lru_box]

@@ -10,7 +10,7 @@ REPORT_RESULTS ?= $(RESULTS)
 REPORT_GDS     ?= $(REPORT_RESULTS)/6_final.gds
 REPORT_CORNERS  = slow fast
 
-.PHONY: vt-report implementation-report timing-classes recovery-report
+.PHONY: vt-report implementation-report timing-classes timing-stages recovery-report
 
 # Both reports are written anew on each call: they take under a minute, and a
 # stale table would stand for a layout that has changed since
@@ -49,10 +49,38 @@ implementation-report: vt-report
 # hold at FF in func and in shift
 TIMING_CLASSES_DIR ?= build/flow/timing_classes
 TIMING_SESSION     ?= sta -no_init -no_splash -exit
+# The grade of the func constraints, and sign-off's parasitics in place of
+# the flow's where TIMING_SPEF_DIR names a run's parasitics folder
+TIMING_GRADE       ?= $(KR_GRADE)
+TIMING_SPEF_FLAG    = $(if $(TIMING_SPEF_DIR),--spef-dir $(TIMING_SPEF_DIR))
 
 timing-classes:
 	scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) \
-		--session "$(TIMING_SESSION)" --output $(TIMING_CLASSES_DIR)
+		--session "$(TIMING_SESSION)" --output $(TIMING_CLASSES_DIR) --grade $(TIMING_GRADE) $(TIMING_SPEF_FLAG)
+
+# The classes at both grades after placement and after the clock tree
+# (estimated parasitics, in the layout tool), on the final database (the
+# flow's SPEF) and, where TIMING_SPEF_DIR is given, on sign-off's parasitics.
+# The placement stage has ideal clocks.
+GRADES           ?= 1125 1200
+STAGE_SESSION    ?= $(LAYOUT_TOOL) -threads 4 -no_init -exit
+TIMING_STAGES_DIR ?= build/flow/timing_stages
+
+timing-stages:
+	set -e; for grade in $(GRADES); do \
+	  for stage in 3_place 4_cts; do \
+	    scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) --odb $(REPORT_RESULTS)/$$stage.odb \
+	      --session "$(STAGE_SESSION)" --output $(TIMING_STAGES_DIR)/$${stage}_$$grade --grade $$grade > /dev/null; \
+	  done; \
+	  scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) \
+	    --session "$(TIMING_SESSION)" --output $(TIMING_STAGES_DIR)/6_final_$$grade --grade $$grade > /dev/null; \
+	  if [ -n "$(TIMING_SPEF_DIR)" ]; then \
+	    scripts/timing_classes --results $(REPORT_RESULTS) --platform $(PLATFORM) $(TIMING_SPEF_FLAG) \
+	      --session "$(TIMING_SESSION)" --output $(TIMING_STAGES_DIR)/signoff_$$grade --grade $$grade > /dev/null; \
+	  fi; \
+	done
+	scripts/class_stages $(TIMING_STAGES_DIR) > $(TIMING_STAGES_DIR)/stages.txt
+	cat $(TIMING_STAGES_DIR)/stages.txt
 
 # =============================================================================
 # Placed cells by kind and power at TT and SS

@@ -31,7 +31,12 @@ proc mark {text} {
 # Design, constraints and parasitics of this corner
 # =============================================================================
 
-foreach file [list $results/$design.v $results/$design.spef $project/constraints/kagu_rau_$mode.sdc] {
+# A stage database before routing (TIMING_ODB) is timed in the layout tool on
+# parasitics estimated from placement, with clock wires on M5 as in the flow
+set stage_db [expr {[info exists ::env(TIMING_ODB)] ? $::env(TIMING_ODB) : ""}]
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : "$results/$design.spef"}]
+set inputs [expr {$stage_db ne "" ? [list $stage_db] : [list $results/$design.v $spef]}]
+foreach file [concat $inputs [list $project/constraints/kagu_rau_$mode.sdc]] {
     if {![file readable $file]} {
         error "timing_classes.tcl: cannot read $file"
     }
@@ -40,10 +45,15 @@ foreach file [list $results/$design.v $results/$design.spef $project/constraints
 source $project/flow/libraries.tcl
 define_corners $corner
 read_corner_libraries $platform $corner
-read_verilog $results/$design.v
-link_design kagu_rau
+if {$stage_db ne ""} {
+    read_db $stage_db
+} else {
+    read_verilog $results/$design.v
+    link_design kagu_rau
+}
 
-set clock_tree_built 1
+# Before the clock tree stage the clocks are ideal
+set clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $project/constraints/kagu_rau_$mode.sdc
 
 # This timer passes no clock edge through a clock gate whose test enable is
@@ -54,15 +64,23 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name==SE"]
 }
 
-read_spef $results/$design.spef
+if {$stage_db ne ""} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+} else {
+    read_spef $spef
+    set parasitics $spef
+}
 
 set channel [open $report w]
 puts $channel "==== section session"
 puts $channel "mode       $mode"
 puts $channel "corner     $corner"
 puts $channel "check      $check"
-puts $channel "netlist    $results/$design.v"
-puts $channel "parasitics $results/$design.spef"
+puts $channel "netlist    [expr {$stage_db ne "" ? $stage_db : "$results/$design.v"}]"
+puts $channel "parasitics $parasitics"
 puts $channel "==== end session"
 close $channel
 
@@ -209,15 +227,22 @@ proc tally {pins} {
 }
 
 # Every end point that a hold buffer serves, with its worst path through one
-if {$check eq "hold"} {
-    section buffered -through [get_pins -of_objects [get_cells hold*] -filter "direction==output"] \
+# Before the clock tree stage there are no hold buffers, and the two
+# sections stay empty
+set hold_cells [get_cells -quiet hold*]
+if {$check eq "hold" && [llength $hold_cells]} {
+    section buffered -through [get_pins -of_objects $hold_cells -filter "direction==output"] \
         -group_path_count 20000
+} elseif {$check eq "hold"} {
+    mark "==== section $check buffered"
+    mark "No paths found."
+    mark "==== end $check buffered"
 }
 
 if {$check eq "hold" && $mode eq "func"} {
     mark "==== section hold_buffers"
     set lines {}
-    foreach cell [get_cells hold*] {
+    foreach cell $hold_cells {
         set master [get_property $cell ref_name]
         set input [get_pins -of_objects $cell -filter "direction==input"]
         set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -245,7 +270,9 @@ if {$check eq "hold" && $mode eq "func"} {
         lappend lines "buffer [get_full_name $cell] $master driver=[pin_kind $source] series=$series\
             starts=[tally $starts] ends=[tally $ends]"
     }
-    mark [join $lines \n]
+    if {[llength $lines]} {
+        mark [join $lines \n]
+    }
     mark "==== end hold_buffers"
 }
 

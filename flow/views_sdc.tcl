@@ -10,6 +10,7 @@ set mode      $::env(VIEW_MODE)
 set platform  $::env(PLATFORM_DIR)
 set results   $::env(RESULTS_DIR)
 set views     $::env(VIEWS_DIR)
+set name      $::env(VIEW_NAME)
 set top       kagu_rau
 set project   [file normalize [file join [file dirname [info script]] ..]]
 
@@ -23,5 +24,5 @@ read_spef -corner slow $views/${top}_SS.spef
 
 set clock_tree_built 1
 read_sdc $project/constraints/${top}_$mode.sdc
-write_sdc -no_timestamp $views/${top}_$mode.sdc
-puts "views_sdc.tcl: $mode constraints written to $views"
+write_sdc -no_timestamp $views/$name.sdc
+puts "views_sdc.tcl: $mode constraints written to $views/$name.sdc"
