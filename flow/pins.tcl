@@ -53,3 +53,41 @@ set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" [expr {
 set_io_pin_constraint -pin_names $axil -region [format "top:0-%.2f" [expr {70.0 * $scale_x}]]
 set_io_pin_constraint -pin_names $clocks -region [format "top:%.2f-%.2f" [expr {0.45 * $width}] [expr {0.55 * $width}]]
 set_io_pin_constraint -pin_names $scan -region top:*
+
+# =============================================================================
+# Pins of the released abstract
+# =============================================================================
+
+# The NIC top holds the abstract of release 1.2, so every signal pin takes
+# its shape from flow/pins_release.tsv and is fixed; the placer's constraints
+# above serve only a pin that the table lacks, which is an error.
+set table [file join [file dirname [info script]] pins_release.tsv]
+set channel [open $table]
+set fixed 0
+set listed {}
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        error "pins.tcl: $name on $layer_name in $table is not a port or layer of the block"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    dict set listed $name 1
+    incr fixed
+}
+close $channel
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        error "pins.tcl: port [$bterm getName] has no row in $table"
+    }
+}
+puts "pins.tcl: $fixed pins fixed from $table"
