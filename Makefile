@@ -15,7 +15,7 @@ STAMPS    = build/stamps
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all platform synth floorplan place cts grt congestion-map route recover gds floorplan-picture views view-check route-check check-floorplan check-spares sram-clock-gates FORCE
+.PHONY: all platform synth floorplan place cts grt congestion-map route recover gds floorplan-picture views view-check route-check check-floorplan check-spares sram-clock-gates abstract-check FORCE
 
 all: place
 
@@ -84,7 +84,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # Placement: chains, pins, timing-driven placement
 # =============================================================================
 
-INPUTS_place = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl \
+INPUTS_place = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pins_release.tsv \
 	flow/scan_enable_tree.tcl flow/spares.tcl flow/place_repair.tcl tools/layout_settings.tcl
 
 place: $(RESULTS)/3_place.odb build/flow/place.png
@@ -339,6 +339,20 @@ sram-clock-gates: $(RESULTS)/6_final.gds
 		--output build/report/sram_clock_gates.rst
 
 # =============================================================================
+# Abstract against an earlier release
+# =============================================================================
+
+# The signal pins of the abstract against those of release 1.2, which the NIC
+# top holds (flow/pins_release.tsv); ABSTRACT_REFERENCE may name that
+# release's whole abstract, written by make views on its commit, for outline,
+# pins and obstructions
+ABSTRACT_REFERENCE ?=
+
+abstract-check: $(VIEWS)/$(TOP).lef
+	scripts/abstract_compare --pins flow/pins_release.tsv --lef $(VIEWS)/$(TOP).lef
+	$(if $(ABSTRACT_REFERENCE),scripts/abstract_compare --reference $(ABSTRACT_REFERENCE) --lef $(VIEWS)/$(TOP).lef)
+
+# =============================================================================
 # Equivalence
 # =============================================================================
 
@@ -373,7 +387,7 @@ ci: cases ci-function ci-flow ci-early check-floorplan route-check check-spares 
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	signoff run $(SIGNOFF_CONFIG_1200) --only lock --out build/signoff/ci-function-1200
+	signoff run $(SIGNOFF_CONFIG_1200) --only lock,design --out build/signoff/ci-function-1200
 
 ci-flow: route
 
@@ -401,7 +415,7 @@ bumps-check: $(RESULTS)/6_final.gds
 # starts when the 1.125 GHz run has ended, so that the two never write
 # runs/signoff.csv at once.
 OWN_CHECKS = bumps-check route-check check-spares equivalence equivalence-final scan-shift reset-check sram-clock-gates \
-	implementation-report view-check cases-database
+	abstract-check implementation-report view-check cases-database
 
 .PHONY: signoff bumps-check
 
