@@ -40,3 +40,11 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.1667]
 output_ns = [0.0, 0.1667]
+
+# =============================================================================
+# Power
+# =============================================================================
+
+# The workload runs clk at the grade's period (csr_clk at twice it)
+[power]
+workload = "test=workload +period_ns=0.833333"
