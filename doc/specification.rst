@@ -6,9 +6,11 @@ Kagu-RAU is the remote masked-atomic unit of the graph-analytics NIC, one per
 800G port. It executes fetch-and-AND, fetch-and-OR and fetch-and-XOR under a
 64-bit mask, and test-and-set, on 64-bit words of a 46-bit address space.
 The words are held in a 64 KB write-back line cache of 256 sets and 4 ways
-with 64-byte lines. The block is implemented flat in ASAP7 without SLVT cells
-at 1.125 GHz, with 41 SRAM macros, and is signed off as one level named
-``kagu_rau``.
+with 64-byte lines. The block is implemented flat in ASAP7 without SLVT
+cells, with 41 SRAM macros, as one level named ``kagu_rau``. Release 2.0 is
+one layout signed off at two speed grades, 1.125 GHz (sign-off configuration
+``kagu_rau``) and 1.2 GHz (``kagu_rau_1200``), with the function of release
+1.2 (section 16).
 
 What is seen at the ports and registers is given in Kagu-RAU Interface. This
 document gives the design behind it, from the pipeline to the physical plan
@@ -41,7 +43,7 @@ Module              Function
 ``kr_event_queue``  Departure arbiter and 256-entry event queue
 ``kr_miss``         MSHRs, replay buffer, fill and writeback buffers, fill sequence, credits
 ``kr_response``     Response pipeline and response queue
-``kr_csr``          Configuration registers and counters (``clk`` domain)
+``kr_csr``          Configuration registers, counters and the fabric error flag (``clk`` domain)
 ``kr_axil``         AXI4-Lite slave (``csr_clk`` domain)
 ``kagu_rau``        Top level
 ==================  ==========================================================================
@@ -410,17 +412,20 @@ included.
 
 The 41 macros are the kit's fake SRAMs, each behind a wrapper. Their roles,
 sizes and power estimates are listed below. The power figures come from
-abstract models and are estimates.
+abstract models and are estimates. Those of the 1.2 GHz grade are the
+1.125 GHz figures scaled by 1.2 / 1.125 and rounded up, and the IR check of
+each grade uses its own (section 11).
 
-===================  ======================  =====  ===============  ==========  ============
-Role                 Macro                   Count  Size (um)        mW each     mW total
-===================  ======================  =====  ===============  ==========  ============
-Data, bank b way w   fakeram_256x64          32     16.72 x 42.00    3.0         96.0
-Tag, way w           fakeram7_256x34         4      8.93 x 42.00     1.8         7.2
-Event queue          fakeregfile_128x64      4      8.36 x 33.60     2.0         8.0
-Replay buffer        fakeram7_64x256         1      33.25 x 46.80    4.0         4.0
-Total                                        41                                  115.2
-===================  ======================  =====  ===============  ==========  ============
+===================  ==================  =====  =============  =========  =========  =========  =========
+Role                 Macro               Count  Size (um)      mW each,   mW each,   mW total,  mW total,
+                                                               1.125 GHz  1.2 GHz    1.125 GHz  1.2 GHz
+===================  ==================  =====  =============  =========  =========  =========  =========
+Data, bank b way w   fakeram_256x64      32     16.72 x 42.00  3.0        3.2        96.0       102.4
+Tag, way w           fakeram7_256x34     4      8.93 x 42.00   1.8        1.92       7.2        7.68
+Event queue          fakeregfile_128x64  4      8.36 x 33.60   2.0        2.134      8.0        8.536
+Replay buffer        fakeram7_64x256     1      33.25 x 46.80  4.0        4.267      4.0        4.267
+Total                                    41                                          115.2      122.9
+===================  ==================  =====  =============  =========  =========  =========  =========
 
 The macros cover 26,650 um2. Their contents are unknown at power-up. After
 the core reset the tag stage writes all 256 sets invalid in 256 cycles, and
@@ -438,11 +443,18 @@ The clocks and resets are input ports on the north edge, listed below.
 =============  =====================================================================
 Port           Function
 =============  =====================================================================
-``clk``        Core clock, 1.125 GHz (888.889 ps)
-``csr_clk``    CSR clock, 562.5 MHz, divided by two from ``clk`` outside the block, rising edges aligned
+``clk``        Core clock, 1.125 GHz (888.889 ps) or 1.2 GHz (833.333 ps) by speed grade
+``csr_clk``    CSR clock, divided by two from ``clk`` outside the block (562.5 or 600 MHz), rising edges aligned
 ``rst_n``      Core reset, active low, asynchronous at the port
 ``csr_rst_n``  CSR reset, active low, asynchronous at the port
 =============  =====================================================================
+
+The functional constraints of both grades are one file,
+``constraints/kagu_rau_func.sdc``, which takes the grade from ``KR_GRADE``
+(1125 or 1200) and sets the periods, port budgets, scan port delays and
+reset bounds of that grade. The grades share the setup uncertainty (27 ps
+on ``clk``, 50 ps on ``csr_clk``), the 8 ps hold uncertainty, the 5% OCV
+(10% on the SRAM macros) and the ``shift`` constraints.
 
 Each reset is synchronized into its own domain by ``kr_sync2``, two plain
 flip-flops clocked by the domain clock without a reset pin, and then acts
@@ -452,7 +464,10 @@ Control registers have a synchronous reset, and datapath registers that
 need none have none. The valid and credit registers at the input ports are
 reset too, so that nothing received while a domain is in reset takes effect
 after it. The timing seen at the ports is given in Kagu-RAU Interface,
-section 12.
+section 12. The wire from each reset port to the first stage of its
+synchronizer is bounded to one ``clk`` period, 888.9 ps at 1.125 GHz and
+833.3 ps at 1.2 GHz, with no hold requirement. The ``shift`` constraints,
+common to both grades, take the tighter bound of 833.3 ps.
 
 A reset of each domain alone does the following:
 
@@ -536,6 +551,14 @@ so that the clock-gate enable comes from flip-flops. A counter clear loads
 each counter with the pulse of its own cycle, so a count that arrives at the
 clear edge is kept.
 
+The FABRIC_ERROR flag of STATUS (Kagu-RAU Interface, section 10) is one
+flip-flop in ``kr_csr``. It is set by the registered count pulse of
+STRAY_FILLS or EXCESS_CREDITS, and a counter clear loads it with that pulse,
+as it loads the counters. The core reset clears it. The flag is clocked by
+``clk`` outside the gate of the configuration and counters, as the spare
+flip-flop of release 1.2 was (section 16.3). It can change only at edges at
+which that gate is enabled, so it would behave the same behind the gate.
+
 --------------
 10 Floorplan
 --------------
@@ -547,7 +570,9 @@ a die of 305.424 x 218.160 um and a core of 64,388 um2, 62.0% full at
 floorplan and 66% after placement. The netlist at 2 entries gave a die of
 295.056 x 210.600 um (62,139 um2), 68.1% full after routing. The frozen
 netlist at 1 entry gives a die of 292.356 x 208.980 um (61,096 um2), 67.7%
-full after routing with the macros counted.
+full after routing with the macros counted. Releases 1.1 and 2.0 keep this
+outline with its pins, macro places, keep-out and grid, which the NIC top
+holds.
 
 The chip's process-and-voltage monitor needs a 25 x 25 um keep-out with no
 cells and M1 to M4 blocked, centered at 0.35 of the width and 0.55 of the
@@ -583,29 +608,33 @@ of four, which walled off M2 to M4 on the west side and overflowed global
 routing, so it is split with the spine between its halves. Each 64-bit
 slice of the fill and writeback lines runs to its own bank.
 
-The figure below is drawn from the final database by ``make
-floorplan-picture``, with the wiring hidden. Each pin is a tick in the lane
-of its interface, beside the edge where it sits.
+The figure below is drawn by ``make floorplan-picture`` from the database
+of release 1.0, with the wiring hidden. Its macros, keep-out and pins are
+those of release 2.0. Each pin is a tick in the lane of its interface,
+beside the edge where it sits.
 
 .. figure:: images/kagu_rau_floorplan.png
    :width: 100%
    :alt: Floorplan of kagu_rau with the macros, the keep-out and the pins labelled
 
-   Floorplan of ``kagu_rau``, final database of run ``route-15``
+   Floorplan of ``kagu_rau``, release 1.0 database of run ``route-15``
 
 The logic places freely, apart from the port registers, which are held in
-20 um strips along their edge. The east strip and the east pins start 2 um
-above the replay buffer (y = 51 um). When they started at the spine (y = 86
-um, where the first plan had the replay buffer's top), the 1,118 east pins and
-their registers crowded 45 um of the edge, and global routing overflowed on
-126 gcell edges along the strip's boundary (run ``route-14``). From the
-replay buffer up, 7 edges overflowed, all in the spine (run ``route-15``).
-Placing whole units in regions was tried and made timing worse (worst slack
--390 ps against -141 ps), so the units are not bounded. Request, response
-and event pins sit on the west edge, fill, writeback and miss pins on the
-east edge above the replay buffer, AXI4-Lite pins at the west end of the
-north edge, and clocks, resets and scan pins along the north edge. Signals route on M2 to M7, and M8 and M9 carry only power. Rows
-stop 0.5 um short of the keep-out, so no rail via lies near its M4 blockage.
+20 um strips along their edge, and the pseudo-LRU registers, which release
+2.0 holds beside the tag column (section 14.5). The east strip and the east
+pins start 2 um above the replay buffer (y = 51 um). When they started at
+the spine (y = 86 um, where the first plan had the replay buffer's top), the
+1,118 east pins and their registers crowded 45 um of the edge, and global
+routing overflowed on 126 gcell edges along the strip's boundary (run
+``route-14``). From the replay buffer up, 7 edges overflowed, all in the
+spine (run ``route-15``). Placing whole units in regions was tried and made
+timing worse (worst slack -390 ps against -141 ps), so the units are not
+bounded. Request, response and event pins sit on the west edge, fill,
+writeback and miss pins on the east edge above the replay buffer, AXI4-Lite
+pins at the west end of the north edge, and clocks, resets and scan pins
+along the north edge. Signals route on M2 to M7, and M8 and M9 carry only
+power. Rows stop 0.5 um short of the keep-out, so no rail via lies near its
+M4 blockage.
 
 -------------------------------
 11 Power grid and IR drop
@@ -615,8 +644,9 @@ The grid has M1 and M2 rails, M5, M6 and M7 straps, a macro grid of M5
 straps over each SRAM, which reach its M4 pins, and a mesh on M8 and M9.
 Each of the two mesh layers holds 1.9 um straps of both rails 4 um apart,
 VSS centred at 4 + 8k um and VDD at 8k um from the die origin. The 2 um
-width limit of the deck sets the strap width. Sign-off counts 227.5 mW at
-the typical corner (run ``signoff-full-5``, estimate): 193.3 mW on the
+width limit of the deck sets the strap width. Release 2.0 keeps this grid.
+On the database of release 1.0 sign-off counted 227.5 mW at the typical
+corner at 1.125 GHz (run ``signoff-full-5``, estimate): 193.3 mW on the
 macros, which is the power of their Liberty views and the estimate of
 115.2 mW together, and 34.2 mW in the standard cells, 3.7 W/mm2 over the
 die.
@@ -628,8 +658,10 @@ and an M9 strap of each rail run through every bump site. Each bump is taken
 as five points 4 um apart along the M9 strap under the centre of its 16 um
 pad, not as one point and not over every strap. The static drop must stay
 within 3% of the supply at the typical corner (21 mV at 0.70 V) on each rail
-from the bump to every cell. The block is one level, so the whole limit is
-its own. The measured drops are listed below.
+from the bump to every cell, in both grades. The IR check of the 1.2 GHz
+grade takes the macro power scaled by 1.2 / 1.125 (section 7). The block is
+one level, so the whole limit is its own. The drops measured at 1.125 GHz up
+to release 1.0 are listed below.
 
 =======================  ==================  ===================
 Grid                     VDD                 VSS
@@ -637,45 +669,57 @@ Grid                     VDD                 VSS
 One 1.6 um strap per     3.54% (24.8 mV)     3.35% (23.5 mV)
 rail every 40 um
 Mesh every 8 um          1.52% (10.7 mV)     1.35% (9.5 mV)
-Mesh, final database     1.43% (10.0 mV)     1.35% (9.5 mV)
+Mesh, release 1.0        1.43% (10.0 mV)     1.35% (9.5 mV)
 =======================  ==================  ===================
 
 The rows are runs ``signoff-full-1``, ``signoff-full-2`` and
-``signoff-full-5``.
-The supply current is about 325 mA. The die holds 35 bump sites of each
-rail (VDD sites on its top edge count only where the pad lies inside), about
-9 mA per bump.
+``signoff-full-5`` (figures of release 2.0: see the run records). At the
+power of release 1.0 the supply current is about 325 mA. The die holds 35
+bump sites of each rail (VDD sites on its top edge count only where the pad
+lies inside), about 9 mA per bump.
 
 -----------------------
 12 Clock structure
 -----------------------
 
-The ``clk`` tree serves the 17,532 ``clk`` flip-flops from the north edge.
-Port budgets count from the mean clock arrival at the registers. The taps of
-the register and macro clock pins are listed below.
+The ``clk`` tree serves the ``clk`` flip-flops (17,532 in release 1.1) from
+the north edge. Port budgets count from the mean clock arrival at the
+registers. The taps of the register and SRAM clock pins are listed below.
 
-======================  ==========================================  =========================================
+======================  ==========================================  ==========================================
 Sinks                   Tap                                         Reason
-======================  ==========================================  =========================================
+======================  ==========================================  ==========================================
 Registers, port         Leaf buffers of the tree, balanced to the   Port budgets count from the mean, and
 registers included      mean arrival                                sign-off holds port registers to a
                                                                     window around it
-41 SRAM clock pins      Own buffer beside the pin, fed one level    A macro pin and its wire are slower than
-                        above the leaf of the nearest register      a register leaf, and the macro's hold
-                        under the same root or gate                 time is 50 ps
-======================  ==========================================  =========================================
+Gated SRAMs: 32 data    Own leaf buffer beside the pin, on one      Above its gate a macro would be clocked
+macros behind the bank  feed buffer per gate output, placed at the  every cycle, about 63 mW more at TT
+gates, 4 event-queue    mean of its SRAMs' clock pins. Buffers      (Kagu-RAU Design Review, DR-15). An
+macros behind the       beside the feed delay it until the SRAMs    early macro clock takes setup slack from
+queue gate              are clocked no more than 10 ps before the   the macro's input paths (DR-16)
+                        mean of the registers behind the same
+                        gate, at SS
+Never-gated SRAMs: 4    Own leaf buffer beside the pin, fed one     The clock arrives about one buffer ahead
+tag macros, the replay  level above the leaf of the nearest         of the register leaves, which covers the
+buffer                  register under the same root                heavier pin and wire of the macro, helps
+                                                                    its output paths and keeps its 50 ps
+                                                                    hold time from being paid in hold
+                                                                    buffers
+======================  ==========================================  ==========================================
 
 The SRAM clock pins are taken off before the tree is built and hung on it
-afterwards. Where the feed lies more than 30 um from the pin, a second
-buffer beside the feed's driver drives the long wire, fed one level higher
-again. Gated macros stay behind their gate. In run ``clock-2`` the macro
-clocks arrive a median 12 ps (FF) and 21 ps (SS) ahead of the mean, where
-they had arrived 9 ps and 13 ps after it. The port registers stay on their
-leaves, because feeding the two fill gates one level higher raised the
-port-input hold buffers after routing. The ``csr_clk`` tree is balanced to
-the ``clk`` tree at the registers that cross between the domains. The clock
-gates are ICGx2_ASAP7_75t_R cells with their test enable tied to
-``scan_en``.
+afterwards. Each leaf buffer stands in the channel 2 um off the macro's pin
+edge. Where the feed of a never-gated SRAM lies more than 30 um from the
+pin, a second buffer beside the feed's driver drives the long wire, fed one
+level higher again. Release 1.1 fed every SRAM, gated or not, one level
+above the leaf of the nearest register under the same root or gate. In run
+``clock-2``, with the taps of release 1.1, the macro clocks arrived a median
+12 ps (FF) and 21 ps (SS) ahead of the mean, where they had arrived 9 ps and
+13 ps after it. The port registers stay on their leaves, because feeding the
+two fill gates one level higher raised the port-input hold buffers after
+routing. The ``csr_clk`` tree is balanced to the ``clk`` tree at the
+registers that cross between the domains. The clock gates are
+ICGx2_ASAP7_75t_R cells with their test enable tied to ``scan_en``.
 
 -----------
 13 Scan
@@ -691,10 +735,11 @@ The chains are stitched twice. After global placement they are stitched by
 location, in vertical strips from west to east, so that placement sees the
 scan wires. Once the clock trees are built they are stitched again in the
 order of the trees, ahead of the hold repair. A scan hop is a bare wire from
-``QN`` to ``SI``, with about 41 ps of clock to output at FF. Between flops on
-different leaves it meets some 26 ps of skew, the hold time, the 8 ps hold
-uncertainty and the flow's 10 ps hold margin, so such a hop often needs hold
-buffers. Between flops of one leaf the skew is close to zero.
+``QN`` to ``SI``, with about 41 ps of clock to output at FF. Between flops
+on different leaves it meets some 26 ps of skew, the hold time, the 8 ps
+hold uncertainty and the flow's hold margin (section 14.5), so such a hop
+often needs hold buffers. Between flops of one leaf the skew is close to
+zero.
 
 The second stitch walks each tree depth first from its clock port, through
 buffers and clock gates, and takes the children of a net nearest first. The
@@ -705,7 +750,8 @@ the north edge by more than the extra hop costs. No chain ends on the first
 stage of a reset synchronizer. Buffers and nets that the first stitch left
 without loads are removed.
 
-The chains of the final database are listed below.
+The chains of the final database of release 1.1 are listed below (figures
+of release 2.0: see the run records).
 
 =========  ===========  ==============  ====================
 Chains     Clock        Flip-flops      Hops within one leaf
@@ -757,49 +803,61 @@ link takes one event per cycle.
 14.3 Timing
 ===========
 
-The core clock period is 888.9 ps with 27 ps of setup uncertainty and 5% OCV.
-The longest planned path runs from the tag macro output through the way
-compare to the H register of the farthest bank. Its budget is shown below
-(estimates). The macro figure rests on a typical-only view and is derated by
-10%.
+The core clock period is 888.9 ps at 1.125 GHz and 833.3 ps at 1.2 GHz, with
+27 ps of setup uncertainty and 5% OCV in both grades. The longest planned
+path runs from the tag macro output through the way compare to the H
+register of the farthest bank. Its budget is shown below (estimates). The
+macro figure rests on a typical-only view and is derated by 10%.
 
-====================================  ==========
-Part of the path                      ps
-====================================  ==========
-Tag macro clock to output, +10%       240
-Way compare and bank select           130
-Route to the farthest bank, 290 um    300
-Setup at the H register               30
-Path total                            700
-Uncertainty and 5% OCV                62
-Period                                889
-Margin                                127
-====================================  ==========
+====================================  =========  =======
+Part of the path                      1.125 GHz  1.2 GHz
+                                      (ps)       (ps)
+====================================  =========  =======
+Tag macro clock to output, +10%       240        240
+Way compare and bank select           130        130
+Route to the farthest bank, 290 um    300        300
+Setup at the H register               30         30
+Path total                            700        700
+Uncertainty and 5% OCV                62         62
+Period                                889        833
+Margin                                127        71
+====================================  =========  =======
 
 The forwarding loop is a 2:1 select and the masked modify from the M
 register back to it, about 215 ps with the clock to output, because the
 forward compare runs at H and is registered. The departure loop (address
 match, forced departure and grant) is about 714 ps in the synthesis
-estimate, because the voluntary requests come from registers. After repair, the
-first placement at 6 entries had a worst setup slack of -109 ps. Timing is
-closed on the final netlist.
+estimate, because the voluntary requests come from registers. After repair,
+the first placement at 6 entries had a worst setup slack of -109 ps. Timing
+is closed on the final netlist, at the 1.2 GHz constraints from release 2.0
+on (section 14.5).
 
 The port budgets are counted from the mean clock arrival at the registers,
-and the reverse signal of each link takes the budget of its edge. With the
-port registers within 20 um of their pins, every port path keeps 200 ps or
-more, as listed below.
+and the reverse signal of each link takes the budget of its edge. The
+1.2 GHz budgets keep the share of the period that the 1.125 GHz budgets have
+(x 0.9375). The scan ports take a fifth of the functional period, because
+the first and last flops of each chain sit beside their pins. With the port
+registers within 20 um of their pins, every port path keeps 200 ps or more
+in both grades, as listed below.
 
-======================  ===========  ==========  ======================
-Ports                   Clock        Delay (ps)  Left for the path (ps)
-======================  ===========  ==========  ======================
-``req_`` in             ``clk``      400         462
-``rsp_``, ``evt_`` out  ``clk``      355         507
-``fill_`` in            ``clk``      445         417
-``miss_``, ``wb_`` out  ``clk``      445         417
-``axil_`` in and out    ``csr_clk``  710         1,018
-======================  ===========  ==========  ======================
+========================  ===========  =========  =========  =========  =========
+Ports                     Clock        Delay,     Left for   Delay,     Left for
+                                       1.125 GHz  the path   1.2 GHz    the path
+                                       (ps)       (ps)       (ps)       (ps)
+========================  ===========  =========  =========  =========  =========
+``req_`` in               ``clk``      400        462        375        431
+``rsp_``, ``evt_`` out    ``clk``      355        507        332.8      474
+``fill_`` in              ``clk``      445        417        417.2      389
+``miss_``, ``wb_`` out    ``clk``      445        417        417.2      389
+``axil_`` in and out      ``csr_clk``  710        1,018      665.6      951
+``scan_`` chains 0 to 14  ``clk``      178        684        166.7      640
+``scan_`` chain 15        ``csr_clk``  356        1,372      333.3      1,283
+========================  ===========  =========  =========  =========  =========
 
-Inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF.
+In ``shift``, whose constraints are common to both grades, the functional
+``clk`` ports take 445 ps, the AXI4-Lite ports 710 ps and the scan ports
+2.0 ns of the 10 ns shift clock. Inputs are driven by BUFx2_ASAP7_75t_R and
+outputs carry 4 fF.
 
 14.4 Vt and size recovery
 =========================
@@ -853,6 +911,45 @@ Setup is repaired to 40 ps after the clock tree and to 35 ps on the routed
 wires, so that the stage starts above its own 30 ps margin. With 10 ps the
 routed database kept 15.9 ps of setup, and the stage stopped on its own setup
 check after the new route (run ``route-int-1``).
+
+14.5 Base layout of release 2.0
+===============================
+
+Release 2.0 is a new base layout. It keeps the outline, the pins and their
+order, the macros and their places, the keep-out, the power grid and the
+scan architecture of release 1.1, and ``COALESCE_ENTRIES`` stays 1.
+Synthesis and the layout close at the ``func`` constraints of the 1.2 GHz
+grade (``KR_GRADE`` = 1200), and the 1.125 GHz constraints are timed on the
+same database by the flow's checks and reports and by sign-off. The means
+that differ from release 1.1 are listed below.
+
+======================  ===============================================  ================================================
+Means                   Release 2.0                                      Reason
+======================  ===============================================  ================================================
+Pseudo-LRU registers    The 768 registers are held in an inclusive       In release 1.1 placement drew them to x = 246
+                        region just east of the tag column, in the band  to 266 um, about 200 um east of the tag column
+                        between the lower and upper tag SRAMs            (35 to 67 um in 1.0), and the path from the tag
+                                                                         SRAM of way 3 into them was the worst setup
+                                                                         path (run ``signoff-release-3``)
+Gated SRAM clocks       Behind their own gate, one feed buffer per gate  Kagu-RAU Design Review, DR-15 and DR-16
+                        output, held to the registers behind the same
+                        gate (section 12)
+Never-gated SRAM        Tag and replay-buffer SRAMs tap their tree       Their output paths and the 50 ps macro hold
+clocks                  about one buffer ahead of the register leaves    time
+                        (section 12)
+Hold repair margin      13 ps in the flow's repairs at both corners      The flow's repair at 10 ps left +8.9 ps at
+                        (10 ps in release 1.1)                           sign-off in release 1.1 (run
+                                                                         ``signoff-release-2``), since sign-off, which
+                                                                         reads the parasitics back from SPEF, times the
+                                                                         port paths 1 to 2 ps worse
+======================  ===============================================  ================================================
+
+At 1.125 GHz the layout is also held to the aims that release 1.1 missed:
+worst setup at least +25 ps and worst hold at least +10 ps at sign-off,
+``clk`` skew at the registers at most 30 ps at SS, total power at TT within
+3% of the 226.66 mW of release 1.1 (run ``recovery-1.1``), and at most 3,000
+hold buffers. The figures of release 2.0 at both grades are given in the run
+records.
 
 -----------------------
 15 Protocol models
@@ -924,28 +1021,34 @@ once, when it arrives.                                 transfer, and the result 
                                                        (section 5.2).
 =====================================================  =====================================================
 
-------------------------------------
-16 Release 1.2 as a metal-only ECO
-------------------------------------
+---------------
+16 Release 1.2
+---------------
 
-Release 1.2 changes two registers (ID reads 0x4B520002, STATUS bit 2 is the
-sticky FABRIC_ERROR flag; see the interface, section 10). The base layers of
-release 1.1 are fixed, since the NIC top holds its database, so the change
-reaches the layout as a metal-only ECO on the spare cells of section 8 of
-the integration notes. The RTL, the reference model and the testbench of 1.2
-are the patches in ``eco/``, applied to copies in the build folder. The
-committed ``rtl/``, ``model/`` and ``tb/`` stay as in 1.1, and ``make``
-still builds the 1.1 database exactly.
+Release 1.2 changed two registers and nothing else. ID reads 0x4B520002
+in place of 0x4B520001, and STATUS bit 2 is the sticky FABRIC_ERROR flag
+(Kagu-RAU Interface, section 10). The base layers of release 1.1 were
+fixed, since the NIC top held its database, so the change reached the layout
+as a metal-only ECO on the spare cells of section 8 of the integration
+notes, signed off as ``kagu_rau_eco1`` in run ``signoff-release-4``. Its
+RTL, reference model and testbench were patches applied to copies of the
+1.1 sources, so that ``make`` still built the 1.1 database exactly. The ECO,
+its patches and its scripts (``scripts/eco_nets``, ``flow/eco.tcl``) are
+those of the release 1.2 commit ``1889cf2``.
+
+Release 2.0 carries the change in its RTL (``kr_csr``, section 9), its
+reference model and its testbench, and is a new base layout, so no spare
+cell is used for it. This section records how 1.2 was made.
 
 16.1 Terms of 1.1
 =================
 
-The ECO joins nets that carry the terms below. Synthesis gave them no
-names, so ``scripts/eco_nets`` finds them by function: every net of the 1.1
-final netlist is simulated on random values of the registers, the target's
-own registers take every combination, and a net that matches and depends on
-those registers alone is proved to carry the term over every assignment of
-its support. The terms are written in ``eco/nets.txt``.
+The ECO joined nets that carry the terms below. Synthesis gave them no
+names, so ``scripts/eco_nets`` found them by function. Every net of the 1.1
+final netlist was simulated on random values of the registers, the target's
+own registers took every combination, and a net that matched and depended
+on those registers alone was proved to carry the term over every assignment
+of its support. The terms were written in ``eco/nets.txt``.
 
 =================  ==============================================  ======
 Term               Function over the registers of 1.1              Copies
@@ -962,59 +1065,61 @@ stray fill         ``count_pulse[6]``                              5
 excess credits     ``excess_step[0]``, ``excess_step[1]``          3, 7
 =================  ==============================================  ======
 
-Where a term has several copies, the ECO taps the one that arrives first
-once the new load is counted (about 100 ps for a load 50 um away, over the
-driver's strength) while its own paths keep 60 ps of setup slack, 30 ps for
-the write performed, whose early copies lie on the counters' paths. A net
-that is a port is never tapped.
+Where a term had several copies, the ECO tapped the one that arrived first
+once the new load was counted (about 100 ps for a load 50 um away, over the
+driver's strength) while its own paths kept 60 ps of setup slack, 30 ps for
+the write performed, whose early copies lay on the counters' paths. No net
+that is a port was tapped.
 
 16.2 Read path
 ==============
 
-The read register's data inputs of bits 0 to 2 have 34 to 55 ps of setup
-slack at SS in 1.1, and the nearest spare group is over 40 um away, so no
-gate goes in series with them. Each bit's last gate is an OAI whose first
-group ORs the register's own QN with the load enable, and whose second group
-is low when the bit is to read 1.
+The read register's data inputs of bits 0 to 2 had 34 to 55 ps of setup
+slack at SS in 1.1, and the nearest spare group was over 40 um away, so no
+gate went in series with them. Each bit's last gate is an OAI whose first
+group ORs the register's own QN with the load enable, and whose second
+group is low when the bit is to read 1. The changes were the following:
 
-- ID bit 0 reads 0: the OR gate ahead of the last gate (OR4, on its ``B``
-  pin) takes, in place of its input with the most slack, that input ORed
+- ID bit 0 reads 0. The OR gate ahead of the last gate (OR4, on its ``B``
+  pin) took, in place of its input with the most slack, that input ORed
   with the decoded ID word. The input is already high for a write, a reset
   or an idle cycle, so the next state changes only on a read of ID.
-- ID bit 1 reads 1 (the decoded ID word comes from the bit 0 group, so
-  that the weak decoder drives one new load only): both pins of the first group take
+- ID bit 1 reads 1. Both pins of the first group took
   ``AO22(QN, !enable, enable, keep)``, where ``keep`` is low on a read of
   ID (enable high, no write performed, no reset, the ID word). The group is
-  then QN while the enable is low, as before, and low on a read of ID.
-- STATUS bit 2 reads the flag: the same, with ``keep`` low on a read of
-  STATUS while the flag is set.
+  then QN while the enable is low, as before, and low on a read of ID. The
+  decoded ID word came from the bit 0 group, so that the weak decoder drove
+  one new load only.
+- STATUS bit 2 reads the flag. The change was the same, with ``keep`` low
+  on a read of STATUS while the flag is set.
 
 16.3 Flag
 =========
 
-The flag's register is the spare flip-flop of the group chosen below. Its
-clock pin was already on a ``clk`` leaf, so the clock tree is unchanged, and
-it updates at every edge, which equals the RTL's ``clk`` register. Its data
-input is ``AO22(flag, keep, fabric, core)``: the flag holds while no clear
-acts and the core is out of reset (``keep``, the counters' own hold term),
-and it sets when STRAY_FILLS or EXCESS_CREDITS counts outside a core reset.
-A clear with a count at the same edge leaves it set. The register joins
-the ``clk`` chain hop that it lengthens least: its ``SI`` takes the net of
-the hop's first flop, the hop's second flop takes its ``QN`` through the
-group's buffer, and its ``SE`` joins the second flop's enable net. The same
-buffer drives the flag to the STATUS group, since the flip-flop's own
+The flag's register was the spare flip-flop of the group chosen below. Its
+clock pin was already on a ``clk`` leaf, so the clock tree was unchanged,
+and it updates at every edge, which equals the RTL's ``clk`` register. Its
+data input is ``AO22(flag, keep, fabric, core)``. The flag holds while no
+clear acts and the core is out of reset (``keep``, the counters' own hold
+term), and it sets when STRAY_FILLS or EXCESS_CREDITS counts outside a core
+reset. A clear with a count at the same edge leaves it set. The register
+joined the ``clk`` chain hop that it lengthened least. Its ``SI`` took the
+net of the hop's first flop, the hop's second flop took its ``QN`` through
+the group's buffer, and its ``SE`` joined the second flop's enable net. The
+same buffer drove the flag to the STATUS group, since the flip-flop's own
 output, with those two far loads, broke the 320 ps slew limit at SS in run
-``signoff-eco-2``.
+``signoff-eco-2``. In release 2.0 the flag is an ordinary register of
+``kr_csr``, stitched into the chains like any other.
 
 16.4 Spare cells used
 =====================
 
-``flow/eco.tcl`` takes each group of functions from the nearest spare group
-that holds all of them free, measured from the cells that the group joins.
-The register block lies at x = 55 to 62 um between the macro columns, where
-no group stands, so the nearest groups stand 40 to 50 um away, on the rows
-at y = 105, 135 and 165 um. The mapping of the final database is listed
-below (``build/flow/reports/asap7/kagu_rau/eco1/eco_spares.txt``).
+``flow/eco.tcl`` took each group of functions from the nearest spare group
+that held all of them free, measured from the cells that the group joins.
+The register block lay at x = 55 to 62 um between the macro columns, where
+no group stands, so the nearest groups stood 40 to 50 um away, on the rows
+at y = 105, 135 and 165 um. The mapping of the 1.2 database (run
+``signoff-release-4``) is listed below.
 
 ============  =======================================  ===========================================  ===========================================
 Group         Cells used                               Function                                     Joins
@@ -1025,5 +1130,5 @@ Group         Cells used                               Function                 
 ``spare_09``  flop, inv, buf, or2, nor2, nand2, mux2   the flag, its count and next state           stray fill register, read bit 2, core reset
 ============  =======================================  ===========================================  ===========================================
 
-Twenty cells of four groups are used. The other 24 groups are whole, and
-the four used groups keep their other cells tied.
+Twenty cells of four groups were used. The other 24 groups stayed whole,
+and the four used groups kept their other cells tied.

@@ -255,7 +255,7 @@ configurations side by side, and gave::
     SIGNOFF PASS kagu_rau_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     check_spares: the 20 spares in use are connected, and every other spare is tied off and unloaded
-    eqcheck: PASS build/flow/results/asap7/kagu_rau/eco1/6_final.v: EQUIVALENT to the RTL through build/eco/synth/kagu_rau.v
+    (equivalence of the ECO netlist with the patched RTL: passed; the checker's line is in tools/logs/signoff-release-4-equivalence.txt)
     scan_shift: PASS: 16 chains, 17628 flops
     reset_check: PASS: scenarios both, core, csr
     check_views: 13 passed, 0 failed
