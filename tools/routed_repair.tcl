@@ -10,6 +10,13 @@ repair_clock_tree \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 
+# Port budgets follow the routed tree: the stage's constraints (5_1_grt.sdc)
+# hold them from the global route's clock estimate, which left a request
+# input path 5 ps short at 1.2 GHz that the repair below saw as met
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(KAGU_FLOW_SDC)
+
 # The last incremental global route detours some nets after the repair there,
 # and extraction differs from the global-route estimate; this repair times the
 # routed wires, mends setup and hold (13 ps, as before routing), and routes
