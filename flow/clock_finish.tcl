@@ -435,6 +435,32 @@ set arrivals [lsort -real [dict values $leaves]]
 puts [format "Early leaves: %d of %d delayed, register mean %.1f ps; leaf means now %.1f to %.1f ps" \
     $trimmed [dict size $leaves] $register_mean [lindex $arrivals 0] [lindex $arrivals end]]
 
+# =============================================================================
+# Late clocks for input capture registers
+# =============================================================================
+
+# The request ready register collects the request bits over the whole west
+# edge, where release 1.2 holds the pins, and its leaf comes out some 60 ps
+# before the port budgets' reference register on the routed tree: the path
+# missed 1.2 GHz by 4.4 ps. Each register named in KAGU_LATE_CLOCKS gets that
+# many delay buffers ahead of its clock pin; it launches only the ready
+# output and the request admission, which keep over 200 ps.
+foreach {name count} $::env(KAGU_LATE_CLOCKS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock_finish.tcl: no register $name for a late clock"
+    }
+    set box [$inst getBBox]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $name/CLK] -location $location \
+            -buffer_name clkbuf_late -net_name clknet_late
+    }
+    puts "Late clock: $name behind $count delay buffers"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Budgets again, from the balanced trees
 source $::env(KAGU_FLOW_SDC)
 

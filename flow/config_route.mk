@@ -24,6 +24,9 @@ export KAGU_SRAM_LEAD = 10
 
 # Register leaves that arrive this many ps before the mean get a buffer
 export KAGU_LEAF_TRIM = 12
+# Registers whose clock is delayed for their input paths, and the number of
+# delay buffers (flow/clock_finish.tcl)
+export KAGU_LATE_CLOCKS = u_ingress.req_ready$$_DFF_P_ 2
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once the
