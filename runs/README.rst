@@ -76,6 +76,19 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``arrival-trace-2``     d6d115d   clock report     \-        \-        \-         \-                \-              reference moved, sign-off  ``eco-1.rst``
 ``trace10build``        b8ef5ba   GDS              \-        \-        \-         \-                \-              1.0 rebuilt                ``traces-1.1.rst``
 ``trace-fix``           20521ac+  GDS              \-        \-        \-         \-                \-              1.1 DEF e462a1c1           ``traces-1.1.rst``
+``class-r12-1200``      1889cf2+  sign-off, part   -34.5     -18.61    met        \-                \-              1.2 at 833.3 ps            ``release-2.0.rst``
+``classes-r12-1200``    1889cf2+  timing report    -34.5     \-        \-         \-                \-              classes at 1.2 GHz         ``release-2.0.rst``
+``base-a``              594e817+  GDS              +20.5     0         +10.9      18 over reserve   0               124.3 ps skew              ``release-2.0.rst``
+``base-c``              594e817+  GDS              +17.8     0         +13.2      \-                0               52.2 ps skew               ``release-2.0.rst``
+``base-d1``             a24f89a   GDS              +21.2     0         +13.1      \-                0               54.0 ps skew               ``release-2.0.rst``
+``base-d4``             4508de7   recovery stage   -4.4      \-        \-         9 over reserve    0               pins of 1.2 fixed          ``release-2.0.rst``
+``base-d5``             007f71a   recovery stage   -4.2      \-        \-         \-                0               recovery check failed      ``release-2.0.rst``
+``base-d6``             8736217   GDS              +28.8     0         +13.1      \-                0               64.5 ps skew               ``release-2.0.rst``
+``record-d6b-1125``     8736217   sign-off, part   +67.4     0         +12.1      \-                \-              228.70 mW                  ``release-2.0.rst``
+``record-d6b-1200``     8736217   sign-off, part   +26.4     0         +12.1      \-                \-              243.39 mW                  ``release-2.0.rst``
+``views-d6``            8736217   views            \-        \-        \-         \-                \-              13 of 13 at each grade     ``release-2.0.rst``
+``ci-2.0``              8736217   CI               +29.2     0         +13.2      \-                0               make ci passed             ``release-2.0.rst``
+``signoff-release-5``   4e02867   SIGNOFF FAIL     +67.4     0         +12.1      \-                0 beyond stock  port buffers of 4 inputs   ``release-2.0.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
@@ -85,10 +98,11 @@ committed at that commit. Placement hold is with ideal clocks.
 ``--record``, which its record check compares each later run with. After a
 change that moves them it is written anew by a run with ``--record``, whole
 (``make signoff SIGNOFF_FLAGS=--record``) or with ``--only`` on the checks
-that give the figures. The present file comes from ``record-1.1b`` on the
-release build of release 1.1, with the figures of ``timed_endpoints`` and
-the exceptions kept from ``signoff-full-5``, which ``signoff-release-2``
-met within the record's 2%.
+that give the figures. The present file comes from the
+database of release 2.0, from ``record-d6b-1125`` and ``record-d6b-1200``,
+with the figures of ``timed_endpoints`` and the exceptions of ``kagu_rau``
+kept from ``signoff-full-5``; ``kagu_rau_1200`` has none of those. The rows
+of the retired configuration ``kagu_rau_eco1`` were removed.
 
 ``baseline-1.0.csv`` holds the figures of ``recovery-1.0`` on the database of
 release 1.0, as ``scripts/recovery_report`` wrote them. ``make
