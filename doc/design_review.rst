@@ -153,3 +153,31 @@ events        Events to each word in the cycle its entry is forced out or ages o
 csr           Every register, strobes, unmapped addresses, window errors, counter clear in mid-traffic with counts checked against the model
 resets        Each reset alone in mid-traffic after odd and even access counts, an access in the first cycle after each reset, a stray fill and a doubled credit
 ============  ==========================================================================================
+
+-------------------------------------
+3 Findings on the plan of release 2.0
+-------------------------------------
+
+The plan of the 1.2 GHz grade (Kagu-RAU Specification, section 11) was
+reviewed before the layout work of release 2.0. The three findings are
+listed below with the runs that cover them (``runs/release-2.0.rst``).
+
++-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                      | Run and result                           |
++=======+==============================================+==========+==========================================+==========================================+
+| DR-15 | SRAM clock feeds tapped above the clock      | high     | Every gated macro stays behind its own   | fixed. make sram-clock-gates on base-d6: |
+|       | gates run the 40 gated macro clock pins      |          | gate, with one feed buffer per gate      | every macro clock pin behind the same    |
+|       | every cycle (about 63 mW at TT), and leave   |          | output placed toward its macros. Only    | gate as in synthesis, each gated group   |
+|       | the netlist's macro clocks unlike the RTL's. |          | the never-gated tag and replay-buffer    | on one feed buffer; power 228.70 mW at   |
+|       |                                              |          | macros tap above a gate.                 | TT (record-d6b-1125).                    |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| DR-16 | A macro clocked earlier to rescue its output | high     | SRAM inputs are a timed class, and a     | fixed. Group clocks 22.1 ps after to 5.3 |
+|       | path loses setup on its input paths, which   |          | macro's clock moves earlier by no more   | ps before their registers (base-d6);     |
+|       | keep about 8 ps at 833.3 ps (bank 3 way 1    |          | than its input paths' setup slack at     | SRAM inputs +35.9 ps at 1.2 GHz on sign- |
+|       | write data).                                 |          | sign-off.                                | off parasitics (stages-d6).              |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| DR-17 | The coalescer loop keeps about 5 ps at       | medium   | Both loops are timed at 833.3 ps with    | fixed. 1.2 at 833.3 ps: coalescer -19.0  |
+|       | 833.3 ps, less than the flow-to-sign-off gap |          | sign-off's extraction on the release 1.2 | ps, forwarding +0.6 ps                   |
+|       | of 9 ps seen in release 1.1.                 |          | database before the layout work, and     | (classes-r12-1200); 2.0: +36.2 ps and    |
+|       |                                              |          | carry a repair margin of at least 10 ps. | +34.7 ps (stages-d6).                    |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+

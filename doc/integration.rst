@@ -4,19 +4,31 @@ Kagu-RAU Integration
 
 Kagu-RAU (block ``kagu_rau``) is placed four times on the NIC top, once per
 800G port. Each instance is a flat hard block in ASAP7 without SLVT, with 41
-SRAM macros, two synchronous clocks (``clk`` at 1.125 GHz and ``csr_clk`` at
-half that rate), two active-low resets and 16 scan chains. The ports and
-their behaviour are specified in Kagu-RAU Interface.
+SRAM macros, two synchronous clocks (``clk`` and ``csr_clk`` at half its
+rate), two active-low resets and 16 scan chains. The ports and their
+behaviour are specified in Kagu-RAU Interface.
 
-This datasheet describes release 1.1, and in section 9 the metal-only ECO
-of release 1.2 on its database, which changes wires only and leaves the
-figures of sections 1 to 8 as they are except where section 9 says. The
-figures of sections 1 to 8 come from the release run
-``signoff-release-2``, which built the block from a clean checkout, and from
-the project's own reports on that run's final database. The release run
-``signoff-release-3`` on the release commit built the same final DEF from a
-clean checkout and signed it off (SIGNOFF PASS, every project check
-passing). Figures that rest on the
+This datasheet describes release 2.0. It is one layout, signed off at the
+two speed grades listed below, and the top takes the same layout and views
+for either grade apart from the functional constraints (section 7).
+
+=========  ======================  ==============  ==================
+Grade      Sign-off configuration  ``clk`` period  ``csr_clk`` period
+=========  ======================  ==============  ==================
+1.125 GHz  ``kagu_rau``            888.889 ps      1,777.8 ps
+1.2 GHz    ``kagu_rau_1200``       833.333 ps      1,666.7 ps
+=========  ======================  ==============  ==================
+
+Release 2.0 is a new base layout. It keeps the outline, pins, macro places,
+monitor keep-out, power grid, scan chains and spare groups of release 1.1,
+and carries the function of release 1.2 in its RTL. The metal-only ECO of
+release 1.2 and its configuration ``kagu_rau_eco1`` are retired (section 9).
+
+The layout figures come from the flow run ``base-d6``, which built the final
+database of release 2.0, and from the project's reports on that database.
+The views and their check come from run ``views-d6`` on the same database.
+Power, IR drop and the sign-off figures of the clocks, resets and checks
+come from the release run ``signoff-release-5``. Figures that rest on the
 typical-only SRAM views or on the specification's macro power are
 estimates.
 
@@ -29,30 +41,31 @@ estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells and macros fill 66.2% of the core (run
-``signoff-release-2``).
+(58,949 um2). Standard cells, taps and macros fill 67.4% of the core (run
+``base-d6``).
 
 1.2 Pins
 ========
 
 All 1,779 signal pins stand on the west, east and north edges, and the south
-edge has none. The pins of each interface are listed below. Positions are y
+edge has none. Each pin is where release 1.2 has it, on the same layer
+(section 9). The pins of each interface are listed below. Positions are y
 along the west and east edges and x along the north edge, from the die
-origin (run ``route-15``, unchanged in release 1.1, counted from the routed DEF by
+origin (run ``base-d6``, counted from the final DEF by
 ``scripts/pin_summary``).
 
 ===================  =====  ====  ==========  ========================
 Interface            Edge   Pins  Layers      Range along the edge (um)
 ===================  =====  ====  ==========  ========================
-Request              west    258  M4, M6      5.196 to 208.140
-Response             west    130  M4, M6      0.780 to 206.992
-Event                west    130  M4, M6      1.068 to 206.736
-Fill                 east    518  M4, M6      58.956 to 202.188
-Writeback            east    554  M4, M6      50.960 to 207.504
-Miss                 east     46  M4, M6      95.820 to 170.768
+Request              west    258  M4, M6      4.140 to 208.140
+Response             west    130  M4, M6      0.780 to 207.372
+Event                west    130  M4, M6      1.644 to 206.992
+Fill                 east    518  M4, M6      59.664 to 196.880
+Writeback            east    554  M4, M6      50.960 to 207.564
+Miss                 east     46  M4, M6      104.592 to 171.084
 AXI4-Lite            north   106  M5, M7      0.780 to 70.288
 Clocks and resets    north     4  M5, M7      131.600 to 157.968
-Scan                 north    33  M5, M7      6.732 to 290.028
+Scan                 north    33  M5, M7      5.772 to 276.204
 ===================  =====  ====  ==========  ========================
 
 The west edge holds 518 pins, the east edge 1,118 and the north edge 143.
@@ -67,8 +80,7 @@ x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and 131.724 um,
 
 The keep-out of the chip's process-and-voltage monitor is 25 x 25 um,
 centred at 0.35 of the width and 0.55 of the height (x 102.325, y 114.939
-um). It is made of the blockages listed below (run ``route-15``, unchanged
-in release 1.1).
+um). It is made of the blockages listed below (run ``base-d6``).
 
 =====================  ==================  ==========================================
 Blockage               Layers              Box (um)
@@ -78,7 +90,7 @@ Routing obstruction    M1, M2, M3, M4      x 89.825 to 114.825, y 102.439 to 127
 =====================  ==================  ==========================================
 
 Rows that touch the keep-out stop 0.5 um short of its sides, so it holds no
-cell, tap or filler. The routed database has no M1 to M4 shape inside it,
+cell, tap or filler. The final DEF has no M1 to M4 wire or via inside it,
 while M5 to M7 signal wires and the M5 to M9 supply straps pass over it. The
 routing obstructions stand in the flow's databases up to detailed routing,
 and the final DEF keeps only the placement blockage.
@@ -92,22 +104,21 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-wire length of each layer (run ``signoff-release-2``). The clock trees route on
-M4 and above.
+signal wire length of each layer (run ``base-d6``, 1,327,885 um in all).
 
 =====  ==================================================================  =========
 Layer  Use in the block                                                    Wire (um)
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 110,675
-M3     Signals                                                             206,039
-M4     Signals, lowest clock layer, SRAM pins, west and east pins          225,581
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          227,408
+M2     Rails as on M1, lowest signal layer                                 125,333
+M3     Signals                                                             237,482
+M4     Signals, SRAM pins, west and east pins                              234,914
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          263,861
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            296,234
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            328,286
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       109,587
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       138,009
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -115,14 +126,18 @@ M9     Supply only, 72 vertical straps of 1.9 um, 36 per rail,             0
        which are the VDD and VSS pins
 =====  ==================================================================  =========
 
+The clock trees are globally routed on M4 and above. The detailed router
+reaches the clock pins of the cells on M2 and M3, which hold 13.3 mm of the
+21.5 mm of clock wire (run ``base-d6``).
+
 The abstract is written with bloated obstructions on the occupied layers.
 Every layer on which the block has a shape, M1 to M9 and the LVT and RVT
 implant layers, is obstructed over the whole outline, apart from the access
 to the signal pins (each pin cut out by one pitch of its layer) and the
-monitor keep-out on M1 to M4. The top therefore routes nothing over the block. Its
-signals reach the edge pins from outside the outline, and its supply meets
-the M9 straps at the bump sites. The 2.1 um gaps between the M8 and M9 straps
-are not offered to the top.
+monitor keep-out on M1 to M4. The top therefore routes nothing over the
+block. Its signals reach the edge pins from outside the outline, and its
+supply meets the M9 straps at the bump sites. The 2.1 um gaps between the M8
+and M9 straps are not offered to the top.
 
 ---------
 2 Supply
@@ -156,22 +171,30 @@ unrotated, so that each bump lands on a strap of its own rail.
 2.2 Current and drop
 ====================
 
-Sign-off measured 226.7 mW at the typical corner (0.70 V) on the sustained
-workload of the testbench (run ``signoff-release-2``, estimate). Of this,
-33.3 mW is in the standard cells and 193.3 mW is booked on the macros. The
-macro figure counts the power of their Liberty views (78.1 mW) and the
-specification's estimate for them (115.2 mW) together, so the total is
-pessimistic. The supply current is 325 mA per rail, or 9.3 mA per bump site
-on average over the 35 sites of each rail. The static drop is listed below
-(run ``signoff-release-2``).
+Sign-off measured the power listed below at the typical corner (0.70 V) on
+the sustained workload of the testbench, with ``clk`` at the period of each
+grade (runs ``record-d6b-1125`` and ``record-d6b-1200``, estimate). The
+current per rail is the total over 0.70 V. The macro figure counts the
+power of their Liberty views and the specification's estimate for them
+(115.2 mW at 1.125 GHz, 122.9 mW at 1.2 GHz) together, so the total is
+pessimistic. The current of each rail is shared by its 35 bump sites.
 
-=====  ================  ===============  ====================================================
-Rail   Drop              Limit            Worst point (um)
-=====  ================  ===============  ====================================================
-VDD    1.42% (9.95 mV)   3% (21 mV)       (52.461, 7.29), a logic cell in the channel of
-                                          bank 4 at the south edge
-VSS    1.35% (9.44 mV)   3% (21 mV)       (87.158, 189.792), an event-queue macro
-=====  ================  ===============  ====================================================
+=========  ======================  ======================  ================  =======================
+Grade      Standard cells (mW)     Macros (mW)             Total (mW)        Current per rail (mA)
+=========  ======================  ======================  ================  =======================
+1.125 GHz  35.35                   193.35                  228.70            326.7         
+1.2 GHz    37.64                   205.75                  243.39            347.7         
+=========  ======================  ======================  ================  =======================
+
+The IR check of each grade takes that grade's macro power. The static drop
+is listed below (run ``signoff-release-5``).
+
+=====  ==================  ==================  ===============  ==========================
+Rail   Drop, 1.125 GHz     Drop, 1.2 GHz       Limit            Worst point at 1.2 GHz (um)
+=====  ==================  ==================  ===============  ==========================
+VDD    1.68% (11.8 mV)     1.79% (12.5 mV)     3% (21 mV)       not read        
+VSS    1.35% (9.5 mV)      1.44% (10.1 mV)     3% (21 mV)       not read        
+=====  ==================  ==================  ===============  ==========================
 
 The drop is counted from ideal sources at the bump sites to every cell. The
 block is signed off as one level, so the specification gives it the whole
@@ -179,8 +202,8 @@ block is signed off as one level, so the specification gives it the whole
 to the block's own. The top must therefore either land its bumps directly on
 these sites, with no grid of its own in series, or share the 3% out in the
 NIC's limits. A share counts from the bump. At the present grid the block
-needs at least 1.42% on VDD and 1.35% on VSS, which leaves at most 1.58% and
-1.65% for the path to the bump sites, and the block is then signed off again
+needs at least its drop at 1.2 GHz on each rail, which leaves 3% less that
+drop for the path to the bump sites, and the block is then signed off again
 against its share.
 
 ---------
@@ -197,45 +220,57 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``signoff-release-2``, the worst
-hold slack at FF of the crossing paths, each end point by its worst path).
+skew between the pins to the window below (run ``stages-d6``, the worst
+hold slack at FF of the crossing paths on sign-off's parasitics). Setup at
+1.2 GHz binds neither side: the ``csr_clk`` to ``clk`` paths keep +54.1 ps
+and the ``clk`` to ``csr_clk`` paths +125.2 ps.
 
-=========================================  ==========  =============================================
-``csr_clk`` at its pin against ``clk``     Limit (ps)  Binding path (FF, hold)
-=========================================  ==========  =============================================
-Later by at most                           36.2        ``u_csr.ack_rdata`` to ``u_axil.axil_rdata``
-Earlier by at most                         45.9        ``u_axil.req_wdata`` to ``u_csr.window_limit``
-=========================================  ==========  =============================================
+=========================================  =============  ======================================================
+``csr_clk`` at its pin against ``clk``     Limit (ps)     Binding path (FF, hold)
+=========================================  =============  ======================================================
+Later by at most                           36.9           ``u_csr.ack_rdata[27]`` to ``u_axil.axil_rdata[27]``
+Earlier by at most                         38.2           ``u_csr_reset.stage2`` to ``u_csr.csr_reset_delayed``
+=========================================  =============  ======================================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
 own uncertainty between the pins must fit inside it. The top must keep the
 window by construction and check it with flat timing (netlist and SPEF of
-the block). In the ``shift`` mode the top must drive both pins from the
-same 100 MHz scan clock, in phase.
+the block) at the grade it runs. In the ``shift`` mode the top must drive
+both pins from the same 100 MHz scan clock, in phase.
 
 3.2 Insertion delay and skew
 ============================
 
 The clock trees start at the pins on the north edge. The ``clk`` tree serves
-17,560 registers (28 spare flip-flops among them), 45 SRAM clock pins and
-22 clock gates, and the ``csr_clk`` tree 95 registers. Their insertion
-delays and skews are listed below. The mean arrival is the sign-off figure,
-midway between the early and late arrivals (run ``signoff-release-2``,
-clocks check). The late arrivals and the skews are from the implementation
-report of the same database.
+17,561 registers (28 spare flip-flops among them), 45 SRAM clock pins and 22
+clock gates, and the ``csr_clk`` tree 95 registers (run ``base-d6``). Nine of
+the gates feed SRAMs. The 32 data macros and the four event-queue macros
+take their clock behind their own gate, through one feed buffer per gate,
+and the four tag macros and the replay buffer take it from the tree without
+a gate (run ``views-d6``, SRAM clock gate report).
 
-=======================================================  ========================  ========================
-Figure (ps)                                              ``clk``                   ``csr_clk``
-=======================================================  ========================  ========================
-Mean arrival at the registers, SS / TT / FF              319.5 / 233.8 / 186.5     323.2 / 240.0 / 193.4
-Late arrival at the registers, SS (min / mean / max)     326.3 / 343.2 / 368.5     344.1 / 346.1 / 347.7
-Late arrival at the registers, FF (min / mean / max)     184.3 / 198.6 / 214.0     204.8 / 205.9 / 207.2
-Skew at the registers, SS / FF                           42.3 / 29.7               3.6 / 2.4
-Port registers from the mean, SS (limit)                 18.8 (44.4)               1.6 (88.9)
-=======================================================  ========================  ========================
+The insertion delays and skews are listed below. The mean arrival and the port registers' distance from it are sign-off's
+clocks check, whose figures were not read out for release 2.0. The arrivals at SS of the ``clk``
+registers and SRAM clock pins were timed on the final database with the
+flow's parasitics (run ``skew-d6``). The other arrivals and the skews at FF come from the implementation report
+(``make implementation-report`` on ``base-d6``).
 
-The worst clock slew at a register is 43.2 ps at the typical corner, against
-a limit of 60 ps.
+=====================================================  =========================  =========================
+Figure (ps)                                            ``clk``                    ``csr_clk``
+=====================================================  =========================  =========================
+Mean arrival at the registers, SS / TT / FF            not read                   not read  
+Arrival at the registers, SS (min / mean / max)        333.6 / 351.4 / 398.2      344.4 / 345.4 / 346.6
+Arrival at the registers, FF (min / mean / max)        191.6 / 207.6 / 237.9           203.9 / 205.3 / 206.4
+Skew at the registers, SS / FF                         64.5 / 46.3                2.3 / 2.5 
+Arrival at the SRAM clock pins, SS (min / mean / max)  311.7 / 348.2 / 362.3      \-
+Port registers from the mean, SS (limit)               not read                   not read     
+=====================================================  =========================  =========================
+
+The latest ``clk`` register is ``u_ingress.req_ready``, whose clock passes
+two delay buffers so that the path into it meets 1.2 GHz. The next latest arrives at 389.9 ps, and 99% of the registers by
+377.4 ps (run ``skew-d6``). The clock slew at the registers passed
+sign-off's electrical check at both grades; its worst value was not read
+out (run ``signoff-release-5``).
 
 3.3 Balancing at the top
 ========================
@@ -244,18 +279,17 @@ The port budgets of section 6 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. They assume an ideal clock at
 the pin plus the block's own insertion delay. The top must therefore clock
 its flip-flops that talk to the block as late as the block's registers, at
-the latency to the block's clock pin plus the mean arrival above (319.5 ps
-at SS and 186.5 ps at FF for ``clk``, 323.2 ps and 193.4 ps for
-``csr_clk``). The Liberty views carry the insertion as the minimum and
+the latency to the block's clock pin plus the mean arrival of section 3.2,
+at SS and at FF. The Liberty views carry the insertion as the minimum and
 maximum clock-tree-path arcs of the ``clk`` and ``csr_clk`` pins, for the
 top's clock tree to balance against.
 
 A top flip-flop clocked later than the block's registers loses setup slack
 on the block's inputs and hold slack on its outputs, and one clocked earlier
-the reverse. The difference must fit in the port slack of section 6 less the
-top's own uncertainty, at SS and at FF. The insertion falls by 133 ps
-(``clk``) and 130 ps (``csr_clk``) from SS to FF, so a fixed delay matched at
-one corner does not match the other.
+the reverse. The difference must fit in the port slack of section 6.2 less
+the top's own uncertainty, at SS and at FF, and at the grade it runs. The
+insertion at FF is much lower than at SS, so a fixed delay matched at one
+corner does not match the other.
 
 ---------
 4 Resets
@@ -277,8 +311,10 @@ Release             At any time. The third edge, counting the first that samples
                     is the first edge of normal operation
 Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
                     domain sees the reset of the other
-Port to first flop  Bounded to 888.9 ps, with no hold requirement. Slack 708.0 ps (``rst_n``)
-                    and 745.9 ps (``csr_rst_n``) at SS (run ``signoff-release-2``)
+Port to first flop  Bounded to one ``clk`` period, 888.9 ps at 1.125 GHz and 833.3 ps at
+                    1.2 GHz and in ``shift``, with no hold requirement. The bound is met at
+                    both grades in sign-off's slack check (run ``signoff-release-5``); its
+                    slack was not read out
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -304,28 +340,28 @@ the same ``rst_n``, because the block restarts its credits at 4 (miss) and 2
 5 Scan
 -------
 
-The block has full scan with 16 chains and 17,627 flip-flops, stitched after
+The block has full scan with 16 chains and 17,628 flip-flops, stitched after
 the clock tree in its order without lockup latches, so that neighbours in a
-chain share a clock leaf (16,749 of 17,611 hops in run ``route-scan-1``). No
+chain share a clock leaf (16,616 of 17,612 hops in run ``base-d6``). No
 chain crosses a clock domain, and the 28 spare flip-flops of section 8 are
-in none. The chains are listed below (run ``signoff-release-2``).
+in none. The chains are listed below (run ``base-d6``).
 
 =======  ===========  ==============================  ===========================
 Chains   Clock        Flip-flops each                 Ports
 =======  ===========  ==============================  ===========================
-0 to 14  ``clk``      1,169, or 1,168 in 0, 5 and 10  ``scan_in[0]`` to ``[14]``,
+0 to 14  ``clk``      1,169, or 1,168 in 0 and 7      ``scan_in[0]`` to ``[14]``,
                                                       ``scan_out[0]`` to ``[14]``
 15       ``csr_clk``  95                              ``scan_in[15]``,
                                                       ``scan_out[15]``
 =======  ===========  ==============================  ===========================
 
 In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 100 MHz
-scan clock (10 ns period), in phase. ``scan_en`` is also the test enable of
-every clock gate, so every flip-flop is clocked while shifting. A load of
-the longest chain takes 1,169 cycles, 11.69 us. The tester drives and
-strobes the scan ports within 2 ns of the 10 ns period. The shift simulation
-of the final netlist passed every chain with no wrong or unknown bit over
-2,338 cycles (run ``signoff-release-2``). Capture and ATPG were not run.
+scan clock (10 ns period), in phase, in either grade. ``scan_en`` is also the
+test enable of every clock gate, so every flip-flop is clocked while
+shifting. A load of the longest chain takes 1,169 cycles, 11.69 us. The
+tester drives and strobes the scan ports within 2 ns of the 10 ns period.
+The shift simulation of the final netlist passed every chain, 16 chains
+of 17,628 flip-flops over 2,338 shift cycles (run ``signoff-release-5``). Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
@@ -342,37 +378,64 @@ operation other than through its own scan enable.
 6.1 Budgets
 ===========
 
-The port budgets are set in the constraints of each mode, counted from the
-mean clock arrival at the block's registers (section 3.3), with a minimum
-delay of 0 at every port. The ``func`` budgets and the worst slack that the
-block keeps beyond them are listed below (run ``signoff-release-2``, each end point
-by its worst path). The slack is the top's margin for clock imbalance on
-each interface.
+The port budgets are set in the ``func`` constraints of each grade, counted
+from the mean clock arrival at the block's registers (section 3.3), with a
+minimum delay of 0 at every port. The 1.2 GHz budgets keep the share of the
+period that the 1.125 GHz budgets have (x 0.9375), and the scan ports take a
+fifth of the period of their clock. The budgets are listed below.
 
-=================================================  ===========  ==========  ============  ===========
-Ports                                              Clock        Delay (ps)  Setup SS      Hold FF
-                                                                            slack (ps)    slack (ps)
-=================================================  ===========  ==========  ============  ===========
-``req_valid``, ``req_data`` in                     ``clk``      400         31.0          13.6
-``rsp_ready``, ``evt_ready`` in                    ``clk``      400         35.4          37.8
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355         166.9         58.5
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445         58.0          8.9
-``wb_credit``, ``miss_credit`` in                  ``clk``      445         over 50.2     22.4
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445         82.6          59.7
-``axil_*`` in                                      ``csr_clk``  710         581.5         12.4
-``axil_*`` out                                     ``csr_clk``  710         771.6         58.7
-``scan_in[0]`` to ``[14]`` in                      ``clk``      178         378.7         26.5
-``scan_out[0]`` to ``[14]`` out                    ``clk``      178         371.4         51.2
-``scan_in[15]`` in                                 ``csr_clk``  356         1,164.9       16.7
-``scan_out[15]`` out                               ``csr_clk``  356         1,176.5       72.3
-=================================================  ===========  ==========  ============  ===========
+=================================================  ===========  ===========  ===========
+Ports                                              Clock        1.125 GHz    1.2 GHz
+                                                                (ps)         (ps)
+=================================================  ===========  ===========  ===========
+``req_valid``, ``req_data`` in                     ``clk``      400          375
+``rsp_ready``, ``evt_ready`` in                    ``clk``      400          375
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      355          332.8
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      445          417.2
+``wb_credit``, ``miss_credit`` in                  ``clk``      445          417.2
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      445          417.2
+``axil_*`` in and out                              ``csr_clk``  710          665.6
+``scan_in[0]`` to ``[14]`` in,                     ``clk``      178          166.7
+``scan_out[0]`` to ``[14]`` out
+``scan_in[15]`` in, ``scan_out[15]`` out           ``csr_clk``  356          333.3
+=================================================  ===========  ===========  ===========
 
-In the ``shift`` mode every functional ``clk`` port takes 445 ps, the
-AXI4-Lite ports 710 ps and the scan ports 2.0 ns. The setup uncertainty is
-27 ps on ``clk`` and 50 ps on ``csr_clk``, the hold uncertainty 8 ps, and
-the derate 5% (10% on the SRAM macros).
+In the ``shift`` mode, which is common to both grades, every functional
+``clk`` port takes 445 ps, the AXI4-Lite ports 710 ps and the scan ports
+2.0 ns. In every mode and grade the setup uncertainty is 27 ps on ``clk``
+and 50 ps on ``csr_clk``, the hold uncertainty 8 ps, and the derate 5% (10%
+on the SRAM macros).
 
-6.2 Drive, load and cells
+6.2 Slack
+=========
+
+The worst slack that the block keeps beyond the ``func`` budgets is listed
+below, setup at SS for each grade and hold at FF. The figures come from the
+flat timing of the view check, on the final netlist with the parasitics of
+the views (run ``views-d6``). Hold does not depend on the period, so it is
+the same at both grades. The slack is the top's margin for clock imbalance
+on each interface. In release 1.1 sign-off, which reads the parasitics back
+from SPEF, timed the port paths 1 to 2 ps worse than the flow (Kagu-RAU
+Specification, section 14.5).
+
+=================================================  ===========  ===========  ===========  ==========
+Ports                                              Clock        Setup SS,    Setup SS,    Hold FF
+                                                                1.125 GHz    1.2 GHz      (ps)
+                                                                (ps)         (ps)
+=================================================  ===========  ===========  ===========  ==========
+``req_valid``, ``req_data`` in                     ``clk``      59.7         29.1         19.5
+``rsp_ready``, ``evt_ready`` in                    ``clk``      60.4         29.8         32.9
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      104.5        71.2         67.0
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.0         30.2         29.6
+``wb_credit``, ``miss_credit`` in                  ``clk``      93.6         65.8         53.0
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      100.8        73.1         61.4
+``axil_*`` in                                      ``csr_clk``  565.4        498.7        13.4
+``axil_*`` out                                     ``csr_clk``  776.9        710.2        66.9
+``scan_in`` in, all 16 chains                      both         215.7        171.4        14.9
+``scan_out`` out, all 16 chains                    both         165.1        120.8        57.9
+=================================================  ===========  ===========  ===========  ==========
+
+6.3 Drive, load and cells
 =========================
 
 The constraints drive every input, the clocks included, with
@@ -381,11 +444,12 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 74,607
-RVT cells (94.35%) and 4,464 LVT cells (5.65%), and its 9,489 taps and
-100,387 fillers and decaps are RVT and LVT too. No netlist holds an SLVT
-cell and the GDS holds no SLVT implant shape (run ``signoff-release-2``, Vt
-report). The top must read the kit without SLVT as well.
+The block contains LVT and RVT cells only. The final netlist holds 76,471
+RVT cells (91.99%) and 6,655 LVT cells (8.01%), and its 9,489 taps and
+95,606 fillers and decaps are RVT and LVT too. Neither the final netlist nor
+the final DEF holds an SLVT cell, and the GDS holds no SLVT implant shape
+(run ``views-d6``, Vt report). The top must read the kit without SLVT as
+well.
 
 --------
 7 Views
@@ -395,42 +459,51 @@ report). The top must read the kit without SLVT as well.
 ============
 
 ``make views`` writes the hand-off views of the final database into
-``build/views/``, as listed below.
+``build/views/``, as listed below with the grades that each serves.
 
-=========================================  ===============================================================
-File                                       Contents
-=========================================  ===============================================================
-``kagu_rau.gds``                           Merged GDS with filler and decap cells in every row. It has no
-                                           metal fill, since the kit gives no fill rules and its deck no
-                                           density rule. The SRAM macros are references without layout,
-                                           since the kit's SRAMs have none
-``kagu_rau.lef``                           Abstract with the outline, 1,781 pins and bloated obstructions,
-                                           each pin cut out by one pitch and the keep-out open on M1 to M4
-``kagu_rau_SS.lib``, ``kagu_rau_FF.lib``   Timing models at SS (0.63 V, 100 C) and FF
-``kagu_rau.v``                             Verilog netlist of the final database
-``kagu_rau_SS.spef``, ``_TT``, ``_FF``     Parasitics at each corner
-``kagu_rau_func.sdc``, ``_shift.sdc``      Constraints of the ``func`` and ``shift`` modes
-``vt.rst``                                 Vt report of the final netlist and layout
-=========================================  ===============================================================
+=========================================  =========  ===============================================================
+File                                       Grade      Contents
+=========================================  =========  ===============================================================
+``kagu_rau.gds``                           both       Merged GDS with filler and decap cells in every row. It has no
+                                                      metal fill, since the kit gives no fill rules and its deck no
+                                                      density rule. The SRAM macros are references without layout,
+                                                      since the kit's SRAMs have none
+``kagu_rau.lef``                           both       Abstract with the outline, 1,781 pins and bloated obstructions,
+                                                      each pin cut out by one pitch and the keep-out open on M1 to M4
+``kagu_rau_SS.lib``, ``kagu_rau_FF.lib``   both       Timing models at SS (0.63 V, 100 C) and FF
+``kagu_rau.v``                             both       Verilog netlist of the final database
+``kagu_rau_SS.spef``, ``_TT``, ``_FF``     both       Parasitics at each corner
+``kagu_rau_func_1125.sdc``                 1.125 GHz  Constraints of the ``func`` mode at 1.125 GHz
+``kagu_rau_func_1200.sdc``                 1.2 GHz    Constraints of the ``func`` mode at 1.2 GHz
+``kagu_rau_shift.sdc``                     both       Constraints of the ``shift`` mode
+``vt.rst``                                 \-         Vt report of the final netlist and layout
+=========================================  =========  ===============================================================
+
+The GDS, the abstract, the netlist and the parasitics describe the one
+layout, so they serve both grades. The two timing models hold the block's
+delays, timing checks and insertion, not its clock periods, so they serve
+both grades too. The top reads the ``func`` constraints of the grade it
+runs, and the ``shift`` constraints are common.
 
 Each timing model is written in a session of its own, with only the
-libraries of its corner read, from the ``func`` constraints without
-``set_driving_cell``, and carries the block's insertion delay in its arcs.
-The layout tool that writes the models adds a delay where two inputs of one
-gate carry one signal, which the sign-off timer does not, so the models are
-written with that term off (``tools/README.rst``). The SDC files are written
-from the final database with the reference register of each clock named, so
-they read without the sign-off command's SDC procedures.
-The three SPEF files hold the same parasitics, because the kit has one set
-of extraction rules.
+libraries of its corner read, from the ``func`` constraints of the 1.2 GHz
+grade without ``set_driving_cell``, and carries the block's insertion delay
+in its arcs. The layout tool that writes the models adds a delay where two
+inputs of one gate carry one signal, which the sign-off timer does not, so
+the models are written with that term off (``tools/README.rst``). The SDC
+files are written from the final database with the reference register of
+each clock named, so they read without the sign-off command's SDC
+procedures. The three SPEF files hold the same parasitics, because the kit
+has one set of extraction rules.
 
 7.2 Checks
 ==========
 
-``make view-check`` holds the views against the routed DEF and flat timing,
-and fails on any item that fails or cannot run. Its items are listed below
-with their results on the database of run ``signoff-release-2``, where all
-13 items passed.
+``make view-check`` holds the views against the final DEF and flat timing,
+once for each grade with the ``func`` constraints of that grade, and fails
+on any item that fails or cannot run. Its items are listed below with their
+results on the views of run ``views-d6``, where every item gave the same
+result at both grades.
 
 ============================  ========================================================  ==========================================
 Item                          Rule                                                      Result
@@ -442,20 +515,31 @@ Item                          Rule                                              
 ``lef:pin_access``            Every signal pin reachable on its own layer               PASS, no obstruction within spacing of
                                                                                         a pin
 ``liberty:pins/SS``, ``/FF``  Every port with its direction and clock                   PASS, 45 pins and buses, 0 differ
-``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         PASS, largest difference 2.48 ps at SS,
-``/FF``                       timing                                                    2.09 ps at FF
+``liberty:timing/SS``,        Worst slack of each interface within 5 ps of flat         PASS at both grades, 32 interface checks
+``/FF``                       timing                                                    per corner, 0 over 5 ps
 ``sdc:read/func``,            Reads without a warning                                   PASS, 0 warnings
 ``/shift``
-``sdc:ports/func``,           Every port constrained                                    PASS, 1,779 ports, 0 without a delay or
-``/shift``                                                                              bound
+``sdc:ports/func``,           Every port constrained                                    PASS, 1,779 ports (864 in, 915 out), 0
+``/shift``                                                                              without a delay or bound
 ============================  ========================================================  ==========================================
 
-In the ``shift`` mode the timer of ``sdc:ports/shift`` shows 22,813
-unconstrained endpoints. It passes no clock edge through a clock gate whose
-test enable is held at 1, so the registers behind the gates and the outputs
-that they drive appear unclocked. The check notes the count and does not
-judge it, and the sign-off timing of the same mode finds every endpoint
-constrained.
+The result of each grade is listed below, with the largest difference
+between the model and flat timing at each corner.
+
+=========  ============  ================================  ================================
+Grade      Items passed  Largest difference, SS            Largest difference, FF
+=========  ============  ================================  ================================
+1.125 GHz  13 of 13      2.56 ps (fill inputs, setup)      1.05 ps (event outputs, setup)
+1.2 GHz    13 of 13      2.56 ps (fill inputs, setup)      1.05 ps (event outputs, setup)
+=========  ============  ================================  ================================
+
+The ``sdc:ports`` items find ``rst_n`` and ``csr_rst_n`` bounded by
+``set_max_delay`` alone, as section 4 intends. In the ``shift`` mode the
+timer of ``sdc:ports/shift`` shows 22,813 unconstrained endpoints at either
+grade. It passes no clock edge through a clock gate whose test enable is
+held at 1, so the registers behind the gates and the outputs that they drive
+appear unclocked. The check notes the count and does not judge it, and the
+sign-off timing of the same mode finds every endpoint constrained.
 
 7.3 Limits
 ==========
@@ -472,8 +556,9 @@ The views have the following limits:
   register of each clock named, so they read without any procedure but hold
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
-  pins only. The DRC deck judged 126 of the 630 windows of the die in the
-  default draw of ``signoff-release-2`` (release 1.0: 333 over six draws).
+  pins only. The DRC deck judged 126 of the 630 windows of the die in
+  the default draw of ``signoff-release-5``, with no marker beyond the 15
+  rules that stock blocks break too.
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
 
@@ -520,8 +605,9 @@ uses it gets a register at the block's insertion delay without a new clock
 branch. It is not dont_touch, because the tree builder stops at a dont_touch
 sink. It stays off the scan chains with its scan pins tied low, so the
 chains of section 5 are unchanged. Its output drives nothing, so no port
-sees it, and the routed and the final netlist with the 28 spare flip-flops
-were proved equal to the RTL (runs ``spares-2`` and ``signoff-release-2``).
+sees it. The equivalence of the final netlist, with the 28 spare
+flip-flops, to the RTL is checked in the release run: the recovered netlist proved equivalent to
+the RTL (run ``signoff-release-5``).
 
 8.2 Placement
 =============
@@ -531,61 +617,47 @@ its edges, wherever a row holds a whole group at least 3 um from every macro
 and from the monitor keep-out. That gives one group per 950 um2 of the
 26,668 um2 of rows. The outer points fall into the port-register strips on
 the west, north and east edges, and a group there joins the strip's region,
-since the legalizer keeps every other cell out of it. The groups at y = 104
-um lie in the spine between the south and north macro bands. The groups are
-listed below with the lower-left corner of each (final database of run
-``signoff-release-2``). The table is written by ``scripts/check_spares --table`` from the
-final DEF.
+since the legalizer keeps every other cell out of it. ``spare_08`` lies in
+the region of the pseudo-LRU registers beside the tag column and joins that
+region. The groups at y = 103 to 105 um lie in the spine between the south
+and north macro bands. The groups are listed below with the lower-left
+corner of each (final database of run ``base-d6``). The table is written by
+``scripts/check_spares --table`` from the final DEF.
 
 .. include:: spare_groups.rst
 
 8.3 Counts and check
 ====================
 
-The final netlist of run ``signoff-release-2`` is counted below with the
-spares apart from the logic. Taps, fillers and decaps are not in the
-netlist.
+The final netlist of run ``base-d6`` is counted below with the spares apart
+from the logic. Taps, fillers and decaps are not in the netlist.
 
 ============================  ======
 Instances                     Count
 ============================  ======
-Standard cells of the logic   78,763
+Standard cells of the logic   82,818
 Spare cells                   308
 SRAM macros                   41
-Total                         79,112
+Total                         83,167
 ============================  ======
 
 ``make check-spares`` reads the placed and the routed DEF, and a netlist
 when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
 a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
-clock. It passed on the placed and final DEF and on the final netlist of
-run ``signoff-release-2``.
+clock. It passed on the placed, routed and final DEF and on the final
+netlist of run ``base-d6``, with all 308 spare cells free and none in use.
 
----------------
-9 Release 1.2
----------------
+------------------------------------------
+9 Release 2.0 against earlier releases
+------------------------------------------
 
-Release 1.2 is a metal-only ECO on the final database of release 1.1. Every
-cell of 1.1, filler and tap included, keeps its master and its place, and
-the change takes 20 spare cells of four groups and 44 rerouted nets (the
-ECO stage on the rebuilt 1.1 database). The mapping and its reasons are
-given in section 16 of Kagu-RAU Specification. The figures of this section
-come from the release run ``signoff-release-4``, which built 1.1 and the
-ECO from a clean checkout of the release commit ``1889cf2`` and signed off
-both (SIGNOFF PASS for ``kagu_rau`` and ``kagu_rau_eco1``, every project
-check passing). Worst setup is +21.08 ps and worst hold +9.71 ps over
-every mode and corner (1.1: +21.06 ps and +8.87 ps); power, IR drop and
-the slew and DRC figures are those of 1.1.
-
-9.1 Register changes
-====================
-
-Two registers read differently in 1.2, as listed below. Every other
-register, port, link rule, latency and throughput figure is that of 1.1.
+Release 2.0 has the register map of release 1.2. The two registers that
+differ from release 1.1 are listed below. Every other register and port is
+that of release 1.1.
 
 ==========  ======  =========================================  =======================
-Register    Offset  Release 1.2                                Release 1.1 and earlier
+Register    Offset  Releases 1.2 and 2.0                       Release 1.1 and earlier
 ==========  ======  =========================================  =======================
 ID          0x000   0x4B520002                                 0x4B520001
 STATUS      0x004   bit 2 FABRIC_ERROR, sticky (RO, reset 0)   bit 2 reads 0
@@ -593,57 +665,25 @@ STATUS      0x004   bit 2 FABRIC_ERROR, sticky (RO, reset 0)   bit 2 reads 0
 
 FABRIC_ERROR sets when STRAY_FILLS or EXCESS_CREDITS counts and clears with
 a COUNTER_CLEAR write or a core reset. A CSR reset alone leaves it as it is
-(Kagu-RAU Interface, section 10).
+(Kagu-RAU Interface, section 10). In release 2.0 the flag is an ordinary
+register of the RTL, stitched into the chains like any other, and the
+longest chain holds 1,169 flip-flops as in release 1.1 (1,170 in release
+1.2).
 
-9.2 What the top sees
-=====================
+The abstract's pins are those of release 1.2, so the NIC top's floorplan
+stands. ``make abstract-check`` compares the signal pins of the abstract
+with the pin table of release 1.2 (``flow/pins_release.tsv``), and the whole
+abstract, outline, pins and obstructions, with the abstract of release 1.2.
+Both comparisons passed on the views of run ``views-d6``::
 
-The abstract of 1.2 is the same file as that of 1.1 (``make
-eco-abstract-check`` compares the two byte for byte and passed in run
-``signoff-release-4``), so outline, pins and obstructions are unchanged and the
-NIC top's floorplan stands. The spare flip-flop that holds the flag joins
-scan chain 6, which grows from 1,169 to 1,170 flip-flops, so a load of the
-longest chain takes 1,170 cycles; the shift simulation of the final
-netlist passed all 16 chains and 17,628 flip-flops (run ``signoff-release-4``).
-``make eco-views`` writes the views of the ECO database into
-``build/views_eco1/``, with the same files as section 7, and the view check
-passed its 13 items on them, the models within 2.48 ps of flat timing
-(run ``signoff-release-4``).
+    abstract_compare: PASS: every signal pin as in the table
+    abstract_compare: PASS: outline, pins and obstructions equal; the files are byte-equal
 
-9.3 Spares used and left
-========================
+Inside the outline the layout is new, so the top must take every view of
+section 7 in place of those of release 1.2.
 
-The spare cells that 1.2 uses are listed below by group and cell.
-
-============  =======================================  ======================================
-Group         Cells                                    Function
-============  =======================================  ======================================
-``spare_21``  aoi22, nor2, nand2, or2, mux2, buf       ID bit 1, and no reset for STATUS
-``spare_17``  inv, or2                                 ID bit 0
-``spare_20``  nor2, nand2, or2, inv, mux2              STATUS bit 2
-``spare_09``  flop, inv, buf, or2, nor2, nand2, mux2   FABRIC_ERROR, its count and next state
-============  =======================================  ======================================
-
-The 288 spare cells left are listed below by function. The other 24 groups
-are whole, the cells left in the four used groups stay tied to their
-group's tie cell, and every tie cell still ties its group. ``make
-eco-check-spares`` counts the 20 cells in use with the logic, checks that
-each of them is connected, and checks every other spare as in section 8.3;
-it passed in run ``signoff-release-4``.
-
-==========  =====  =====
-Function    Used   Left
-==========  =====  =====
-``inv``     3      25
-``or2``     4      24
-``nand2``   3      25
-``nor2``    3      25
-``mux2``    3      25
-``aoi22``   1      27
-``buf``     2      26
-``flop``    1      27
-``and2``    0      28
-``xor2``    0      28
-``tielo``   0      28
-Total       20     288
-==========  =====  =====
+The spare cells are all tied again, and none is in use. The 20 cells of
+groups ``spare_09``, ``spare_17``, ``spare_20`` and ``spare_21`` that the
+ECO of release 1.2 used are free like the other 288 (section 8.3). The ECO
+is recorded in Kagu-RAU Specification, section 16, and the make targets of
+``kagu_rau_eco1`` no longer exist.

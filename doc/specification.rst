@@ -608,16 +608,15 @@ of four, which walled off M2 to M4 on the west side and overflowed global
 routing, so it is split with the spine between its halves. Each 64-bit
 slice of the fill and writeback lines runs to its own bank.
 
-The figure below is drawn by ``make floorplan-picture`` from the database
-of release 1.0, with the wiring hidden. Its macros, keep-out and pins are
-those of release 2.0. Each pin is a tick in the lane of its interface,
-beside the edge where it sits.
+The figure below is drawn by ``make floorplan-picture`` from the final
+database of release 2.0, with the wiring hidden. Each pin is a tick in the
+lane of its interface, beside the edge where it sits.
 
 .. figure:: images/kagu_rau_floorplan.png
    :width: 100%
    :alt: Floorplan of kagu_rau with the macros, the keep-out and the pins labelled
 
-   Floorplan of ``kagu_rau``, release 1.0 database of run ``route-15``
+   Floorplan of ``kagu_rau``, release 2.0 database of run ``base-d6``
 
 The logic places freely, apart from the port registers, which are held in
 20 um strips along their edge, and the pseudo-LRU registers, which release
