@@ -139,7 +139,7 @@ congestion-map: $(RESULTS)/5_1_grt.odb
 # Detailed route and filler cells
 # =============================================================================
 
-INPUTS_route = $(RESULTS)/5_1_grt.odb $(LAYOUT_CONFIG) flow/route_detail.tcl flow/route_fill.tcl flow/timing_summary.tcl \
+INPUTS_route = $(RESULTS)/5_1_grt.odb $(LAYOUT_CONFIG) flow/route_detail.tcl flow/port_buffers.tcl flow/route_fill.tcl flow/timing_summary.tcl \
 	tools/routed_repair.tcl tools/layout_settings.tcl
 
 route: $(RESULTS)/5_route.odb build/flow/route.png build/flow/route_small.png

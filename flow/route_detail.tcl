@@ -62,6 +62,10 @@ if {[info exists ::env(TOOL_ROUTED_REPAIR_TCL)]} {
     source $::env(TOOL_ROUTED_REPAIR_TCL)
 }
 
+# Input ports whose buffer the repair rewrote get one again
+source $::env(KAGU_FLOW_DIR)/port_buffers.tcl
+mend_port_buffers port_buffer_routed
+
 source $::env(KAGU_FLOW_DIR)/timing_summary.tcl
 puts [timing_summary]
 
