@@ -25,8 +25,12 @@ export KAGU_SRAM_LEAD = 10
 # Register leaves that arrive this many ps before the mean get a buffer
 export KAGU_LEAF_TRIM = 12
 # Registers whose clock is delayed for their input paths, and the number of
-# delay buffers (flow/clock_finish.tcl)
-export KAGU_LATE_CLOCKS = u_ingress.req_ready$$_DFF_P_ 2
+# delay buffers (flow/clock_finish.tcl). The request ready register drives
+# a port, so sign-off's port skew bounds its lead over the mean arrival (5%
+# of the period, 41.7 ps at 1.2 GHz): two buffers put it 45.1 ps after the
+# mean (signoff-release-6), one leaves it near the mean and the request
+# inputs +30.8 ps at 1.2 GHz (run base-d8)
+export KAGU_LATE_CLOCKS = u_ingress.req_ready$$_DFF_P_ 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once the
