@@ -44,7 +44,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # plain flops once they are swapped. The platform would overwrite the list.
 # The delay cells HB1xp67 to HB4xp67 are free: hold repair takes them in
 # place of strings of BUFx2, which cut the hold buffers from 4,363 to 3,044
-# (runs base-d6 and base-d7, runs/release-2.0.rst)
+# (runs base-d7 and hold-b, runs/release-2.0.rst, section 3.1)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
 	AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* DFFHQN*_ASAP7* SDFL* ICG*
 
