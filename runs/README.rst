@@ -89,6 +89,22 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``views-d6``            8736217   views            \-        \-        \-         \-                \-              13 of 13 at each grade     ``release-2.0.rst``
 ``ci-2.0``              8736217   CI               +29.2     0         +13.2      \-                0               make ci passed             ``release-2.0.rst``
 ``signoff-release-5``   4e02867   SIGNOFF FAIL     +67.4     0         +12.1      \-                0 beyond stock  port buffers of 4 inputs   ``release-2.0.rst``
+``base-d7``             65dbbe0   detailed route   +37.0     0         +13.2      \-                0               4,363 hold buffers         ``release-2.0.rst``
+``signoff-release-6``   65dbbe0   SIGNOFF FAIL     +27.0     0         +12.0      \-                0 beyond stock  port skew, record (1.2)    ``release-2.0.rst``
+``hold-a-1200``         65dbbe0+  sign-off, part   +25.9     0         +7.7       \-                \-              2,961 hold buffers         ``release-2.0.rst``
+``hold-b-1200``         65dbbe0+  sign-off, part   +29.0     0         +11.7      \-                \-              3,044 hold buffers         ``release-2.0.rst``
+``hold-c``              7552c8f+  recovery stage   -143.5    \-        \-         \-                0               3,486 hold buffers         ``release-2.0.rst``
+``record-d7b-1125``     4a0217b   sign-off, part   +59.6     0         +11.7      \-                \-              227.74 mW                  ``release-2.0.rst``
+``record-d7b-1200``     4a0217b   sign-off, part   +29.0     0         +11.7      \-                \-              242.36 mW                  ``release-2.0.rst``
+``base-d8``             1dc672a   detailed route   +37.3     0         +13.1      \-                0               3,229 hold buffers         ``release-2.0.rst``
+``slack-d8-1200``       65dbbe0+  sign-off, part   +30.8     0         +13.2      \-                \-              slack passed               ``release-2.0.rst``
+``record-d8-1125``      1dc672a   sign-off, part   +65.0     0         +13.0      \-                \-              227.98 mW                  ``release-2.0.rst``
+``record-d8-1200``      1dc672a   sign-off, part   +30.8     0         +13.0      \-                \-              242.63 mW                  ``release-2.0.rst``
+``views-d8``            1dc672a   views            \-        \-        \-         \-                \-              13 of 13 at each grade     ``release-2.0.rst``
+``stages-d8``           1dc672a   timing report    +30.9     0         +11.7      \-                \-              classes at both grades     ``release-2.0.rst``
+``impl-d8``             1dc672a   report           \-        \-        \-         \-                \-              43.5 ps skew               ``release-2.0.rst``
+``ci-2.1``              1dc672a   CI               +42.4     0         +13.6      \-                0               make ci passed             ``release-2.0.rst``
+``signoff-release-7``   961a9e0   SIGNOFF PASS     +65.0     0         +13.0      \-                0 beyond stock  both grades                ``release-2.0.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
@@ -99,10 +115,12 @@ committed at that commit. Placement hold is with ideal clocks.
 change that moves them it is written anew by a run with ``--record``, whole
 (``make signoff SIGNOFF_FLAGS=--record``) or with ``--only`` on the checks
 that give the figures. The present file comes from the
-database of release 2.0, from ``record-d6b-1125`` and ``record-d6b-1200``,
-with the figures of ``timed_endpoints`` and the exceptions of ``kagu_rau``
-kept from ``signoff-full-5``; ``kagu_rau_1200`` has none of those. The rows
-of the retired configuration ``kagu_rau_eco1`` were removed.
+database of release 2.0: ``record-d8-1125`` and ``record-d8-1200`` wrote the
+figures of size, bench, placement, slack, power and routing on ``base-d8``,
+and ``record-d7b-1125`` and ``record-d7b-1200`` the timed end points,
+exceptions and max delays of both configurations on ``hold-b``, whose end
+points and constraints ``base-d8`` shares. The rows of the retired
+configuration ``kagu_rau_eco1`` were removed.
 
 ``baseline-1.0.csv`` holds the figures of ``recovery-1.0`` on the database of
 release 1.0, as ``scripts/recovery_report`` wrote them. ``make

@@ -12,8 +12,10 @@ RTL (commit ``69efeb8``), closed at the 1.2 GHz grade and timed on the same
 database at 1.125 GHz. It keeps the outline, pins, macro places, keep-out,
 power grid, 16 scan chains and 28 spare groups of release 1.1. This record
 gives the paths of release 1.2 at 833.3 ps that decided the layout work,
-the three attempts at the new base, the closure by class and stage, and the
-figures of 2.0 against 1.2.
+the three attempts at the new base, the changes that the first release
+runs called for and the attempts at the hold-buffer aim (section 3.1), the
+closure by class and stage, and the figures of 2.0 against 1.2. The
+database of release 2.0 is that of run ``base-d8``.
 
 1 Runs
 ======
@@ -42,9 +44,9 @@ Run                      Commit    What it is
 ``base-d5``              007f71a   budgets read afresh in the routed repair: recovery starts at -4.2
                                    ps and fails on its new wires (-57.6 ps)
 ``base-d6``              8736217   the request ready register's clock behind two delay buffers: the
-                                   database of release 2.0
-``record-d6b-1125``,     8736217   ``--record`` runs with ``--only`` six checks (section 5)
-``record-d6b-1200``                on ``base-d6``, one for each configuration
+                                   database of the first release run
+``record-d6b-1125``,     8736217   ``--record`` runs with ``--only`` six checks on ``base-d6``, one
+``record-d6b-1200``                for each configuration
 ``views-d6``             8736217   ``make views view-check sram-clock-gates abstract-check`` on
                                    ``base-d6``
 ``skew-d6``              8736217   ``clk`` register arrivals at SS on the final database of
@@ -53,6 +55,36 @@ Run                      Commit    What it is
                                    ``record-2.0-1125``
 ``signoff-release-5``    4e02867   ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
 ``ci-2.0``               8736217   ``.ci/run`` on a clean checkout with an empty home
+``base-d7``              65dbbe0   a buffer put back behind each input port that the routed repair
+                                   left without one (section 3.1)
+``signoff-release-6``    65dbbe0   ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+                                   (section 5.1)
+``hold-a``               65dbbe0+  the delay cells HB1xp67 to HB4xp67 free for hold repair
+``hold-a-1200``          65dbbe0+  ``signoff run signoff/kagu_rau_1200.toml --only slack,electrical``
+                                   on ``hold-a``
+``hold-b``               4a0217b   and 6 ps more hold uncertainty at the event-queue macros' clock
+                                   pins in the flow
+``hold-b-1200``          65dbbe0+  ``--only slack`` on ``hold-b`` as built in a work copy with the
+                                   changes of 4a0217b (the same final DEF, SHA-256 ``d5b9a13a...``)
+``hold-c``               7552c8f+  as ``hold-b``, with HB1xp67 barred again
+``record-d7b-1125``,     4a0217b   ``--record`` runs with ``--only`` eight checks on ``hold-b``
+``record-d7b-1200``                (section 5)
+``base-d8``              1dc672a   the request ready register behind one delay buffer: the database
+                                   of release 2.0
+``slack-d8-1200``        65dbbe0+  ``signoff run signoff/kagu_rau_1200.toml --only clocks,slack`` on
+                                   ``base-d8`` as built in a work copy with the changes of 1dc672a
+                                   (the same final DEF, SHA-256 ``c360d507...``); slack passed, the
+                                   clocks check was stopped unfinished to leave the memory to the
+                                   release run
+``record-d8-1125``,      1dc672a   ``--record`` runs with ``--only`` six checks on ``base-d8``
+``record-d8-1200``
+``views-d8``             1dc672a   ``make views view-check sram-clock-gates abstract-check`` on
+                                   ``base-d8``, the abstract against that of release 1.2 rebuilt
+                                   from ``1889cf2`` (``make views``)
+``stages-d8``            1dc672a   ``make timing-stages`` on ``base-d8`` with the parasitics of
+                                   ``slack-d8-1200``
+``impl-d8``              1dc672a   ``make implementation-report`` on ``base-d8``
+``ci-2.1``               1dc672a   ``.ci/run`` on a clean checkout with an empty home
 =======================  ========  ==================================================================
 
 The run folders of ``base-a``, ``base-c``, ``func-20`` and ``mutants-20`` were
@@ -141,7 +173,7 @@ Run          Clock, pins and routing                         Setup SS,     ``clk
 ``base-a``   feed buffers at each group's macro centroid     +20.5, +10.9  124.3       bank 0 feed wire of 140 um
 ``base-c``   feed buffers 3 um from the gate                 +17.8, +13.2  52.2        recovery stopped on its guard
 ``base-d1``  and early leaves delayed by a buffer            +21.2, +13.1  54.0        pins placed by the placer
-``base-d6``  and the pins of 1.2, budgets read afresh        +37.0, +13.2  64.5        the database of 2.0
+``base-d6``  and the pins of 1.2, budgets read afresh        +37.0, +13.2  64.5        base of section 3.1
              after routing, the request ready register
              late
 ===========  ==============================================  ============  ==========  ==============================
@@ -165,204 +197,332 @@ budgets afresh in the routed repair (``base-d5``) did not change that path
 it to +29.2 ps; the register launches only the ready output and the
 admission logic. No RTL change was needed.
 
+3.1 Port buffers, hold buffers and the request ready clock
+----------------------------------------------------------
+
+The release run ``signoff-release-5`` found four request inputs without a
+buffer behind the port (section 5.1). The route stage now puts a buffer
+back behind each such input after the routed repair, as the clock tree
+stage does, legalises the new buffers with every other cell locked, and
+routes the changed nets again (``flow/port_buffers.tcl``). On ``base-d7`` it
+mended the same four inputs (``req_data[86]``, ``[107]``, ``[137]``,
+``[159]``); the router's check stayed clean and the flow's slack at the
+end of the stage was unchanged (+37.0 ps setup at SS, +13.2 ps hold at
+FF). On ``base-d8`` it mended one input. Sign-off found no input without a
+buffer on ``base-d7`` (``signoff-release-6``) and on ``base-d8``
+(``signoff-release-7``).
+
+The aim of at most 3,000 hold buffers was then tried twice more. The hold
+repair fills each gap with the cell that it takes first, and the platform's
+list of barred cells (every ``*xp*`` cell) also bars the delay cells
+HB1xp67 to HB4xp67, so ``base-d6`` and ``base-d7`` strung BUFx2 and BUFx4
+(4,363 buffers, 2,971 of them on port inputs). The runs are listed below,
+with setup and hold from sign-off's slack check at 1.2 GHz.
+
+===========  ===================================================  =============  ==============  =====================================
+Run          Hold repair                                          Hold buffers   Setup, hold     Note
+                                                                                 (ps)
+===========  ===================================================  =============  ==============  =====================================
+``base-d7``  BUFx2 and BUFx4, the delay cells barred               4,363          +27.0, +12.0    from ``signoff-release-6``
+``hold-a``   the delay cells free                                 2,961          +25.9, +7.7     five event-queue macro inputs
+                                                                                                 at +7.7 to +8.6 ps
+``hold-b``   and 6 ps more hold uncertainty at the event-queue    3,044          +29.0, +11.7
+             macros' clock pins in the flow
+``hold-c``   as ``hold-b``, with HB1xp67 barred                   3,486 after    not timed       the recovery stage stopped: -143.5
+                                                                  routing                        ps of setup on its new wires
+``base-d8``  as ``hold-b``; the request ready register behind     3,229          +30.8, +13.2    the database of release 2.0
+             one delay buffer
+===========  ===================================================  =============  ==============  =====================================
+
+With the delay cells free (``hold-a``) the count fell by a third, 2,116 of
+the buffers being HB1xp67, but hold at sign-off fell to +7.7 ps on the
+inputs of the event-queue macros. Their clock pins arrive 5.9 ps later on
+sign-off's parasitics than on the flow's (275.5 ps against 269.6 ps at FF
+for ``u_event_queue.g_half[1].u_high.u_macro``, each feed net carrying two
+macro clock pins), a gap that the strings of BUFx2 had covered by
+overshoot. ``hold-b`` therefore repairs hold into those macros against 14
+ps of uncertainty in place of 8, in the flow's constraints only; sign-off
+read +11.7 ps. Barring HB1xp67 as well (``hold-c``) made the repair close
+the small gaps with BUFx2 again (1,214 of them), so the count rose, and its
+recovery stage failed. The count moves by some 6% between runs that differ
+elsewhere: ``base-d8``, which changes only the request ready register's
+clock, has 3,229. The aim stays missed after three attempts; its best
+figure with both hold aims kept is 3,044 (``hold-b``).
+
+The release run ``signoff-release-6`` also found the request ready register
+45.1 ps after the mean arrival of the port registers at SS, over sign-off's
+port skew limit of 41.7 ps (5% of the period at 1.2 GHz). Its two delay
+buffers had put it there, and the register drives the ``req_ready`` port.
+``base-d8`` keeps one delay buffer. The worst setup at 1.2 GHz is then
++30.8 ps, on a tag macro's output (``slack-d8-1200``), and the request
+inputs keep +33.2 ps on sign-off's parasitics (``stages-d8``). Sign-off's
+clocks check finds the register 16.1 ps after the mean at SS, the farthest
+of the 2,476 ``clk`` port registers and within the limit at both grades
+(``signoff-release-7``).
+
 4 Closure by class and stage
 ============================
 
-Run ``stages-d6`` is ``make timing-stages
-TIMING_SPEF_DIR=build/signoff/record-d6b-1125/parasitics`` on ``base-d6``.
-It times the placed and clock-tree databases on parasitics estimated from
-placement (ideal clocks at placement), the final database on the flow's
-SPEF, and the final netlist on sign-off's SPEF, each grade in its own
-sessions, and gives the worst slack of each class in ps::
+Run ``stages-d8`` is ``make timing-stages TIMING_SPEF_DIR=...`` with the
+parasitics folder of ``slack-d8-1200`` on ``base-d8``. It times the placed
+and clock-tree databases on parasitics estimated from placement (ideal
+clocks at placement), the final database on the flow's SPEF, and the final
+netlist on sign-off's SPEF, each grade in its own sessions, and gives the
+worst slack of each class in ps::
 
     Setup at SS, func, worst slack by class (ps)
     Class                  place 1200      tree 1200     route 1200  sign-off 1200     place 1125      tree 1125     route 1125  sign-off 1125
-    req_ in                     -13.3           -3.6          +29.1          +30.1          +17.2          +27.0          +59.7          +60.7
-    rsp_ in                     +21.8          +38.0          +31.7          +37.0          +52.3          +68.6          +62.2          +67.6
-    evt_ in                     +41.5          +38.3          +29.8          +31.4          +72.1          +68.9          +60.4          +62.0
-    fill_ in                   +105.6          +57.7          +30.2          +33.5         +133.3          +85.4          +58.0          +61.3
-    wb_ in                     +225.8         +142.1          +71.5          +76.5         +253.6         +169.9          +99.3         +104.2
-    miss_ in                   +254.3         +160.3          +65.8          +70.1         +282.1         +188.0          +93.6          +97.8
-    axil_ in                   +551.3         +500.4         +498.7         +497.6         +618.0         +567.2         +565.4         +564.3
-    scan_ in                   +406.1         +195.8         +171.4         +183.4         +450.3         +240.0         +215.7         +227.7
-    reset in                   +472.3         +521.6         +501.4         +519.0         +527.9         +577.2         +557.0         +574.6
-    req_ out                   +263.2         +200.2         +208.7         +214.1         +296.5         +233.6         +242.1         +247.4
-    rsp_ out                   +127.4          +94.9          +85.8          +97.2         +160.8         +128.2         +119.2         +130.6
-    evt_ out                    +42.6          +54.8          +71.2          +73.3          +76.0          +88.1         +104.5         +106.7
-    fill_ out                  +196.7         +174.9         +194.3         +202.3         +224.4         +202.6         +222.1         +230.1
-    wb_ out                     +91.0          +57.2          +73.0          +73.0         +118.7          +85.0         +100.8         +100.7
-    miss_ out                  +120.2         +107.7         +122.2         +128.5         +147.9         +135.5         +150.0         +156.2
-    axil_ out                  +700.3         +712.4         +710.2         +717.9         +767.0         +779.1         +776.9         +784.6
-    scan_ out                  +294.8          +95.9         +120.8         +105.8         +339.0         +140.1         +165.1         +150.0
-    SRAM inputs                 +87.7          +53.9          +29.2          +35.9         +143.3         +109.5          +84.7          +91.4
-    SRAM outputs                +37.3          +39.0          +30.7          +29.5          +92.9          +94.5          +86.2          +85.1
-    forwarding loop             +65.6          +79.7          +29.1          +34.7         +121.2         +135.3          +84.7          +90.2
-    coalescer loop              +24.5          +41.1          +28.6          +36.2          +80.1          +96.6          +84.2          +91.8
-    clk to csr_clk             +236.8         +202.3         +120.4         +125.2         +292.3         +257.9         +176.0         +180.7
-    csr_clk to clk             +134.9         +109.0          +36.6          +54.1         +190.5         +164.5          +92.2         +109.6
-    scan shift                 +287.6         +399.5         +326.6         +341.4         +343.2         +455.1         +382.1         +396.9
-    other reg-to-reg            +11.9          +43.1          +28.8          +26.4          +67.4          +98.7          +84.3          +81.9
+    req_ in                     -10.4           -3.3          +30.2          +33.2          +20.1          +27.3          +60.7          +63.8
+    rsp_ in                     +11.8          +48.4          +31.9          +33.9          +42.3          +78.9          +62.5          +64.5
+    evt_ in                     +42.8          +44.5          +33.0          +37.0          +73.4          +75.1          +63.5          +67.6
+    fill_ in                    +47.9          +49.7          +30.8          +36.0          +75.6          +77.5          +58.5          +63.8
+    wb_ in                     +240.9         +151.8          +92.4         +101.7         +268.6         +179.5         +120.1         +129.4
+    miss_ in                   +213.0         +163.4          +97.2         +105.6         +240.8         +191.2         +124.9         +133.4
+    axil_ in                   +547.7         +521.1         +501.3         +504.9         +614.4         +587.8         +568.0         +571.6
+    scan_ in                   +388.6         +223.1         +230.8         +242.1         +432.9         +267.3         +275.0         +286.3
+    reset in                   +403.9         +429.1         +472.0         +482.7         +459.4         +484.6         +527.6         +538.3
+    req_ out                   +261.9         +189.2         +206.0         +213.1         +295.3         +222.6         +239.4         +246.5
+    rsp_ out                   +107.2          +89.4          +92.6          +98.2         +140.6         +122.7         +126.0         +131.6
+    evt_ out                    +72.6          +45.8          +73.3          +75.0         +106.0          +79.2         +106.6         +108.3
+    fill_ out                  +144.2         +132.1         +134.5         +139.4         +172.0         +159.8         +162.3         +167.1
+    wb_ out                     +79.3          +38.7          +67.8          +69.7         +107.1          +66.5          +95.6          +97.5
+    miss_ out                  +114.3         +102.2          +94.5         +102.6         +142.1         +130.0         +122.3         +130.3
+    axil_ out                  +704.0         +695.4         +700.3         +706.4         +770.7         +762.1         +767.0         +773.1
+    scan_ out                  +192.0         +211.1         +211.8         +226.1         +236.3         +255.4         +256.0         +270.3
+    SRAM inputs                 +33.8          +50.4          +31.4          +37.9          +89.3         +106.0          +86.9          +93.4
+    SRAM outputs                +37.6          +44.8          +30.7          +30.9          +93.2         +100.3          +86.3          +86.4
+    forwarding loop             +44.6          +67.7          +31.8          +39.5         +100.2         +123.2          +87.3          +95.0
+    coalescer loop              +29.6          +44.0          +29.9          +38.2          +85.2          +99.5          +85.5          +93.8
+    clk to csr_clk             +289.7         +230.4         +164.6         +167.6         +345.2         +286.0         +220.1         +223.1
+    csr_clk to clk             +121.7         +114.6          +41.0          +55.9         +177.2         +170.2          +96.5         +111.4
+    scan shift                 +251.2         +319.1         +324.8         +335.0         +306.8         +374.6         +380.4         +390.6
+    other reg-to-reg             +5.1          +40.4          +30.2          +34.4          +60.6          +96.0          +85.8          +89.9
 
     Hold at FF, func, worst slack by class (ps)
     Class                  place 1200      tree 1200     route 1200  sign-off 1200     place 1125      tree 1125     route 1125  sign-off 1125
-    req_ in                     +28.8           +8.6          +19.5          +16.3          +28.8           +8.6          +19.5          +16.3
-    rsp_ in                     +56.1          +26.8          +32.9          +31.3          +56.1          +26.8          +32.9          +31.3
-    evt_ in                     +59.4          +40.0          +33.2          +31.6          +59.4          +40.0          +33.2          +31.6
-    fill_ in                    +19.6           +9.7          +29.6          +28.3          +19.6           +9.7          +29.6          +28.3
-    wb_ in                      +40.0          +21.9          +53.0          +49.9          +40.0          +21.9          +53.0          +49.9
-    miss_ in                    +31.6          +12.0          +54.0          +50.9          +31.6          +12.0          +54.0          +50.9
-    axil_ in                    +26.6          +13.6          +13.4          +12.4          +26.6          +13.6          +13.4          +12.4
-    scan_ in                    +13.6           +9.2          +14.9          +14.0          +13.6           +9.2          +14.9          +14.0
-    req_ out                    +80.1          +85.5         +113.3         +111.3          +80.1          +85.5         +113.3         +111.3
-    rsp_ out                    +62.2          +46.3          +67.0          +65.0          +62.2          +46.3          +67.0          +65.0
-    evt_ out                    +68.0          +52.5          +70.6          +69.5          +68.0          +52.5          +70.6          +69.5
-    fill_ out                   +68.4          +48.2          +81.0          +78.2          +68.4          +48.2          +81.0          +78.2
-    wb_ out                     +57.0          +34.6          +61.4          +60.7          +57.0          +34.6          +61.4          +60.7
-    miss_ out                   +62.2          +43.7          +73.6          +73.1          +62.2          +43.7          +73.6          +73.1
-    axil_ out                   +60.2          +66.4          +66.9          +65.3          +60.2          +66.4          +66.9          +65.3
-    scan_ out                   +49.1          +54.4          +57.9          +56.5          +49.1          +54.4          +57.9          +56.5
-    SRAM inputs                  -1.0           +0.2          +14.6          +12.1           -1.0           +0.2          +14.6          +12.1
-    SRAM outputs               +203.2         +175.3         +175.7         +176.4         +203.2         +175.3         +175.7         +176.4
-    forwarding loop             +30.3          +16.4          +24.0          +23.0          +30.3          +16.4          +24.0          +23.0
-    coalescer loop              +27.9           +5.8          +18.3          +17.3          +27.9           +5.8          +18.3          +17.3
-    clk to csr_clk              +52.0          +32.3          +35.7          +36.9          +52.0          +32.3          +35.7          +36.9
-    csr_clk to clk              +35.5          +21.6          +42.0          +38.2          +35.5          +21.6          +42.0          +38.2
-    scan shift                  +13.4           +9.3          +13.1          +12.7          +13.4           +9.3          +13.1          +12.7
-    other reg-to-reg            +33.3          +12.7          +17.5          +15.9          +33.3          +12.7          +17.5          +15.9
+    req_ in                     +26.0           +3.2          +27.1          +25.1          +26.0           +3.2          +27.1          +25.1
+    rsp_ in                    +107.5          +20.1          +40.0          +37.0         +107.5          +20.1          +40.0          +37.0
+    evt_ in                     +62.0          +19.9          +34.1          +29.5          +62.0          +19.9          +34.1          +29.5
+    fill_ in                    +21.1           +5.0          +28.3          +26.2          +21.1           +5.0          +28.3          +26.2
+    wb_ in                      +38.2          +19.6          +45.0          +41.2          +38.2          +19.6          +45.0          +41.2
+    miss_ in                    +50.6          +16.3          +44.8          +41.7          +50.6          +16.3          +44.8          +41.7
+    axil_ in                    +28.5          +12.4          +13.8          +13.2          +28.5          +12.4          +13.8          +13.2
+    scan_ in                    +11.8           +6.8          +21.1          +20.0          +11.8           +6.8          +21.1          +20.0
+    req_ out                    +76.7          +83.9         +101.6          +99.2          +76.7          +83.9         +101.6          +99.2
+    rsp_ out                    +61.8          +50.4          +60.2          +58.9          +61.8          +50.4          +60.2          +58.9
+    evt_ out                    +74.8          +56.7          +68.0          +66.9          +74.8          +56.7          +68.0          +66.9
+    fill_ out                   +91.2          +68.4          +94.2          +92.0          +91.2          +68.4          +94.2          +92.0
+    wb_ out                     +64.0          +48.4          +67.3          +66.8          +64.0          +48.4          +67.3          +66.8
+    miss_ out                   +77.8          +53.0          +74.1          +72.7          +77.8          +53.0          +74.1          +72.7
+    axil_ out                   +63.9          +64.5          +68.3          +67.4          +63.9          +64.5          +68.3          +67.4
+    scan_ out                   +49.1          +62.4          +58.2          +57.3          +49.1          +62.4          +58.2          +57.3
+    SRAM inputs                  -1.5          +17.3          +17.0          +15.8           -1.5          +17.3          +17.0          +15.8
+    SRAM outputs               +203.0         +171.3         +170.6         +170.7         +203.0         +171.3         +170.6         +170.7
+    forwarding loop             +29.4          +19.4          +21.3          +20.5          +29.4          +19.4          +21.3          +20.5
+    coalescer loop              +28.7           +9.3          +16.8          +15.4          +28.7           +9.3          +16.8          +15.4
+    clk to csr_clk              +39.1          +29.5          +25.5          +24.9          +39.1          +29.5          +25.5          +24.9
+    csr_clk to clk              +49.1          +34.2          +54.3          +49.7          +49.1          +34.2          +54.3          +49.7
+    scan shift                  +13.9           +7.6          +13.8          +13.2          +13.9           +7.6          +13.8          +13.2
+    other reg-to-reg            +35.5          +14.0          +31.1          +30.7          +35.5          +14.0          +31.1          +30.7
 
-Every class meets both grades at sign-off. The worst at 1.2 GHz is other
-reg-to-reg (+26.4 ps, ``u_response.m_bank[1]`` to ``output_entry``), the
-figure of ``record-d6b-1200``. The request inputs, -13.3 ps after placement,
-gain 33 ps from the late clock of their capture register. The tables' own
-timer picks its port budgets' reference register afresh, so the port classes
-at 1.125 GHz read up to 6.7 ps below sign-off's (+60.7 ps against +67.4 ps
-for the request inputs).
+Every class meets both grades at sign-off. The worst at 1.2 GHz is the
+SRAM outputs class (+30.9 ps, a tag macro's output into
+``g_bank[2].u_bank.h_key``), where sign-off's slack check read +30.8 ps
+(``slack-d8-1200``). The request inputs, -10.4 ps after placement and -3.3
+ps after the tree, end at +33.2 ps. The tables' own timer picks its port
+budgets' reference register afresh, so the port classes read a few ps off
+sign-off's; only sign-off's figures judge the layout.
 
-On sign-off's parasitics at 1.2 GHz the forwarding loop keeps +34.7 ps and
-the coalescer loop +36.2 ps, both above the 10 ps repair margin, with 16.5%
-and 32.7% of their cells in LVT on the worst 100 end points (1.125 GHz
-figures of the same netlist). The SRAM inputs keep +35.9 ps, more than the
-lead of any macro clock: the clock tree stage left each gated group's
-clocks between 22.1 ps after and 5.3 ps before the registers behind the
-same gate (DR-16).
+On sign-off's parasitics at 1.2 GHz the forwarding loop keeps +39.5 ps and
+the coalescer loop +38.2 ps, both above the 10 ps repair margin, with 16.7%
+and 20.4% of their distinct cells in LVT on the worst 100 end points
+(1.125 GHz figures of the same netlist). The SRAM inputs keep +37.9 ps,
+more than the lead of any macro clock over the registers behind the same
+gate (DR-16).
 
-The final netlist has 4,363 hold buffers, over the aim of 3,000: 2,971 on
-port inputs (most of them ``fill_data``), 1,063 reg-to-reg, 286 on SRAM
-inputs and 43 on scan hops. Release 1.2 had 2,228. The hold margin of 13 ps
-in every repair and the later clocks of the deep bank trees raise them; no
-further attempt was made at this aim.
+The final netlist has 3,229 hold buffers, over the aim of 3,000: 2,216 on
+port inputs (most of them ``fill_data``), 831 reg-to-reg, 156 on SRAM
+inputs and 26 on scan hops (``stages-d8``, hold buffers by cause).
+Release 1.2 had 2,228 and ``base-d6`` 4,363; section 3.1 gives the three
+attempts.
 
 5 Sign-off
 ==========
 
-Runs ``record-d6b-1125`` and ``record-d6b-1200`` are ``signoff run --only
-size,bench,placement,slack,power,routing --record`` on the final database of
-``base-d6``, one configuration each, with sign-off's own extraction. Each
-passed its six checks and wrote its figures to ``runs/signoff.csv``::
+Runs ``record-d7b-1125`` and ``record-d7b-1200`` are ``signoff run --only
+size,bench,placement,slack,power,routing,constrained,exceptions --record``
+on the final database of ``hold-b``, one configuration each. Each passed
+its eight checks, and they wrote the timed end points, exceptions and max
+delays of both configurations (78,236 end points, 10 exceptions over 8 end
+points). Runs ``record-d8-1125`` and ``record-d8-1200`` are the same
+without ``constrained`` and ``exceptions`` on ``base-d8``. Each passed its
+six checks and wrote its figures to ``runs/signoff.csv``::
 
-    kagu_rau       setup_slack_ns=0.067387 hold_slack_ns=0.012062 power_mw=228.7  wire_length_um=1.3279e+06
-    kagu_rau_1200  setup_slack_ns=0.026351 hold_slack_ns=0.012062 power_mw=243.39 wire_length_um=1.3279e+06
+    kagu_rau       setup_slack_ns=0.065031 hold_slack_ns=0.012989 power_mw=227.98 wire_length_um=1.3773e+06
+    kagu_rau_1200  setup_slack_ns=0.030848 hold_slack_ns=0.012989 power_mw=242.63 wire_length_um=1.3773e+06
 
 The worst setup and hold slack of each mode and corner is listed below, in
-ps. Hold and ``shift`` do not depend on the grade.
+ps, from the timing reports of ``record-d8-1125`` and ``record-d8-1200``.
+Hold and ``shift`` do not depend on the grade.
 
 =========  ======  ======================  ======================  ==============================
 Mode       Corner  Setup at 1.125 GHz      Setup at 1.2 GHz        Hold (both grades)
 =========  ======  ======================  ======================  ==============================
-``func``   SS      +67.4                   +26.4                   +37.8
-``func``   TT      +182.9                  +152.3                  +21.4
-``func``   FF      +235.2                  +201.6                  +12.1 (event queue data)
-``shift``  SS      +519.0                  +519.0                  +37.8
-``shift``  FF      +670.8                  +670.8                  +12.1
+``func``   SS      +65.0                   +30.8                   +36.4
+``func``   TT      +184.2                  +153.7                  +21.8
+``func``   FF      +243.0                  +215.3                  +13.0 (register port input)
+``shift``  SS      +482.7                  +482.7                  +36.4
+``shift``  TT      +604.1                  +604.1                  +21.8
+``shift``  FF      +670.3                  +670.3                  +13.0
 =========  ======  ======================  ======================  ==============================
 
-The worst setup path at 1.125 GHz runs from ``req_data[0]`` to
-``u_ingress.a_request[0]``, at 1.2 GHz from ``u_response.m_bank[1]`` to
-``u_response.output_entry[53]``.
+The worst setup path at 1.125 GHz runs from ``fill_data[416]`` to
+``u_miss.fill_entry_data[416]``, at 1.2 GHz from the tag macro
+``u_tag.g_way[3].u_tag.u_macro`` to ``g_bank[2].u_bank.h_key[1]``. The
+worst hold path at FF runs from ``axil_wdata[25]`` to
+``u_axil.req_wdata[25]``; the event-queue macro inputs, the worst on
+``base-d6``, keep more. The worst setup in ``shift`` is the reset bound
+from ``rst_n``.
 
-The whole sign-off of both configurations is the release run
-``signoff-release-5`` (section 5.1).
+The whole sign-off of both configurations is the release run (section
+5.1).
 
-5.1 Release run
----------------
+5.1 Release runs
+----------------
 
-The release run ``signoff-release-5`` is ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of ``4e02867`` with an empty
-build folder and home. It built the base from the RTL to the same final DEF
-as ``base-d6`` (SHA-256 ``ecab1506...``) and ran both configurations side
-by side with the own checks. Every own check passed: feed points, the route
-check at both grades (0 pending), the spare check, equivalence of the routed
-and the recovered netlist, scan shift (16 chains, 17,628 flops), the reset
-check, the SRAM clock gates, the abstract check, the implementation report,
-the view check at both grades and the 18 database cases.
+Each release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout, beside nothing but the lock, with an empty build folder and home.
 
-Sign-off failed one item at both grades::
+``signoff-release-5`` (``4e02867``) built the base from the RTL to the
+final DEF of ``base-d6`` (SHA-256 ``ecab1506...``). Every own check passed.
+Sign-off failed at both grades on four request inputs with no buffer
+behind the port (``req_data[86]``, ``[107]``, ``[137]``, ``[159]``): the
+routed repair had rebuilt the logic behind them. Its clocks, sdc,
+constrained, exceptions, goals and record checks had not ended when the
+run was left.
 
-    FAIL  electrical   12 of 13 items passed
-            fail port_buffers: 4 ports meet logic with no buffer or pad between:
-                 req_data[107], req_data[137], req_data[159], req_data[86]
+``signoff-release-6`` (``65dbbe0``) built the final DEF of ``base-d7``
+(SHA-256 ``f74bc589...``), with the port buffers put back. Every own check
+passed. Two record runs and a CI run on the same machine then took the
+memory (47 GB and the swap), and the system stopped the sign-off process
+of ``kagu_rau`` after its crossings check; that configuration has no
+verdict from this run. ``kagu_rau_1200`` ran to its end: SIGNOFF FAIL on
+three checks, with the other 26 passing (drc, lvs, ir, gatesim, mutants,
+sdc, constrained and exceptions among them)::
 
-The routed repair, which now times the request paths on the routed tree,
-rebuilt the logic behind these four inputs and took their port buffers into
-it. The flow puts a buffer back on such a port after the clock tree stage
-only. The fix is the same step after the routed repair; it was not run
-again, and the item is listed in ``tb/pending``. Release 2.0 is therefore
-not signed off.
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row
+                 kagu_rau*:electrical:port_buffers: remove the row
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.045107 ns (at most 0.041667),
+                 u_ingress.req_ready$_DFF_P_/CLK at 0.3736, mean 0.3285;
+                 1 of 2481 port registers over
+    FAIL  record       13 of 14 items passed
+            fail listed: 4 figures are not in runs/signoff.csv (--record
+                 writes them): excepted_endpoints, exceptions,
+                 max_delays_ns, timed_endpoints
 
-The other checks read when this record was written passed at both grades:
-lock, design, size, structure, placement, bench, grid, coverage, crossings,
-equiv, lvs, parasitics, slack, corners, rtl, macros, routing, power, ir,
-gatesim, drc (126 of 630 windows, no marker beyond the stock rules) and
-mutants. The static drop was 1.68% (VDD) and 1.35% (VSS) at 1.125 GHz, and
-1.79% and 1.44% at 1.2 GHz, from the release run's IR reports. The checks
-clocks, sdc, constrained, exceptions, goals and record had not ended when
-this record was written; their verdicts are not known here.
+The first shows the port buffers mended, and the row was removed. The
+second comes from the two delay buffers on the request ready register's
+clock (section 3.1), the third from the records' gap (``record-d7b-1200``
+filled it). The run's setup slack was +27.0 ps and its hold slack +12.0
+ps.
+
+``signoff-release-7`` (``961a9e0``) built the final DEF of ``base-d8``
+(SHA-256 ``c360d507...``) and gave SIGNOFF PASS for both configurations,
+29 checks each passed and five not applicable (frozen, antenna, rebuilt,
+levels, faults), under the release bars. Every own check passed: feed
+points, the route check at both grades (0 pending), the spare check,
+equivalence of the routed and the recovered netlist with the RTL, scan
+shift (16 chains, 17,628 flops), the reset check, the SRAM clock gates, the
+abstract check, the implementation report, the view check at both grades
+and the 18 database cases. The run took 79 minutes, most of it in the
+timing audits of the clocks, sdc, constrained and exceptions checks. An
+excerpt of its sign-off log::
+
+    signoff 1.6d: kagu_rau (block, asap7)
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff 1.6d: kagu_rau_1200 (block, asap7)
+    SIGNOFF PASS kagu_rau_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main figures, from the two ``report.json`` files:
+
+=====================================  ============================  ============================
+Figure                                 ``kagu_rau``                  ``kagu_rau_1200``
+=====================================  ============================  ============================
+Worst setup, hold (func)               +65.0 ps, +13.0 ps            +30.8 ps, +13.0 ps
+Port skew, ``clk`` at SS (limit)       16.1 ps (44.4 ps)             16.1 ps (41.7 ps)
+Clock slew at register pins, TT        44.6 ps (60 ps)               the same
+Power at TT, workload (estimate)       227.98 mW                     242.63 mW
+IR drop VDD, VSS (limit 3%)            1.92%, 1.35%                  2.04%, 1.44%
+DRC                                    0 markers beyond the 15       the same
+                                       stock rules, 126 of 630
+                                       windows
+Mutants caught, all and control        27 of 30, 19 of 20            the same
+Equivalence                            899 outputs, 17,637           the same
+                                       registers
+=====================================  ============================  ============================
+
+The worst VDD drop lies at a buffer on the south edge (52.3, 5.1 um), the
+worst VSS drop at an event-queue macro (87.2, 189.8 um).
 
 6 Release 2.0 against release 1.2
 =================================
 
 The figures of release 1.2 come from its release run ``signoff-release-4``
 (``runs/eco-1.rst``) and from ``classes-r12-1125``; those of 2.0 from the
-runs named.
+runs named: sign-off slack and power from ``record-d8-1125`` and
+``record-d8-1200``, skew, Vt mix and cells from ``impl-d8``, hold buffers
+from ``stages-d8``, IR drop from ``signoff-release-7``.
 
 ============================================  ==================  ==================  ==================
 Figure                                        1.2 at 1.125 GHz    2.0 at 1.125 GHz    2.0 at 1.2 GHz
 ============================================  ==================  ==================  ==================
-Worst setup, sign-off (func SS)               +21.1 ps            +67.4 ps            +26.4 ps
-Worst hold, sign-off (func FF)                +9.7 ps             +12.1 ps            +12.1 ps
-Setup at TT, FF (func)                        \-                  +182.9, +235.2 ps   +152.3, +201.6 ps
-``clk`` skew at the registers, SS             42.3 ps             64.5 ps             the same tree
-Total power at TT, workload (estimate)        226.66 mW           228.70 mW           243.39 mW
-Macro power at TT (estimate)                  \-                  193.35 mW           205.75 mW
-Hold buffers                                  2,228               4,363                the same
-LVT cells, share of standard-cell area        4,464, 8.3%         6,655, 10.15%       the same
-Wire length                                   1,176,813 um        1,327,885 um        the same
-Placed cells (spares included, taps apart)    79,071              83,126              the same
-IR drop VDD, VSS                              1.42%, 1.35%        1.68%, 1.35%                 1.79%, 1.44%     
+Worst setup, sign-off (func SS)               +21.1 ps            +65.0 ps            +30.8 ps
+Worst hold, sign-off (func FF)                +9.7 ps             +13.0 ps            +13.0 ps
+Setup at TT, FF (func)                        \-                  +184.2, +243.0 ps   +153.7, +215.3 ps
+``clk`` skew at the registers, SS             42.3 ps             43.5 ps             the same tree
+Total power at TT, workload (estimate)        226.66 mW           227.98 mW           242.63 mW
+Hold buffers                                  2,228               3,229               the same
+LVT cells, share of standard-cell area        4,464, 8.3%         5,970, 10.42%       the same
+Wire length                                   1,176,813 um        1,377,270 um        the same
+Placed cells (spares included, taps apart)    79,071              82,023              the same
+IR drop VDD, VSS                              1.42%, 1.35%        1.92%, 1.35%        2.04%, 1.44%
 ============================================  ==================  ==================  ==================
 
-The wiring grew by 12.8%: the pseudo-LRU region and the fixed pins of 1.2
-pull the request and tag logic apart, and the tree adds 16 delay buffers on
-the SRAM feeds. Total power rose by 2.0 mW at 1.125 GHz, within the 3% aim,
+The wiring grew by 17%: the pseudo-LRU region and the fixed pins of 1.2
+pull the request and tag logic apart, the tree adds delay buffers on the
+SRAM feeds, and the delay cells of hold repair are placed where their
+gaps are. Total power rose by 1.3 mW at 1.125 GHz, within the 3% aim,
 because the gated SRAM clocks stay behind their gates (DR-15).
 
 7 What failed or was not checked
 ================================
 
 - The ``clk`` skew aim of 30 ps at SS is missed after three attempts
-  (section 3): 64.5 ps on the database of 2.0, 56.3 ps without the request
-  ready register. The deep gated bank trees of banks 6 and 7 end late, and
-  the tree builder does not balance gated against free branches.
-- The records leave out the ``constrained`` and ``exceptions`` figures of
-  ``kagu_rau_1200``: their audit ran for over 40 minutes in ``record-d6-1200``
-  and was stopped, so ``runs/signoff.csv`` holds no ``timed_endpoints``,
-  ``exceptions`` or ``max_delays_ns`` for that configuration, and those of
-  ``kagu_rau`` are still release 1.1's.
+  (section 3): 43.5 ps on the database of 2.0. The gated bank trees end
+  late, and the tree builder does not balance gated against free branches.
+- The hold-buffer aim of 3,000 is missed after three attempts (section
+  3.1): 3,229 on the database of 2.0, 3,044 at best with both hold aims
+  kept. ``hold-c`` stopped in its recovery stage and was not timed by
+  sign-off.
+- ``signoff-release-6`` has no verdict for ``kagu_rau``: the system stopped
+  its sign-off process when other runs took the memory.
+- The constrained and exceptions figures in ``runs/signoff.csv`` come from
+  ``record-d7b-1125`` and ``record-d7b-1200`` on the layout of ``hold-b``;
+  ``base-d8`` differs from it in the request ready register's clock and the
+  hold buffers, not in its end points or constraints.
 - The flow's own timing with both corners loaded read +1.3 ps at SS on
   ``base-d4`` where the single-corner sessions read -4.4 ps, and +37.0 ps
   on ``base-d6`` where they read +29.2 ps; only the single-corner figures
   are used to judge a layout.
 - ``base-a`` and ``base-c`` were run before the pins were fixed, so their
   clock figures are of another pin placement.
-- The run folders of ``base-a``, ``base-c``, ``func-20`` and ``mutants-20``
-  were not kept.
+- The run folders of ``base-a``, ``base-c``, ``func-20``, ``mutants-20``
+  and of the runs on ``base-d6`` were not kept.
