@@ -165,19 +165,19 @@ listed below with the runs that cover them (``runs/release-2.0.rst``).
 +-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | ID    | Failing case                                 | Severity | Fix                                      | Run and result                           |
 +=======+==============================================+==========+==========================================+==========================================+
-| DR-15 | SRAM clock feeds tapped above the clock      | high     | Every gated macro stays behind its own   | fixed. make sram-clock-gates on base-d6: |
+| DR-15 | SRAM clock feeds tapped above the clock      | high     | Every gated macro stays behind its own   | fixed. make sram-clock-gates on base-d8: |
 |       | gates run the 40 gated macro clock pins      |          | gate, with one feed buffer per gate      | every macro clock pin behind the same    |
 |       | every cycle (about 63 mW at TT), and leave   |          | output placed toward its macros. Only    | gate as in synthesis, each gated group   |
-|       | the netlist's macro clocks unlike the RTL's. |          | the never-gated tag and replay-buffer    | on one feed buffer; power 228.70 mW at   |
-|       |                                              |          | macros tap above a gate.                 | TT (record-d6b-1125).                    |
+|       | the netlist's macro clocks unlike the RTL's. |          | the never-gated tag and replay-buffer    | on one feed buffer; power 227.98 mW at   |
+|       |                                              |          | macros tap above a gate.                 | TT (record-d8-1125).                     |
 +-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| DR-16 | A macro clocked earlier to rescue its output | high     | SRAM inputs are a timed class, and a     | fixed. Group clocks 22.1 ps after to 5.3 |
-|       | path loses setup on its input paths, which   |          | macro's clock moves earlier by no more   | ps before their registers (base-d6);     |
-|       | keep about 8 ps at 833.3 ps (bank 3 way 1    |          | than its input paths' setup slack at     | SRAM inputs +35.9 ps at 1.2 GHz on sign- |
-|       | write data).                                 |          | sign-off.                                | off parasitics (stages-d6).              |
+| DR-16 | A macro clocked earlier to rescue its output | high     | SRAM inputs are a timed class, and a     | fixed. Group clocks 27.1 ps after to 1.4 |
+|       | path loses setup on its input paths, which   |          | macro's clock moves earlier by no more   | ps before their registers (base-d8);     |
+|       | keep about 8 ps at 833.3 ps (bank 3 way 1    |          | than its input paths' setup slack at     | SRAM inputs +37.9 ps at 1.2 GHz on sign- |
+|       | write data).                                 |          | sign-off.                                | off parasitics (stages-d8).              |
 +-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | DR-17 | The coalescer loop keeps about 5 ps at       | medium   | Both loops are timed at 833.3 ps with    | fixed. 1.2 at 833.3 ps: coalescer -19.0  |
 |       | 833.3 ps, less than the flow-to-sign-off gap |          | sign-off's extraction on the release 1.2 | ps, forwarding +0.6 ps                   |
-|       | of 9 ps seen in release 1.1.                 |          | database before the layout work, and     | (classes-r12-1200); 2.0: +36.2 ps and    |
-|       |                                              |          | carry a repair margin of at least 10 ps. | +34.7 ps (stages-d6).                    |
+|       | of 9 ps seen in release 1.1.                 |          | database before the layout work, and     | (classes-r12-1200); 2.0: +38.2 ps and    |
+|       |                                              |          | carry a repair margin of at least 10 ps. | +39.5 ps (stages-d8).                    |
 +-------+----------------------------------------------+----------+------------------------------------------+------------------------------------------+

@@ -24,11 +24,18 @@ monitor keep-out, power grid, scan chains and spare groups of release 1.1,
 and carries the function of release 1.2 in its RTL. The metal-only ECO of
 release 1.2 and its configuration ``kagu_rau_eco1`` are retired (section 9).
 
-The layout figures come from the flow run ``base-d6``, which built the final
-database of release 2.0, and from the project's reports on that database.
-The views and their check come from run ``views-d6`` on the same database.
-Power, IR drop and the sign-off figures of the clocks, resets and checks
-come from the release run ``signoff-release-5``. Figures that rest on the
+The final database of release 2.0 is that of the flow run ``base-d8``.
+Its timing, power, clock, view and cell figures come from the runs on it
+named in each section (``record-d8-1125``, ``record-d8-1200``,
+``views-d8``, ``stages-d8``, ``impl-d8``), and the IR drop and the
+sign-off figures of the clocks and resets from its release run
+``signoff-release-7``. Some layout figures are marked ``base-d6``: they
+were counted on the database before the last changes of 2.0 (a buffer put
+back behind four inputs, the delay cells in hold repair, one delay buffer
+on the request ready clock). The outline, pins, macro places, blockages,
+power grid, scan order rules and spare groups are the same in ``base-d8``,
+whose abstract is byte-equal to that of release 1.2 (``views-d8``); the
+counts marked ``base-d6`` were not read again. Figures that rest on the
 typical-only SRAM views or on the specification's macro power are
 estimates.
 
@@ -41,8 +48,8 @@ estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells, taps and macros fill 67.4% of the core (run
-``base-d6``).
+(58,949 um2). Standard cells, taps and macros fill 67.2% of the core (run
+``impl-d8``).
 
 1.2 Pins
 ========
@@ -104,21 +111,22 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-signal wire length of each layer (run ``base-d6``, 1,327,885 um in all).
+signal wire length of each layer (run ``base-d8``, the router's report of
+its last stage, 1,377,267 um in all).
 
 =====  ==================================================================  =========
 Layer  Use in the block                                                    Wire (um)
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 125,333
-M3     Signals                                                             237,482
-M4     Signals, SRAM pins, west and east pins                              234,914
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          263,861
+M2     Rails as on M1, lowest signal layer                                 124,708
+M3     Signals                                                             249,993
+M4     Signals, SRAM pins, west and east pins                              233,948
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          283,214
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            328,286
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            337,497
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       138,009
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       147,904
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -127,8 +135,8 @@ M9     Supply only, 72 vertical straps of 1.9 um, 36 per rail,             0
 =====  ==================================================================  =========
 
 The clock trees are globally routed on M4 and above. The detailed router
-reaches the clock pins of the cells on M2 and M3, which hold 13.3 mm of the
-21.5 mm of clock wire (run ``base-d6``).
+reaches the clock pins of the cells on M2 and M3, which held 13.3 mm of the
+21.5 mm of clock wire on ``base-d6``.
 
 The abstract is written with bloated obstructions on the occupied layers.
 Every layer on which the block has a shape, M1 to M9 and the LVT and RVT
@@ -173,7 +181,7 @@ unrotated, so that each bump lands on a strap of its own rail.
 
 Sign-off measured the power listed below at the typical corner (0.70 V) on
 the sustained workload of the testbench, with ``clk`` at the period of each
-grade (runs ``record-d6b-1125`` and ``record-d6b-1200``, estimate). The
+grade (runs ``record-d8-1125`` and ``record-d8-1200``, estimate). The
 current per rail is the total over 0.70 V. The macro figure counts the
 power of their Liberty views and the specification's estimate for them
 (115.2 mW at 1.125 GHz, 122.9 mW at 1.2 GHz) together, so the total is
@@ -182,18 +190,18 @@ pessimistic. The current of each rail is shared by its 35 bump sites.
 =========  ======================  ======================  ================  =======================
 Grade      Standard cells (mW)     Macros (mW)             Total (mW)        Current per rail (mA)
 =========  ======================  ======================  ================  =======================
-1.125 GHz  35.35                   193.35                  228.70            326.7         
-1.2 GHz    37.64                   205.75                  243.39            347.7         
+1.125 GHz  34.64                   193.35                  227.98            325.7
+1.2 GHz    36.88                   205.75                  242.63            346.6
 =========  ======================  ======================  ================  =======================
 
 The IR check of each grade takes that grade's macro power. The static drop
-is listed below (run ``signoff-release-5``).
+is listed below (run ``signoff-release-7``).
 
 =====  ==================  ==================  ===============  ==========================
 Rail   Drop, 1.125 GHz     Drop, 1.2 GHz       Limit            Worst point at 1.2 GHz (um)
 =====  ==================  ==================  ===============  ==========================
-VDD    1.68% (11.8 mV)     1.79% (12.5 mV)     3% (21 mV)       not read        
-VSS    1.35% (9.5 mV)      1.44% (10.1 mV)     3% (21 mV)       not read        
+VDD    1.92% (13.4 mV)     2.04% (14.3 mV)     3% (21 mV)       52.3, 5.1 (a buffer)
+VSS    1.35% (9.5 mV)      1.44% (10.1 mV)     3% (21 mV)       87.2, 189.8 (event queue)
 =====  ==================  ==================  ===============  ==========================
 
 The drop is counted from ideal sources at the bump sites to every cell. The
@@ -220,16 +228,16 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``stages-d6``, the worst
+skew between the pins to the window below (run ``stages-d8``, the worst
 hold slack at FF of the crossing paths on sign-off's parasitics). Setup at
-1.2 GHz binds neither side: the ``csr_clk`` to ``clk`` paths keep +54.1 ps
-and the ``clk`` to ``csr_clk`` paths +125.2 ps.
+1.2 GHz binds neither side: the ``csr_clk`` to ``clk`` paths keep +55.9 ps
+and the ``clk`` to ``csr_clk`` paths +167.6 ps.
 
 =========================================  =============  ======================================================
 ``csr_clk`` at its pin against ``clk``     Limit (ps)     Binding path (FF, hold)
 =========================================  =============  ======================================================
-Later by at most                           36.9           ``u_csr.ack_rdata[27]`` to ``u_axil.axil_rdata[27]``
-Earlier by at most                         38.2           ``u_csr_reset.stage2`` to ``u_csr.csr_reset_delayed``
+Later by at most                           24.9           ``u_csr.ack_rdata[1]`` to ``u_axil.axil_rdata[1]``
+Earlier by at most                         49.7           ``u_axil.req_wdata[17]`` to ``u_csr.window_base[17]``
 =========================================  =============  ======================================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
@@ -243,34 +251,40 @@ both pins from the same 100 MHz scan clock, in phase.
 
 The clock trees start at the pins on the north edge. The ``clk`` tree serves
 17,561 registers (28 spare flip-flops among them), 45 SRAM clock pins and 22
-clock gates, and the ``csr_clk`` tree 95 registers (run ``base-d6``). Nine of
+clock gates, and the ``csr_clk`` tree 95 registers (run ``impl-d8``). Nine of
 the gates feed SRAMs. The 32 data macros and the four event-queue macros
 take their clock behind their own gate, through one feed buffer per gate,
 and the four tag macros and the replay buffer take it from the tree without
-a gate (run ``views-d6``, SRAM clock gate report).
+a gate (run ``views-d8``, SRAM clock gate report).
 
-The insertion delays and skews are listed below. The mean arrival and the port registers' distance from it are sign-off's
-clocks check, whose figures were not read out for release 2.0. The arrivals at SS of the ``clk``
-registers and SRAM clock pins were timed on the final database with the
-flow's parasitics (run ``skew-d6``). The other arrivals and the skews at FF come from the implementation report
-(``make implementation-report`` on ``base-d6``).
+The insertion delays and skews are listed below. The arrivals and skews
+come from the implementation report (``make implementation-report`` on
+``base-d8``, run ``impl-d8``), which times the final database on the
+flow's parasitics one corner a session. The port registers' distance from
+the mean is sign-off's clocks check (run ``signoff-release-7``).
 
 =====================================================  =========================  =========================
 Figure (ps)                                            ``clk``                    ``csr_clk``
 =====================================================  =========================  =========================
-Mean arrival at the registers, SS / TT / FF            not read                   not read  
-Arrival at the registers, SS (min / mean / max)        333.6 / 351.4 / 398.2      344.4 / 345.4 / 346.6
-Arrival at the registers, FF (min / mean / max)        191.6 / 207.6 / 237.9           203.9 / 205.3 / 206.4
-Skew at the registers, SS / FF                         64.5 / 46.3                2.3 / 2.5 
-Arrival at the SRAM clock pins, SS (min / mean / max)  311.7 / 348.2 / 362.3      \-
-Port registers from the mean, SS (limit)               not read                   not read     
+Arrival at the registers, SS (min / mean / max)        323.0 / 340.2 / 366.5      346.1 / 347.2 / 348.0
+Arrival at the registers, FF (min / mean / max)        185.4 / 196.5 / 214.6      205.6 / 206.5 / 207.0
+Skew at the registers, SS / FF                         43.5 / 29.2                1.9 / 1.5
+Arrival at the SRAM clock pins, SS (min / mean / max)  296.0 / 339.2 / 367.9      \-
+Arrival at the SRAM clock pins, FF (min / mean / max)  175.3 / 200.4 / 225.1      \-
+Mean arrival at the port budgets' reference, SS        316.6                      325.4
+Mean arrival at the port budgets' reference, TT / FF   231.6 / 184.8              241.8 / 194.9
+Port registers from the mean, SS (limit)               16.1 (44.4; 41.7 at 1.2)   0.9 (88.9; 83.3 at 1.2)
 =====================================================  =========================  =========================
 
-The latest ``clk`` register is ``u_ingress.req_ready``, whose clock passes
-two delay buffers so that the path into it meets 1.2 GHz. The next latest arrives at 389.9 ps, and 99% of the registers by
-377.4 ps (run ``skew-d6``). The clock slew at the registers passed
-sign-off's electrical check at both grades; its worst value was not read
-out (run ``signoff-release-5``).
+The request ready register ``u_ingress.req_ready`` takes its clock through
+one delay buffer, so that the request inputs into it meet 1.2 GHz; it
+stays within sign-off's port skew: it is the farthest of the 2,476 ``clk``
+port registers from the mean, 16.1 ps after it at SS. The mean arrivals
+of the reference and the port skew are sign-off's clocks check, which
+takes the mean over the registers that the port budgets count from; the
+implementation report's mean covers every register. The worst clock slew
+at a register pin is 44.6 ps at TT (``spare_00_flop``), against sign-off's
+limit of 60 ps (run ``signoff-release-7``).
 
 3.3 Balancing at the top
 ========================
@@ -312,9 +326,10 @@ Release             At any time. The third edge, counting the first that samples
 Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, so that each
                     domain sees the reset of the other
 Port to first flop  Bounded to one ``clk`` period, 888.9 ps at 1.125 GHz and 833.3 ps at
-                    1.2 GHz and in ``shift``, with no hold requirement. The bound is met at
-                    both grades in sign-off's slack check (run ``signoff-release-5``); its
-                    slack was not read out
+                    1.2 GHz and in ``shift``, with no hold requirement. Sign-off's slack
+                    check at SS leaves ``rst_n`` +538.3 ps and ``csr_rst_n`` +761.1 ps at
+                    1.125 GHz, and +482.7 ps and +705.5 ps at 1.2 GHz and in ``shift``
+                    (runs ``record-d8-1125`` and ``record-d8-1200``)
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -361,7 +376,7 @@ test enable of every clock gate, so every flip-flop is clocked while
 shifting. A load of the longest chain takes 1,169 cycles, 11.69 us. The
 tester drives and strobes the scan ports within 2 ns of the 10 ns period.
 The shift simulation of the final netlist passed every chain, 16 chains
-of 17,628 flip-flops over 2,338 shift cycles (run ``signoff-release-5``). Capture and ATPG were not run.
+of 17,628 flip-flops over 2,338 shift cycles (run ``signoff-release-7``). Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
@@ -411,8 +426,8 @@ on the SRAM macros).
 
 The worst slack that the block keeps beyond the ``func`` budgets is listed
 below, setup at SS for each grade and hold at FF. The figures come from the
-flat timing of the view check, on the final netlist with the parasitics of
-the views (run ``views-d6``). Hold does not depend on the period, so it is
+class tables of run ``stages-d8``, on the final netlist with the flow's
+parasitics, which the views carry. Hold does not depend on the period, so it is
 the same at both grades. The slack is the top's margin for clock imbalance
 on each interface. In release 1.1 sign-off, which reads the parasitics back
 from SPEF, timed the port paths 1 to 2 ps worse than the flow (Kagu-RAU
@@ -423,16 +438,16 @@ Ports                                              Clock        Setup SS,    Set
                                                                 1.125 GHz    1.2 GHz      (ps)
                                                                 (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==========
-``req_valid``, ``req_data`` in                     ``clk``      59.7         29.1         19.5
-``rsp_ready``, ``evt_ready`` in                    ``clk``      60.4         29.8         32.9
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      104.5        71.2         67.0
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.0         30.2         29.6
-``wb_credit``, ``miss_credit`` in                  ``clk``      93.6         65.8         53.0
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      100.8        73.1         61.4
-``axil_*`` in                                      ``csr_clk``  565.4        498.7        13.4
-``axil_*`` out                                     ``csr_clk``  776.9        710.2        66.9
-``scan_in`` in, all 16 chains                      both         215.7        171.4        14.9
-``scan_out`` out, all 16 chains                    both         165.1        120.8        57.9
+``req_valid``, ``req_data`` in                     ``clk``      60.7         30.2         27.1
+``rsp_ready``, ``evt_ready`` in                    ``clk``      62.5         31.9         34.1
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      106.6        73.3         60.2
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.5         30.8         28.3
+``wb_credit``, ``miss_credit`` in                  ``clk``      120.1        92.4         44.8
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      95.6         67.8         67.3
+``axil_*`` in                                      ``csr_clk``  568.0        501.3        13.8
+``axil_*`` out                                     ``csr_clk``  767.0        700.3        68.3
+``scan_in`` in, all 16 chains                      both         275.0        230.8        21.1
+``scan_out`` out, all 16 chains                    both         256.0        211.8        58.2
 =================================================  ===========  ===========  ===========  ==========
 
 6.3 Drive, load and cells
@@ -444,11 +459,11 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 76,471
-RVT cells (91.99%) and 6,655 LVT cells (8.01%), and its 9,489 taps and
-95,606 fillers and decaps are RVT and LVT too. Neither the final netlist nor
-the final DEF holds an SLVT cell, and the GDS holds no SLVT implant shape
-(run ``views-d6``, Vt report). The top must read the kit without SLVT as
+The block contains LVT and RVT cells only. The final netlist holds 76,053
+RVT cells (92.72%) and 5,970 LVT cells (7.28%), and its 9,489 taps and
+95,050 fillers and decaps are RVT and LVT too (run ``impl-d8``). Neither the
+final netlist nor the final DEF holds an SLVT cell, and the GDS holds no
+SLVT implant shape (run ``views-d8``, Vt report). The top must read the kit without SLVT as
 well.
 
 --------
@@ -502,7 +517,7 @@ has one set of extraction rules.
 ``make view-check`` holds the views against the final DEF and flat timing,
 once for each grade with the ``func`` constraints of that grade, and fails
 on any item that fails or cannot run. Its items are listed below with their
-results on the views of run ``views-d6``, where every item gave the same
+results on the views of run ``views-d8``, where every item gave the same
 result at both grades.
 
 ============================  ========================================================  ==========================================
@@ -529,8 +544,8 @@ between the model and flat timing at each corner.
 =========  ============  ================================  ================================
 Grade      Items passed  Largest difference, SS            Largest difference, FF
 =========  ============  ================================  ================================
-1.125 GHz  13 of 13      2.56 ps (fill inputs, setup)      1.05 ps (event outputs, setup)
-1.2 GHz    13 of 13      2.56 ps (fill inputs, setup)      1.05 ps (event outputs, setup)
+1.125 GHz  13 of 13      2.32 ps (miss outputs, setup)     2.24 ps (miss outputs, hold)
+1.2 GHz    13 of 13      2.32 ps (miss outputs, setup)     2.24 ps (miss outputs, hold)
 =========  ============  ================================  ================================
 
 The ``sdc:ports`` items find ``rst_n`` and ``csr_rst_n`` bounded by
@@ -557,7 +572,7 @@ The views have the following limits:
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
   pins only. The DRC deck judged 126 of the 630 windows of the die in
-  the default draw of ``signoff-release-5``, with no marker beyond the 15
+  the default draw of ``signoff-release-7``, with no marker beyond the 15
   rules that stock blocks break too.
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
@@ -607,7 +622,7 @@ sink. It stays off the scan chains with its scan pins tied low, so the
 chains of section 5 are unchanged. Its output drives nothing, so no port
 sees it. The equivalence of the final netlist, with the 28 spare
 flip-flops, to the RTL is checked in the release run: the recovered netlist proved equivalent to
-the RTL (run ``signoff-release-5``).
+the RTL (run ``signoff-release-7``).
 
 8.2 Placement
 =============
@@ -621,7 +636,7 @@ since the legalizer keeps every other cell out of it. ``spare_08`` lies in
 the region of the pseudo-LRU registers beside the tag column and joins that
 region. The groups at y = 103 to 105 um lie in the spine between the south
 and north macro bands. The groups are listed below with the lower-left
-corner of each (final database of run ``base-d6``). The table is written by
+corner of each (final database of run ``base-d8``). The table is written by
 ``scripts/check_spares --table`` from the final DEF.
 
 .. include:: spare_groups.rst
@@ -629,16 +644,16 @@ corner of each (final database of run ``base-d6``). The table is written by
 8.3 Counts and check
 ====================
 
-The final netlist of run ``base-d6`` is counted below with the spares apart
+The final netlist of run ``base-d8`` is counted below with the spares apart
 from the logic. Taps, fillers and decaps are not in the netlist.
 
 ============================  ======
 Instances                     Count
 ============================  ======
-Standard cells of the logic   82,818
+Standard cells of the logic   81,715
 Spare cells                   308
 SRAM macros                   41
-Total                         83,167
+Total                         82,064
 ============================  ======
 
 ``make check-spares`` reads the placed and the routed DEF, and a netlist
@@ -646,7 +661,7 @@ when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
 a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
 clock. It passed on the placed, routed and final DEF and on the final
-netlist of run ``base-d6``, with all 308 spare cells free and none in use.
+netlist of run ``base-d8``, with all 308 spare cells free and none in use.
 
 ------------------------------------------
 9 Release 2.0 against earlier releases
@@ -674,7 +689,9 @@ The abstract's pins are those of release 1.2, so the NIC top's floorplan
 stands. ``make abstract-check`` compares the signal pins of the abstract
 with the pin table of release 1.2 (``flow/pins_release.tsv``), and the whole
 abstract, outline, pins and obstructions, with the abstract of release 1.2.
-Both comparisons passed on the views of run ``views-d6``::
+Both comparisons passed on the views of run ``views-d8``, the whole
+abstract against that of release 1.2 rebuilt by ``make views`` on its
+commit ``1889cf2``::
 
     abstract_compare: PASS: every signal pin as in the table
     abstract_compare: PASS: outline, pins and obstructions equal; the files are byte-equal

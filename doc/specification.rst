@@ -616,7 +616,7 @@ lane of its interface, beside the edge where it sits.
    :width: 100%
    :alt: Floorplan of kagu_rau with the macros, the keep-out and the pins labelled
 
-   Floorplan of ``kagu_rau``, release 2.0 database of run ``base-d6``
+   Floorplan of ``kagu_rau``, release 2.0 database of run ``base-d8``
 
 The logic places freely, apart from the port registers, which are held in
 20 um strips along their edge, and the pseudo-LRU registers, which release
