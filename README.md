@@ -18,27 +18,23 @@ One layout is signed off at two speed grades: 1.125 GHz (configuration
 
 ![Floorplan of kagu_rau, release 2.0](doc/images/kagu_rau_floorplan.png)
 
-The picture is the final database of release 2.0 (run `base-d6`), drawn by
+The picture is the final database of release 2.0 (run `base-d8`), drawn by
 `make floorplan-picture` with the wiring hidden. It shows the eight data
 banks of four ways, the tag, event-queue and replay-buffer macros, the
 monitor keep-out, the placed cells and the pins of each interface.
 
-**Status: release 2.0 is not signed off.** Its release run
-`signoff-release-5` (`make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of `4e02867`) passed every own check and every sign-off check read
-at both grades but one: the electrical check finds four request inputs
-(`req_data[86]`, `[107]`, `[137]`, `[159]`) with no buffer behind the port,
-because the routed repair rebuilt their logic. That item is listed in
-`tb/pending`, with its fix, and the release run must be repeated after it.
-The layout of 2.0 is closed at the
-1.2 GHz grade and timed on the same database at 1.125 GHz. Its record runs
-(`record-d6b-1125`, `record-d6b-1200`) pass size, placement, bench, slack,
-power and routing at both grades, and CI (`ci-2.0`, `.ci/run` on a clean
-checkout with an empty home) passes. The abstract of 2.0 is byte-equal to
-that of release 1.2 (`make abstract-check`, run `views-d6`), so the NIC top
-keeps its outline, pins and obstructions. `tb/pending` lists the open items. Figures
-that rest on the typical-only SRAM views or the specification's macro power
-are estimates.
+**Status: release 2.0 is signed off at both grades.** Its release run
+`signoff-release-7` (`make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of `961a9e0`) gave SIGNOFF PASS for `kagu_rau` (1.125 GHz) and
+`kagu_rau_1200` (1.2 GHz), with every own check passing. The layout of
+2.0 is closed at the 1.2 GHz grade and timed on the same database at
+1.125 GHz. CI (`ci-2.1`, `.ci/run` on a clean checkout with an empty home)
+passes. The abstract of 2.0 is byte-equal to that of release 1.2 (`make
+abstract-check`, run `views-d8`), so the NIC top keeps its outline, pins
+and obstructions. Two of the project's own aims at 1.125 GHz, the clock
+skew and the hold-buffer count, are missed after three attempts each and
+listed in `tb/pending`. Figures that rest on the typical-only SRAM views
+or the specification's macro power are estimates.
 
 ## Targets
 
@@ -47,19 +43,19 @@ table gives the figures of release 2.0 at both grades.
 
 | Target | Limit | 1.125 GHz (`kagu_rau`) | 1.2 GHz (`kagu_rau_1200`) | Run |
 |---|---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 888.9 ps or 833.3 ps, 27 ps setup uncertainty, 5% OCV | +67.4 ps worst setup slack | +26.4 ps | `record-d6b-1125`, `record-d6b-1200` |
-| Hold (SS and FF) | 8 ps uncertainty | +12.1 ps worst hold slack | +12.1 ps | the same |
-| Power at TT, workload (estimate) | none | 228.70 mW | 243.39 mW | the same |
+| Core clock `clk` (SS 0.63 V 100 C) | 888.9 ps or 833.3 ps, 27 ps setup uncertainty, 5% OCV | +65.0 ps worst setup slack | +30.8 ps | `record-d8-1125`, `record-d8-1200` |
+| Hold (SS and FF) | 8 ps uncertainty | +13.0 ps worst hold slack | +13.0 ps | the same |
+| Power at TT, workload (estimate) | none | 227.98 mW | 242.63 mW | the same |
 | Port budgets | 400 to 710 ps at 1.125 GHz, scaled by 0.9375 at 1.2 GHz | met in the slack check | met | the same |
 | Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | the same layout | the same |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells, 0 shapes | the same | `views-d6` (Vt report) |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells, 0 shapes | the same | `views-d8` (Vt report) |
 | Hit latency | at most 7 cycles | 6 cycles | 6 cycles | the same (bench) |
 | Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | 1.000 | the same (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` = 1 | 83,126, 308 spares among them, plus 9,489 taps | the same | `base-d6` (implementation report) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` = 1 | 82,023, 308 spares among them, plus 9,489 taps | the same | `impl-d8` (implementation report) |
 | SRAM macros | 41 | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,628 flops | the same | `ci-2.0` (floorplan and scan check) |
-| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-d6b-1125`, route check of `ci-2.0` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of each grade and mode | 13 of 13 view-check items, models within 2.56 ps of flat timing | 13 of 13, within 2.56 ps | `views-d6` |
+| Scan | full scan, 16 chains | 16 chains of 17,628 flops | the same | `ci-2.1` (floorplan and scan check) |
+| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-d8-1125`, route check of `ci-2.1` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of each grade and mode | 13 of 13 view-check items, models within 2.32 ps of flat timing | 13 of 13, within 2.32 ps | `views-d8` |
 
 ## Aims at 1.125 GHz
 
@@ -69,19 +65,22 @@ not sign-off limits.
 
 | Aim | Measured | Met |
 |---|---|---|
-| Worst setup at least +25 ps at sign-off of `kagu_rau` | +67.4 ps | yes |
-| Worst hold at least +10 ps at sign-off of `kagu_rau` | +12.1 ps | yes |
-| `clk` skew at the registers at most 30 ps at SS | 64.5 ps (56.3 ps without the request ready register, whose clock is delayed on purpose; 40.1 ps from the 1st to the 99th percentile) | no |
-| Total power at TT at 1.125 GHz at most 233.5 mW (1.1: 226.66 mW + 3%) | 228.70 mW; 243.39 mW at 1.2 GHz | yes |
-| At most 3,000 hold buffers | 4,363 (2,971 on port inputs), one attempt (`stages-d6`) | no |
-| Both loops with at least 10 ps of repair margin | forwarding loop +34.7 ps, coalescer loop +36.2 ps at 1.2 GHz, sign-off parasitics | yes (`stages-d6`) |
+| Worst setup at least +25 ps at sign-off of `kagu_rau` | +65.0 ps | yes |
+| Worst hold at least +10 ps at sign-off of `kagu_rau` | +13.0 ps | yes |
+| `clk` skew at the registers at most 30 ps at SS | 43.5 ps (29.2 ps at FF; `impl-d8`), after three attempts | no |
+| Total power at TT at 1.125 GHz at most 233.5 mW (1.1: 226.66 mW + 3%) | 227.98 mW; 242.63 mW at 1.2 GHz | yes |
+| At most 3,000 hold buffers | 3,229 (2,216 on port inputs; `stages-d8`), after three attempts; best 3,044 (`hold-b`) | no |
+| Both loops with at least 10 ps of repair margin | forwarding loop +39.5 ps, coalescer loop +38.2 ps at 1.2 GHz, sign-off parasitics | yes (`stages-d8`) |
 
 The skew aim was missed in three attempts (`runs/release-2.0.rst`,
 section 3): SRAM feed buffers at the macros' centroid (124 ps), at the
-gates (52 ps) and with early leaves delayed (54 ps); the request ready
-register's delay then raised the spread to 64.5 ps. The deepest gated bank
-trees (banks 6 and 7) end 35 to 40 ps after the free register leaves,
-which the tree builder does not balance against each other.
+gates (52 ps) and with early leaves delayed (54 ps). On the database of
+2.0, with the request ready register behind one delay buffer, the spread
+is 43.5 ps at SS: the gated bank trees end late, and the tree builder does
+not balance gated against free branches. The hold-buffer aim was tried
+with BUFx2 alone (4,363), with the delay cells HB1xp67 to HB4xp67 (3,044,
+and 2,961 at the cost of the hold aim), and with HB1xp67 barred (3,486);
+the database of 2.0 has 3,229 (section 3.1 of the same record).
 
 ## Releases
 
@@ -96,7 +95,12 @@ release 1.2.
 | 1.0 | `b8ef5ba` | `signoff-release-1`, SIGNOFF PASS | first signed-off layout at 1.125 GHz, views and datasheet |
 | 1.1 | `ec57e7f` | `signoff-release-3`, SIGNOFF PASS | area, hold-buffer and leakage recovery from the frozen RTL, spare cells |
 | 1.2 | `1889cf2` | `signoff-release-4`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_eco1` | metal-only ECO on the 1.1 layout: ID 0x4B520002 and STATUS.FABRIC_ERROR |
-| 2.0 | `4e02867` | `signoff-release-5`, SIGNOFF FAIL (electrical: four port buffers) at both grades | new base layout with the function of 1.2 in the RTL, signed off at 1.125 and 1.2 GHz |
+| 2.0 | `961a9e0` | `signoff-release-7`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_1200` | new base layout with the function of 1.2 in the RTL, signed off at 1.125 and 1.2 GHz |
+
+The first two release runs of 2.0 did not pass: `signoff-release-5` found
+four inputs without a port buffer, and `signoff-release-6` the request ready
+register outside sign-off's port skew at 1.2 GHz and a gap in the records
+(`runs/release-2.0.rst`, section 5.1).
 
 Each release hands the NIC top the views of `make views` (GDS, abstract,
 Liberty at SS and FF, netlist, SPEF at SS, TT and FF, the `func` constraints
@@ -109,15 +113,12 @@ of each release with the one before and the run records are in `runs/`
 
 The following are known and stay open:
 
-- Release 2.0 is not signed off: four request inputs lost their port
-  buffers in the routed repair (electrical check, `signoff-release-5`).
-  The flow must put a buffer back on such a port after the routed repair,
-  as it does after the clock tree, and the release run must be repeated.
-- The `clk` skew aim of 30 ps at SS is missed (64.5 ps, above), after
-  three attempts. Sign-off passes at both grades with it.
-- The aim of at most 3,000 hold buffers is missed (4,363). One attempt
-  was made; the hold margin of 13 ps and the late deep bank trees raise
-  them (`runs/release-2.0.rst`, section 4).
+- The `clk` skew aim of 30 ps at SS is missed (43.5 ps, above), after
+  three attempts. Sign-off passes at both grades with it. Listed in
+  `tb/pending` as `aims:kagu_rau:clk_skew`.
+- The aim of at most 3,000 hold buffers is missed (3,229), after three
+  attempts (`runs/release-2.0.rst`, section 3.1). Listed in `tb/pending` as
+  `aims:kagu_rau:hold_buffers`.
 - The SRAM macros have typical timing views only, used at SS and FF with a
   10% derate, so every path through a macro is an estimate. Sign-off adds
   the specification's macro power to the views' own, so power and IR drop
