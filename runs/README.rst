@@ -104,6 +104,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``stages-d8``           1dc672a   timing report    +30.9     0         +11.7      \-                \-              classes at both grades     ``release-2.0.rst``
 ``impl-d8``             1dc672a   report           \-        \-        \-         \-                \-              43.5 ps skew               ``release-2.0.rst``
 ``ci-2.1``              1dc672a   CI               +42.4     0         +13.6      \-                0               make ci passed             ``release-2.0.rst``
+``ci-2.2``              f90e859   CI               +42.4     0         +13.6      \-                0               make ci passed             ``release-2.0.rst``
 ``signoff-release-7``   961a9e0   SIGNOFF PASS     +65.0     0         +13.0      \-                0 beyond stock  both grades                ``release-2.0.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 

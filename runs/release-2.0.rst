@@ -85,6 +85,7 @@ Run                      Commit    What it is
                                    ``slack-d8-1200``
 ``impl-d8``              1dc672a   ``make implementation-report`` on ``base-d8``
 ``ci-2.1``               1dc672a   ``.ci/run`` on a clean checkout with an empty home
+``ci-2.2``               f90e859   the same on the documents of release 2.0: passed in 15 minutes
 =======================  ========  ==================================================================
 
 The run folders of ``base-a``, ``base-c``, ``func-20`` and ``mutants-20`` were

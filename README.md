@@ -28,8 +28,8 @@ monitor keep-out, the placed cells and the pins of each interface.
 checkout of `961a9e0`) gave SIGNOFF PASS for `kagu_rau` (1.125 GHz) and
 `kagu_rau_1200` (1.2 GHz), with every own check passing. The layout of
 2.0 is closed at the 1.2 GHz grade and timed on the same database at
-1.125 GHz. CI (`ci-2.1`, `.ci/run` on a clean checkout with an empty home)
-passes. The abstract of 2.0 is byte-equal to that of release 1.2 (`make
+1.125 GHz. CI (`ci-2.2`, `.ci/run` on a clean checkout of `f90e859` with
+an empty home) passes. The abstract of 2.0 is byte-equal to that of release 1.2 (`make
 abstract-check`, run `views-d8`), so the NIC top keeps its outline, pins
 and obstructions. Two of the project's own aims at 1.125 GHz, the clock
 skew and the hold-buffer count, are missed after three attempts each and
