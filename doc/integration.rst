@@ -312,9 +312,11 @@ corner does not match the other.
 ``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk``
 domain. Both are active low and asynchronous at the port. Each passes through
 two flip-flops of its own domain without a reset pin, and the domain then
-resets synchronously, so its clock must run while the reset is low. The
-timing seen at the ports is given in Kagu-RAU Interface, section 12, and the
-rules that the top must keep are listed below.
+resets synchronously, so its clock must run while the reset is low.
+``csr_rst_n`` is also the ARESETn of the register port and must reset the
+AXI4-Lite master too (Kagu-RAU Interface, section 1). The timing seen at
+the ports is given in Kagu-RAU Interface, section 12, and the rules that the
+top must keep are listed below.
 
 ==================  ===========================================================================
 Item                Rule

@@ -19,13 +19,13 @@ The ports of ``kagu_rau`` are listed below in the order of the module
 header. Directions are seen from the block. A clock of "-" marks a clock,
 an asynchronous reset or a scan port.
 
-==================  ===  =====  =======  =============================================================
+==================  ===  =====  =======  =================================================================================================================
 Port                Dir  Width  Clock    Meaning
-==================  ===  =====  =======  =============================================================
+==================  ===  =====  =======  =================================================================================================================
 ``clk``             in   1      -        Core clock, 1.125 GHz or 1.2 GHz by speed grade (section 2)
 ``csr_clk``         in   1      -        Register clock, ``clk`` divided by two, rising edges aligned
 ``rst_n``           in   1      -        Core reset, active low, asynchronous at the port
-``csr_rst_n``       in   1      -        Register reset, active low, asynchronous at the port
+``csr_rst_n``       in   1      -        Register reset, active low, asynchronous at the port. It is the register port's ARESETn and resets its master too
 ``req_valid``       in   1      clk      Request valid
 ``req_data``        in   256    clk      Request (section 3.1)
 ``req_ready``       out  1      clk      Block can take a request at this edge (section 5.1)
@@ -67,7 +67,7 @@ Port                Dir  Width  Clock    Meaning
 ``scan_en``         in   1      -        Scan enable, 0 in functional operation
 ``scan_in``         in   16     -        Scan chain inputs
 ``scan_out``        out  16     -        Scan chain outputs, 0 in the RTL (chains are stitched in layout)
-==================  ===  =====  =======  =============================================================
+==================  ===  =====  =======  =================================================================================================================
 
 Every output is driven from a flip-flop. The AXI4-Lite port has no AWPROT
 or ARPROT. In functional operation ``scan_en`` is held at 0 and
@@ -130,17 +130,17 @@ A request is one 256-bit word on ``req_data``. Its fields are listed below.
 The word address is the byte address with its three low bits removed
 (byte address [45:3]).
 
-=========  ===========  =============================================
+=========  ===========  ==================================================================
 Bits       Field        Meaning
-=========  ===========  =============================================
+=========  ===========  ==================================================================
 1:0        opcode       0 AND, 1 OR, 2 XOR, 3 TAS
-17:2       identifier   Returned unchanged in the response
+17:2       identifier   Returned unchanged in the response. Identifiers need not be unique
 60:18      word         Word address (43 bits)
 63:61      reserved     Ignored
 127:64     operand      Operand ``op``
 191:128    mask         Mask ``m``
 255:192    reserved     Ignored
-=========  ===========  =============================================
+=========  ===========  ==================================================================
 
 The word address is divided as follows. Bank and set select where the word
 is held, and the line address names the 64-byte line on the miss and
@@ -275,9 +275,9 @@ The links are ordered by one rule on each side:
 
 A testbench that keeps memory contents as the fabric can therefore apply
 each writeback at its transfer and answer each miss from memory at any
-later time. The fabric must return every writeback credit and deliver every
-fill without waiting for any later transfer of the block. The fabric never
-sends a fill without a fill credit.
+later time. The fabric must return every miss and writeback credit and
+deliver every fill without waiting for any later transfer of the block. The
+fabric never sends a fill without a fill credit.
 
 5.3 Stray fills and excess credits
 ==================================
@@ -295,7 +295,9 @@ is set (section 10), and the cache is not changed.
 
 A pulse on ``miss_credit`` or ``wb_credit`` that would raise the block's
 credit count above its start value is ignored, EXCESS_CREDITS counts it and
-STATUS.FABRIC_ERROR is set.
+STATUS.FABRIC_ERROR is set. A pulse sampled at edge n is added at edge n+1,
+after the credit spent by a transfer that rises at edge n+1, and is excess
+when the count after that spend is at its start value.
 
 ----------------
 6 Address window
@@ -361,10 +363,10 @@ request, including later hits.
 An operation whose newly set bits are nonzero contributes them to an event
 of its word. Events of one word are merged by OR inside a coalescing window
 of the word's bank until the merged entry leaves for the event link. An
-entry leaves when the window is full and another word needs room, when its
-age reaches EVENT_AGE cycles, or when the block has no operation in
-progress. The timing of a departure and the order of events of different
-words are free.
+entry can leave once its age reaches EVENT_AGE cycles, and leaves when the
+window is full and another word needs room or when the block has no
+operation in progress. When an aged entry leaves is otherwise free, as is
+the order of events of different words.
 
 The guarantee for one word ``w`` is exact. Let ``n1, n2, ..., nK`` be the
 nonzero newly set bits of the operations on ``w``, in acceptance order,
@@ -406,10 +408,11 @@ operation whose newly set bits are 0 cause no event. A core reset discards
 the window and queue contents, so a checker starts every word afresh at a
 core reset.
 
-Events are not held back indefinitely. When no request is parked,
-``rsp_ready`` and ``evt_ready`` are high and the fabric returns its
-credits, the block is idle within 1,000 ``clk`` cycles after the last
-request was accepted.
+Events are not held back indefinitely. When ``rsp_ready`` and
+``evt_ready`` are high and the fabric returns its credits, the block is idle
+within 1,000 ``clk`` cycles after the latest of the last acceptance, the
+last fill, the last writeback credit and the last cycle with ``rsp_ready``
+or ``evt_ready`` low.
 
 ------------------------
 9 Latency and throughput
@@ -463,7 +466,8 @@ STATUS.IDLE is 1 when tag clearing has finished and nothing is held
 anywhere in the block. The input, the pipeline, the miss entries, the
 parked requests, the write buffers, the fill and writeback buffers, the
 response queue, the coalescing windows and the event queue are then all
-empty.
+empty. A read is performed at the ``clk`` edge after its handshake and shows
+IDLE as the block stood two ``clk`` edges before.
 
 STATUS.FABRIC_ERROR flags a fabric protocol error, so that a driver can
 poll one bit instead of reading two counters. It is set at the ``clk`` edge
@@ -477,14 +481,16 @@ leaves the counters.
 
 The counters are 32 bits and wrap. A counter includes a transfer or
 operation no later than 4 ``clk`` cycles after it happens, so counters read
-once the block has been idle for 4 cycles are exact. An excess credit on
-both links in the same cycle raises EXCESS_CREDITS by two at one edge. A
-counter clear acts at one ``clk`` edge between the last write handshake and
-the write response. Counts that reach a counter before that edge are
-cleared, and a count that reaches it at that edge is kept, so the counter
-then reads 1. Because of the counting delay, a transfer made in the last 4
-cycles before the clear edge may fall on either side. When the block is
-idle, and was also idle at the last clear, REQUESTS equals HITS plus
+once the block has been idle for 4 cycles are exact. A request happens at
+its acceptance, a hit or a park at its tag lookup, which lies between
+acceptance and response, and a window error at its response transfer. An
+excess credit on both links in the same cycle raises EXCESS_CREDITS by two
+at one edge. A counter clear acts at one ``clk`` edge between the last write
+handshake and the write response. Counts that reach a counter before that
+edge are cleared, and a count that reaches it at that edge is kept, so the
+counter then reads 1. Because of the counting delay, a transfer made in the
+last 4 cycles before the clear edge may fall on either side. When the block
+is idle, and was also idle at the last clear, REQUESTS equals HITS plus
 WINDOW_ERRORS, and MISSES is at least the number of miss transfers.
 
 Writing a RO register is ignored and answered OKAY. A read of COUNTER_CLEAR
@@ -510,10 +516,10 @@ rise together once either write valid is seen, and each stays high until
 its own handshake. The write address and write data may therefore arrive in
 either order or together, and the write is performed once both have been
 taken. A read and a write are never in progress together. When both wait,
-the slave alternates between reads and writes, starting with the write after
-a register reset. The response becomes valid one ``csr_clk`` cycle after
-the last handshake and holds until ``axil_bready`` or ``axil_rready`` takes
-it.
+the slave takes the kind opposite to the last access it took, and the write
+after a register reset. The response becomes valid one ``csr_clk`` cycle
+after the last handshake and holds until ``axil_bready`` or ``axil_rready``
+takes it.
 
 Every access that the master makes is performed at most once, and no access
 is performed that the master did not make. The registers live in the ``clk``
@@ -590,11 +596,11 @@ A register reset (``csr_rst_n``) alone abandons the access in progress. Its
 response is never sent, and ``axil_bvalid`` and ``axil_rvalid`` fall. A
 write whose two handshakes were taken before ``csr_rst_n`` fell takes effect
 exactly once. A write whose last handshake falls at edges 1 to 3 of the
-reset takes effect once or not at all. The configuration, the counters and
-STATUS.FABRIC_ERROR are kept, the cache and the links run on, and no access
-is performed or repeated because of the reset, whatever the number of
-accesses made before it. An access offered from edge 3' on is served
-normally.
+reset takes effect once, at the ``clk`` edge after that handshake, or not at
+all. The configuration, the counters and STATUS.FABRIC_ERROR are kept, the
+cache and the links run on, and no access is performed or repeated because
+of the reset, whatever the number of accesses made before it. An access
+offered from edge 3' on is served normally.
 
 12.4 Both resets
 ================

@@ -290,8 +290,10 @@ fill sequence runs, and its entry is then freed and its credit returned, at
 the second edge after its transfer when nothing is ahead of it. It does not
 change the cache.
 
-A miss or writeback credit that would lift the count above its start value
-is ignored and counted. The excess credits of both links are counted in the same cycle, so EXCESS_CREDITS can rise by two at one edge.
+Miss and writeback credits are registered at the port, and a credit that is
+excess by the rule of Kagu-RAU Interface, section 5.3, is ignored and
+counted. The excess credits of both links are counted in the same cycle, so
+EXCESS_CREDITS can rise by two at one edge.
 
 The writeback buffer has two entries of a line address and 512 bits. Its
 oldest entry leaves on the writeback link when a writeback credit is
