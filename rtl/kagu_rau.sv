@@ -77,6 +77,8 @@ module kagu_rau #(
 
   // admission
   logic [7:0]        a_set;
+  logic [31:0]       a_tag;
+  logic              a_line_busy;
   logic [3:0]        a_reserved_ways;
   logic [7:0]        s_set;
   logic              claim_a;
@@ -273,6 +275,8 @@ module kagu_rau #(
     .slot_room_one    (slot_room_one),
     .slot_room_two    (slot_room_two),
     .a_set            (a_set),
+    .a_tag            (a_tag),
+    .a_line_busy      (a_line_busy),
     .a_reserved_ways  (a_reserved_ways),
     .s_set            (s_set),
     .claim_a          (claim_a),
@@ -349,6 +353,8 @@ module kagu_rau #(
     .victim_way        (victim_way),
     .t_reserved_ways   (t_reserved_ways),
     .a_set             (a_set),
+    .a_tag             (a_tag),
+    .a_line_busy       (a_line_busy),
     .a_reserved_ways   (a_reserved_ways),
     .s_set             (s_set),
     .claim_t           (t_new),

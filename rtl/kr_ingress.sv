@@ -28,6 +28,8 @@ module kr_ingress (
   input  logic                 slot_room_one,
   input  logic                 slot_room_two,
   output logic [7:0]           a_set,
+  output logic [31:0]          a_tag,
+  input  logic                 a_line_busy,
   input  logic [3:0]           a_reserved_ways,
   output logic [7:0]           s_set,
   output logic                 claim_a,
@@ -122,6 +124,7 @@ module kr_ingress (
   end
 
   assign a_set    = a_request[28:21];
+  assign a_tag    = a_request[60:29];
   assign s_set    = s_request[28:21];
   assign port_set = req_data[28:21];
 
@@ -328,6 +331,13 @@ module kr_ingress (
   // Admission
   // ---------------------------------------------------------------------------
 
+  // A window error keeps the order of its line, so it waits at A while a
+  // miss entry or the new request in T holds the line. Once the entry is
+  // idle its replays have left P, and A is closed while they do.
+  logic line_waits;
+
+  assign line_waits = a_line_busy || (t_new && t_request[60:21] == a_request[60:21]);
+
   logic bank_ok;
   logic cache_ok;
   logic miss_ok;
@@ -340,7 +350,7 @@ module kr_ingress (
                   && (t_new ? slot_room_two : slot_room_one)
                   && way_room;
   assign replay_ok = cache_ok && !fill_tag_busy;
-  assign new_ok    = a_valid && !fill_closed && (!a_in_window || (cache_ok && miss_ok));
+  assign new_ok    = a_valid && !fill_closed && (a_in_window ? cache_ok && miss_ok : !line_waits);
 
   // The replay path alone feeds the replay buffer's read, not the longer
   // checks of A.

@@ -13,6 +13,8 @@ module kr_miss (
   output logic [3:0]       t_reserved_ways,
   // A stage and request input
   input  logic [7:0]       a_set,
+  input  logic [31:0]      a_tag,
+  output logic             a_line_busy,
   output logic [3:0]       a_reserved_ways,
   input  logic [7:0]       s_set,
   input  logic             claim_t,
@@ -167,6 +169,7 @@ module kr_miss (
 
   logic [Entries-1:0] t_set_match;
   logic [Entries-1:0] a_set_match;
+  logic [Entries-1:0] a_line_match;
   logic [Entries-1:0] s_set_match;
 
   always_comb begin
@@ -178,6 +181,7 @@ module kr_miss (
       t_match[entry]     = entry_busy[entry] && entry_line[entry] == t_line;
       t_set_match[entry] = entry_busy[entry] && entry_line[entry][7:0] == t_set;
       a_set_match[entry] = entry_busy[entry] && entry_line[entry][7:0] == a_set;
+      a_line_match[entry] = a_set_match[entry] && entry_line[entry][39:8] == a_tag;
       s_set_match[entry] = entry_busy[entry] && entry_line[entry][7:0] == s_set;
       if (t_set_match[entry]) begin
         t_reserved_ways = t_reserved_ways | (4'b0001 << entry_way[entry]);
@@ -190,6 +194,7 @@ module kr_miss (
   end
 
   assign t_match_any = t_match != '0;
+  assign a_line_busy = a_line_match != '0;
 
   // Lowest idle entry
   always_comb begin

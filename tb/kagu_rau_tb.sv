@@ -1774,6 +1774,18 @@ module kagu_rau_tb;
       fabric.release_line(line, cycle + 3);
       wait_answers();
 
+      // a window error behind a request parked on its own line
+      line = stimulus.fresh_line(-1);
+      fabric.held_lines[line] = 1'b1;
+      stimulus.queue_word(stimulus.random_word(line), 0);
+      wait_line_read(line);
+      set_window('1, 40'd0);
+      stimulus.queue_word(stimulus.random_word(line), 0);
+      tick(40);
+      fabric.release_line(line, cycle + 3);
+      wait_answers();
+      set_window(40'd0, '1);
+
       // a stray fill to every miss entry
       clear_counters();
       tick(8);

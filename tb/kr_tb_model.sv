@@ -23,6 +23,7 @@ class kr_tb_model;
   operation_t  operations[int];
   int unsigned line_accepted[bit [39:0]];
   int unsigned line_answered[bit [39:0]];
+  int unsigned line_inside[bit [39:0]];
   int unsigned errors_accepted;
   int unsigned errors_answered;
   longint      error_cycles[$];
@@ -108,16 +109,19 @@ class kr_tb_model;
     operation.word_sequence = 0;
     operation.line_sequence = 0;
     operation.error_sequence = 0;
+    // Responses of one line leave in acceptance order, window errors included
+    if (!line_accepted.exists(word[42:3])) begin
+      line_accepted[word[42:3]] = 0;
+      line_answered[word[42:3]] = 0;
+      line_inside[word[42:3]] = 0;
+    end
+    operation.line_sequence = line_accepted[word[42:3]];
+    line_accepted[word[42:3]]++;
     if (in_window) begin
       state = word_state(word);
       operation.word_sequence = state.accepted;
       operation.old_word = state.apply(opcode, operand, mask, cycle);
-      if (!line_accepted.exists(word[42:3])) begin
-        line_accepted[word[42:3]] = 0;
-        line_answered[word[42:3]] = 0;
-      end
-      operation.line_sequence = line_accepted[word[42:3]];
-      line_accepted[word[42:3]]++;
+      line_inside[word[42:3]]++;
     end else begin
       operation.error_sequence = errors_accepted;
       errors_accepted++;
@@ -143,6 +147,12 @@ class kr_tb_model;
     accept_cycle = operation.cycle;
     in_window = operation.in_window;
     answered_line = operation.line;
+    if (operation.line_sequence != line_answered[operation.line]) begin
+      $sformat(message, "identifier %04h line %010h answered out of order (request %0d, next %0d)",
+               identifier, operation.line, operation.line_sequence, line_answered[operation.line]);
+      return 1'b0;
+    end
+    line_answered[operation.line]++;
     if (!operation.in_window) begin
       if (status != 2'd1) begin
         $sformat(message, "identifier %04h word %011h outside the window answered with status %0d",
@@ -169,18 +179,13 @@ class kr_tb_model;
                identifier, operation.word, operation.word_sequence, state.answered);
       return 1'b0;
     end
-    if (operation.line_sequence != line_answered[operation.line]) begin
-      $sformat(message, "identifier %04h line %010h answered out of order (request %0d, next %0d)",
-               identifier, operation.line, operation.line_sequence, line_answered[operation.line]);
-      return 1'b0;
-    end
     if (old_word != operation.old_word) begin
       $sformat(message, "identifier %04h word %011h old word %016h, expected %016h",
                identifier, operation.word, old_word, operation.old_word);
       return 1'b0;
     end
     state.answer();
-    line_answered[operation.line]++;
+    line_inside[operation.line]--;
     return 1'b1;
   endfunction
 
@@ -196,8 +201,8 @@ class kr_tb_model;
 
   // some outstanding request in_window the window waits for this line
   function bit line_wanted(bit [39:0] line);
-    if (!line_accepted.exists(line)) return 1'b0;
-    return line_accepted[line] != line_answered[line];
+    if (!line_inside.exists(line)) return 1'b0;
+    return line_inside[line] != 0;
   endfunction
 
   // accept cycle of the oldest outstanding request, -1 if none
@@ -342,6 +347,7 @@ class kr_tb_model;
     operations.delete();
     line_accepted.delete();
     line_answered.delete();
+    line_inside.delete();
     errors_accepted = 0;
     errors_answered = 0;
     error_cycles.delete();
