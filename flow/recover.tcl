@@ -276,6 +276,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Cells that drive a hold buffer keep their size. Their nets are routed again
+# after a resize and can come out shorter, and one such net lost 7 ps of hold
+# at FF with its wire (fill_entry_data[259], 15.5 to 8.7 ps).
+set hold_driver_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set hold_driver_cells [[$driver getInst] getName] 1
+            }
+        }
+    }
+}
+
 # A smaller buffer into a light load is faster, so a cell on a short path can
 # take hold from it: an input buffer ahead of a chain's first flop lost 6 ps
 # at FF. Only cells with 40 ps of hold at SS, some 20 ps at FF, shrink.
@@ -300,6 +320,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch] || [string match spare_* $name] || [string match hold* $name]
         || [regexp {^(BUF|INV|HB)} $cell]
         || [dict exists $clock_cells $name] || [dict exists $scan_hop_cells $name]
+        || [dict exists $hold_driver_cells $name]
         || [[$inst getMaster] getType] ne "CORE"} {
         continue
     }
