@@ -348,7 +348,7 @@ Writeback buffer full          When writeback credits are withheld and both writ
 Fill being installed           While a fill is installed and its parked requests replay, every new request waits at the input (Kagu-RAU Specification, section 5.3).
 Response queue full            With ``rsp_ready`` low, the block stops accepting requests (``req_ready`` low) once its response entries are claimed. Nothing is lost and order is kept.
 Event queue full               With ``evt_ready`` low, the windows and the 256-entry event queue fill, then the block stops accepting requests. No event is lost or altered.
-Window errors                  A request outside the window is answered through the same pipeline as a hit, in acceptance order with hits. It needs no miss entry or way, so it never waits for a fill of its own.
+Window errors                  A request outside the window is answered through the same pipeline as a hit, in acceptance order with hits and with every request to its line. It needs no miss entry or way, so it never waits for a fill of its own. While an earlier request to its line waits for a fill, it waits at the input until that request has replayed.
 Events of different words      Their order on the event link is free.
 Events of one word             They leave in the order of the operations that caused them (section 8).
 =============================  ==========================================================================================================

@@ -96,7 +96,9 @@ the two 40-bit compares off the port path. A window write takes effect at
 one ``clk`` edge (section 9), so requests accepted near that edge may be
 checked against either value. A request outside the window passes T to W in
 the response pipeline without a hit, a miss or a bank operation, and its
-response leaves in order with the hits around it.
+response leaves in order with the hits around it. It enters T only when no
+earlier request of its line waits for a fill (section 3.2), so the responses
+of one line keep acceptance order.
 
 2.2 Tag port
 ============
@@ -174,6 +176,7 @@ Write-buffer room in its bank                           yes     yes             
 Event-queue room (section 3.3)                          yes     yes                 \-
 A free MSHR and a free replay entry                     \-      yes                 \-
 An unreserved way in its set                            \-      yes                 \-
+Its line held by no busy MSHR and no new request in T   \-      \-                  yes
 ======================================================  ======  ==================  ===================
 
 A response entry is claimed at admission and given back when the request
@@ -183,6 +186,13 @@ replay entries must be free when T holds one, and a way is needed beyond the
 one it may reserve in the same set. Write-buffer room means that the buffered
 words of the bank and the operations to that bank in T to M number five or
 fewer, so one more word fits in the six entries.
+
+A request outside the window waits while a busy MSHR or a new request in T
+holds its line. An MSHR becomes idle only after the last replay of its fill has left
+P, and no new request is admitted while the fill sequence runs, so the
+window error enters T behind every replay of its line. The MSHR compare uses
+the tag bits of A against every busy MSHR of the same set, from flip-flops
+on both sides.
 
 A replay ignores the match with its own MSHR, because its line is installed
 and it always hits. It needs no MSHR, replay entry or way, which are what its

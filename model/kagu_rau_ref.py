@@ -253,6 +253,29 @@ def check_events(expected: dict, events: list) -> list:
 
 
 # ============================================================================
+# Response order
+# ============================================================================
+
+def check_line_order(accepted: list, answered: list) -> list:
+    """Responses to requests on one line, window errors included, must leave
+    in acceptance order. Responses to different lines may leave in any order.
+    accepted holds the requests in acceptance order and answered the indexes
+    into it in the order the responses left. Returns the list of faults found."""
+    faults = []
+    waiting = {}
+    for index, request in enumerate(accepted):
+        waiting.setdefault(request.line_address, []).append(index)
+    for index in answered:
+        line = accepted[index].line_address
+        if waiting[line][0] != index:
+            faults.append(f"request {index} on line {line:#x} answered before request {waiting[line][0]}")
+            waiting[line].remove(index)
+        else:
+            waiting[line].pop(0)
+    return faults
+
+
+# ============================================================================
 # Self-test
 # ============================================================================
 
@@ -301,6 +324,14 @@ def self_test() -> list:
     expect("inside window", inside.status, STATUS_OKAY)
     expect("window error counter", unit.read(0x04C), (1, RESP_OKAY))
     expect("request counter", unit.read(0x040), (5, RESP_OKAY))
+
+    # Order of one line, window errors included
+    parked = Request(OP_OR, 9, 0x100, 1, 1)
+    window_error = Request(OP_OR, 10, 0x101, 1, 1)
+    other_line = Request(OP_OR, 11, 0x200, 1, 1)
+    accepted = [parked, window_error, other_line]
+    expect("hit overtakes a miss of another line", check_line_order(accepted, [2, 0, 1]), [])
+    expect("window error ahead of its line found", len(check_line_order(accepted, [1, 0, 2])), 1)
 
     # Register file
     fresh = KaguRau()
