@@ -59,6 +59,10 @@ export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT      = 1.4
 export FLOORPLAN_MARGIN      = 2.16
 
+# The outline of release 1.2, which the NIC top holds. The die is derived
+# from the synthesized area only when this is empty.
+export FLOORPLAN_DIE         = 292.356 208.980
+
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

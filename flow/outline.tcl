@@ -31,6 +31,12 @@ set site_step 0.108
 set row_step 0.54
 set die_width [expr {round($die_width / $site_step) * $site_step}]
 set die_height [expr {round($die_height / $row_step) * $row_step}]
+puts [format "Outline: %.3f x %.3f um at the target utilization" $die_width $die_height]
+
+# Held outline
+if {[info exists ::env(FLOORPLAN_DIE)] && [llength $::env(FLOORPLAN_DIE)] == 2} {
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
