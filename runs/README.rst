@@ -106,6 +106,14 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``ci-2.1``              1dc672a   CI               +42.4     0         +13.6      \-                0               make ci passed             ``release-2.0.rst``
 ``ci-2.2``              f90e859   CI               +42.4     0         +13.6      \-                0               make ci passed             ``release-2.0.rst``
 ``signoff-release-7``   961a9e0   SIGNOFF PASS     +65.0     0         +13.0      \-                0 beyond stock  both grades                ``release-2.0.rst``
+``bench-27-before``     76d16f3+  testbench        \-        \-        \-         \-                \-              12 of 16 bench items       ``window-errors.rst``
+``bench-27a``           b1fac37   testbench        \-        \-        \-         \-                \-              16 of 16 bench items       ``window-errors.rst``
+``function-27``         b1fac37   testbench        \-        \-        \-         \-                \-              mutants and coverage pass  ``window-errors.rst``
+``base-e1``             b1fac37   recovery stage   +29.8     0         +8.7       \-                0               recovery check failed      ``window-errors.rst``
+``base-e2``             7770e73   GDS              +29.7     0         +12.9      \-                0               outline over the limit     ``window-errors.rst``
+``base-e3``             744ea22   recovery stage   -26.5     \-        \-         \-                0               recovery stage stopped     ``window-errors.rst``
+``route-check-e3``      744ea22   route check      -48.8     \-        +13.3      \-                0               one end point, 1.2 GHz     ``window-errors.rst``
+``ci-3.0``              e8d20b7   CI               -48.8     \-        +13.3      \-                0               make ci passed, 36 min     ``window-errors.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

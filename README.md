@@ -23,23 +23,29 @@ The picture is the final database of release 2.0 (run `base-d8`), drawn by
 banks of four ways, the tag, event-queue and replay-buffer macros, the
 monitor keep-out, the placed cells and the pins of each interface.
 
-**Status: release 2.0 is signed off at both grades.** Its release run
+**Status: release 2.0 is signed off at both grades; the RTL on main has
+changed since and its layout is not closed.** Release 2.0's release run
 `signoff-release-7` (`make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of `961a9e0`) gave SIGNOFF PASS for `kagu_rau` (1.125 GHz) and
-`kagu_rau_1200` (1.2 GHz), with every own check passing. The layout of
-2.0 is closed at the 1.2 GHz grade and timed on the same database at
-1.125 GHz. CI (`ci-2.2`, `.ci/run` on a clean checkout of `f90e859` with
-an empty home) passes. The abstract of 2.0 is byte-equal to that of release 1.2 (`make
-abstract-check`, run `views-d8`), so the NIC top keeps its outline, pins
-and obstructions. Two of the project's own aims at 1.125 GHz, the clock
-skew and the hold-buffer count, are missed after three attempts each and
-listed in `tb/pending`. Figures that rest on the typical-only SRAM views
+`kagu_rau_1200` (1.2 GHz), with every own check passing, and its abstract is
+byte-equal to that of release 1.2 (`views-d8`). Since then the RTL keeps a
+window error in the acceptance order of its line (Kagu-RAU Interface,
+section 7, commit `b1fac37`). The testbench passes on it (`function-27`),
+but its layout (`base-e3`) misses setup at one end point, the request ready
+register, by 18.2 ps at 1.125 GHz and 48.8 ps at 1.2 GHz in the route check,
+so it has no final database, sign-off run or release yet (`runs/window-
+errors.rst`). Both misses are listed in `tb/pending`. CI (`ci-3.0`,
+`.ci/run` on a clean checkout of `e8d20b7` with an empty home) passes, with
+the two misses reported as pending. Two of the project's own aims at 1.125
+GHz, the clock skew and the hold-buffer count, are missed on release 2.0
+after three attempts each. Figures that rest on the typical-only SRAM views
 or the specification's macro power are estimates.
 
 ## Targets
 
 Each measured figure names the run that gave it (`runs/README.rst`). The
-table gives the figures of release 2.0 at both grades.
+table gives the figures of release 2.0 at both grades. The RTL on main has
+no signed-off layout yet (Status, above).
 
 | Target | Limit | 1.125 GHz (`kagu_rau`) | 1.2 GHz (`kagu_rau_1200`) | Run |
 |---|---|---|---|---|
@@ -97,6 +103,9 @@ release 1.2.
 | 1.2 | `1889cf2` | `signoff-release-4`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_eco1` | metal-only ECO on the 1.1 layout: ID 0x4B520002 and STATUS.FABRIC_ERROR |
 | 2.0 | `961a9e0` | `signoff-release-7`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_1200` | new base layout with the function of 1.2 in the RTL, signed off at 1.125 and 1.2 GHz |
 
+The RTL change that keeps window errors in the order of their line has no
+release yet: its layout is not closed (`runs/window-errors.rst`).
+
 The first two release runs of 2.0 did not pass: `signoff-release-5` found
 four inputs without a port buffer, and `signoff-release-6` the request ready
 register outside sign-off's port skew at 1.2 GHz and a gap in the records
@@ -113,6 +122,12 @@ of each release with the one before and the run records are in `runs/`
 
 The following are known and stay open:
 
+- The layout of the RTL on main (`b1fac37` and later) is not closed. The
+  route check of `base-e3` finds setup at `u_ingress.req_ready`, from the
+  request inputs, at -18.2 ps at 1.125 GHz and -48.8 ps at 1.2 GHz; every
+  other end point meets it. Listed in `tb/pending` as `kagu_rau:slack` and
+  `kagu_rau_1200:slack`. No sign-off, record, view or release run has been
+  made on this RTL, and `runs/signoff.csv` holds the figures of release 2.0.
 - The `clk` skew aim of 30 ps at SS is missed (43.5 ps, above), after
   three attempts. Sign-off passes at both grades with it. Listed in
   `tb/pending` as `aims:kagu_rau:clk_skew`.
@@ -147,8 +162,13 @@ The RTL was frozen at commit `632adee`, with `COALESCE_ENTRIES` at 1, for
 releases 1.0 to 1.2. The freeze was lifted once, for the change of release
 1.2 (ID 0x4B520002 and the sticky STATUS.FABRIC_ERROR flag), because the
 function of release 1.2 must be in the RTL of a new base layout rather than
-in an ECO on it. The RTL is frozen again at commit `69efeb8`. A later change
-of the RTL needs a reason from a report, a review or a failing test.
+in an ECO on it. The RTL was frozen again at commit `69efeb8`. The freeze
+was lifted a second time because the locked testbench failed: a window error
+left ahead of an earlier request of its line that waited for a fill
+(`bench-27-before`). The RTL is frozen again at commit `b1fac37`. A later
+change of the RTL needs a reason from a report, a review or a failing test.
+The metal-only ECO of release 1.2 and its scripts run at commit `1889cf2`;
+the RTL of 2.0 carries its function, so no ECO script is in the tree.
 Coverage runs in CI.
 
 ## Building
