@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # synth.tcl  gatesyn synthesis of kagu_rau at the slow corner
 # -----------------------------------------------------------------------------
-# gatesyn tools/synth.tcl PLATFORM_DIR OUTPUT_DIR SDC SOURCES..
+# gatesyn tools/synth.tcl PLATFORM_DIR OUTPUT_DIR SDCS SOURCES..
+# SDCS is one argument, a list of constraint files read in its order
 
 lassign $argv platform output constraints
 set sources [lrange $argv 3 end]
@@ -67,7 +68,9 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$sources
 
-read_sdc -read_dir /opt/signoff $constraints
+foreach constraint_file $constraints {
+    read_sdc -read_dir /opt/signoff $constraint_file
+}
 
 # =============================================================================
 # Build
