@@ -47,7 +47,7 @@ $(PLATFORM)/config.mk: $(STAMPS)/platform.sha
 # Synthesis
 # =============================================================================
 
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/kagu_rau_func.sdc flow/grade.mk $(PLATFORM)/config.mk
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/kagu_rau_func.sdc constraints/kagu_rau_synth.sdc flow/grade.mk $(PLATFORM)/config.mk
 
 synth: $(SYNTH)/$(TOP).v
 
@@ -55,7 +55,7 @@ $(STAMPS)/synth.sha: $(PLATFORM)/config.mk
 
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH)
-	$(SYNTHESIZE) $(PLATFORM) $(SYNTH) constraints/kagu_rau_func.sdc $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(PLATFORM) $(SYNTH) "constraints/kagu_rau_func.sdc constraints/kagu_rau_synth.sdc" $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH)/synth.log; false)
 	cp constraints/kagu_rau_func.sdc $(SYNTH)/$(TOP).sdc
 	grep -h "^cells\|^area\|^registers" $(SYNTH)/results.txt

@@ -467,6 +467,10 @@ The functional constraints of both grades are one file,
 reset bounds of that grade. The grades share the setup uncertainty (27 ps
 on ``clk``, 50 ps on ``csr_clk``), the 8 ps hold uncertainty, the 5% OCV
 (10% on the SRAM macros) and the ``shift`` constraints.
+Synthesis alone reads ``constraints/kagu_rau_synth.sdc`` after them: a zero
+clock network latency, so that it times the ports against the registers'
+edge, from which the port budgets count, and not against an estimate of the
+clock tree.
 
 Each reset is synchronized into its own domain by ``kr_sync2``, two plain
 flip-flops clocked by the domain clock without a reset pin, and then acts

@@ -207,7 +207,7 @@ close at the 1.2 GHz grade (`flow/grade.mk`).
 | `tb/` | the self-checking top-level testbench, locked by the specification, and `tb/pending`, the list of open items |
 | `tests/` | the bad inputs of the project's own checks and their runner |
 | `model/` | the Murphi models and the Python reference model |
-| `constraints/` | SDC by mode; `func` holds both grades |
+| `constraints/` | SDC by mode; `func` holds both grades; `synth` is read by synthesis alone, after `func` |
 | `flow/` | flow settings and scripts by stage |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | tool-specific scripts, make include and log excerpts |
