@@ -8,7 +8,7 @@ SRAM macros, two synchronous clocks (``clk`` and ``csr_clk`` at half its
 rate), two active-low resets and 16 scan chains. The ports and their
 behaviour are specified in Kagu-RAU Interface.
 
-This datasheet describes release 2.0. It is one layout, signed off at the
+This datasheet describes release 2.1. It is one layout, signed off at the
 two speed grades listed below, and the top takes the same layout and views
 for either grade apart from the functional constraints (section 7).
 
@@ -18,6 +18,16 @@ Grade      Sign-off configuration  ``clk`` period  ``csr_clk`` period
 1.125 GHz  ``kagu_rau``            888.889 ps      1,777.8 ps
 1.2 GHz    ``kagu_rau_1200``       833.333 ps      1,666.7 ps
 =========  ======================  ==============  ==================
+
+Release 2.1 is a new layout of the RTL that keeps a window error in the
+acceptance order of its line (Kagu-RAU Interface, section 7), made by the
+flow of release 2.0 with synthesis timing the ports against the registers'
+edge. It keeps the outline, pins, macro places, monitor keep-out, power
+grid, bump sites, scan rules, spare groups, register map and views of
+release 2.0. Sections 1 to 9 give the figures measured on release 2.0;
+section 10 gives those measured on release 2.1, and where the two differ,
+section 10 holds for the block as handed off. A figure of sections 1 to 9
+that section 10 does not repeat was not measured again on release 2.1.
 
 Release 2.0 is a new base layout. It keeps the outline, pins, macro places,
 monitor keep-out, power grid, scan chains and spare groups of release 1.1,
@@ -706,3 +716,115 @@ groups ``spare_09``, ``spare_17``, ``spare_20`` and ``spare_21`` that the
 ECO of release 1.2 used are free like the other 288 (section 8.3). The ECO
 is recorded in Kagu-RAU Specification, section 16, and the make targets of
 ``kagu_rau_eco1`` no longer exist.
+
+----------------------------
+10 Release 2.1 figures
+----------------------------
+
+The final database of release 2.1 is that of the flow run ``base-e5``. Its
+figures come from the runs on it named below: ``record-e5-1125`` (the whole
+sign-off of ``kagu_rau``, with the views ``views-e5``, the implementation
+report ``impl-e5`` and the own checks), ``record-e5-1200`` (sign-off of
+``kagu_rau_1200`` on size, bench, placement, slack, power and routing), and
+the class tables ``classes-e5`` (1.125 GHz) and ``classes-e5-1200f``
+(1.2 GHz) on the flow's parasitics, which the views carry, and
+``classes-e5-1200`` on sign-off's parasitics. Run ``signoff-release-8`` is
+the release run.
+
+10.1 Layout
+===========
+
+The outline, the 1,781 pins and the abstract match release 2.0: the view
+check finds 1,781 LEF pins and 0 that differ from the DEF, and the abstract
+check finds every signal pin as in ``flow/pins_release.tsv``. The feed
+points equal ``signoff/kagu_rau_bumps.toml``. The final netlist holds 78,532
+cells, 73,366 RVT (93.42%) and 5,166 LVT (6.58%), with 308 spare cells in 28
+groups, and the DEF adds 9,489 taps and 97,611 fillers and decaps; there is
+no SLVT cell or implant (``views-e5``, Vt report). Standard cells, taps and
+macros fill 66.7% of the core (``impl-e5``). The hold repair placed 1,842
+buffers, 960 of them on port inputs (``classes-e5``). The router's last
+stage reports 1,276,462 um of signal wire: M2 111,959, M3 216,498, M4
+224,914, M5 260,431, M6 321,879 and M7 140,778 um.
+
+10.2 Supply
+===========
+
+=========  ================  =======================  ===========================================
+Grade      Total (mW), TT    Current per rail (mA)    Static drop, VDD and VSS
+=========  ================  =======================  ===========================================
+1.125 GHz  227.23            324.6                    1.50% (10.5 mV) and 1.35% (9.4 mV), limit 3%
+1.2 GHz    241.82            345.5                    not yet measured
+=========  ================  =======================  ===========================================
+
+The power is sign-off's on the sustained workload at 0.70 V, with the
+specification's macro power, so it is an estimate on the pessimistic side
+(``record-e5-1125``, ``record-e5-1200``). The worst VDD point at 1.125 GHz is
+a clock leaf buffer at (52.6, 28.9) um and the worst VSS point the event
+queue at (87.2, 189.8) um (``record-e5-1125``).
+
+10.3 Clocks
+===========
+
+The window for ``csr_clk`` against ``clk`` at their pins (section 3.1) is
+set by the worst hold slack at FF of the crossing paths on sign-off's
+parasitics (``classes-e5-1200``): ``csr_clk`` may come later by at most
+33.3 ps (``u_csr.ack_rdata[3]`` to ``u_axil.axil_rdata[3]``) and earlier by
+at most 31.2 ps (``u_axil.req_toggle`` to ``u_csr.req_seen``). Setup at 1.2
+GHz keeps +48.9 ps on the ``csr_clk`` to ``clk`` paths and +183.5 ps on the
+``clk`` to ``csr_clk`` paths.
+
+=====================================================  =========================  =========================
+Figure (ps)                                            ``clk``                    ``csr_clk``
+=====================================================  =========================  =========================
+Arrival at the registers, SS (min / mean / max)        298.5 / 317.6 / 340.5      321.7 / 322.7 / 323.8
+Arrival at the registers, FF (min / mean / max)        177.3 / 186.9 / 203.6      190.9 / 191.6 / 192.7
+Skew at the registers, SS / FF                         42.1 / 26.3                2.2 / 1.8
+Arrival at the SRAM clock pins, SS (min / mean / max)  274.5 / 314.0 / 356.7      \-
+Arrival at the SRAM clock pins, FF (min / mean / max)  167.6 / 187.2 / 209.7      \-
+Mean arrival at the port budgets' reference, SS        295.2                      304.6
+Mean arrival at the port budgets' reference, TT / FF   218.6 / 176.3              225.5 / 181.5
+Port registers from the mean, SS (limit)               21.0 (44.4; 41.7 at 1.2)   0.9 (88.9; 83.3 at 1.2)
+=====================================================  =========================  =========================
+
+The first five rows are the implementation report (``impl-e5``), the last
+three sign-off's clocks check at 1.125 GHz (``record-e5-1125``). The
+request ready register stays behind its one delay buffer and is the
+farthest of the 2,475 ``clk`` port registers from the mean. The worst clock
+slew at a register pin is 42.8 ps at TT (``u_ingress.a_request[18]``),
+against the limit of 60 ps.
+
+10.4 Port timing
+================
+
+The worst slack beyond the ``func`` budgets, as in section 6.2, on the
+flow's parasitics (``classes-e5``, ``classes-e5-1200f``):
+
+=================================================  ===========  ===========  ===========  ==========
+Ports                                              Clock        Setup SS,    Setup SS,    Hold FF
+                                                                1.125 GHz    1.2 GHz      (ps)
+                                                                (ps)         (ps)
+=================================================  ===========  ===========  ===========  ==========
+``req_valid``, ``req_data`` in                     ``clk``      61.6         31.1         15.0
+``rsp_ready``, ``evt_ready`` in                    ``clk``      61.0         30.4         22.6
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      93.6         60.2         65.8
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.4         30.7         15.5
+``wb_credit``, ``miss_credit`` in                  ``clk``      175.6        147.9        21.6
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      100.8        73.0         59.7
+``axil_*`` in                                      ``csr_clk``  513.7        447.0        13.4
+``axil_*`` out                                     ``csr_clk``  778.4        711.7        64.2
+``scan_in`` in, all 16 chains                      both         369.0        324.8        15.4
+``scan_out`` out, all 16 chains                    both         239.8        195.6        58.2
+=================================================  ===========  ===========  ===========  ==========
+
+The reset inputs keep +758.6 ps at 1.125 GHz and +703.0 ps at 1.2 GHz to
+their first flip-flop. Sign-off's worst setup slack is +66.6 ps at 1.125
+GHz (``req_data[164]`` into ``u_ingress.a_request``) and +33.0 ps at 1.2
+GHz (a tag SRAM output into the pseudo-LRU registers), and its worst hold
+slack +10.1 ps at FF (``scan_in[2]``).
+
+10.5 Views
+==========
+
+The view check of ``views-e5`` passed 13 of 13 items at each grade. The
+largest difference between the models and flat timing is 1.74 ps at SS and
+1.51 ps at FF (the scan inputs, setup), at both grades.

@@ -114,6 +114,19 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``base-e3``             744ea22   recovery stage   -26.5     \-        \-         \-                0               recovery stage stopped     ``window-errors.rst``
 ``route-check-e3``      744ea22   route check      -48.8     \-        +13.3      \-                0               one end point, 1.2 GHz     ``window-errors.rst``
 ``ci-3.0``              e8d20b7   CI               -48.8     \-        +13.3      \-                0               make ci passed, 36 min     ``window-errors.rst``
+``base-e4``             53f5e8d+  placement        \-        \-        \-         \-                \-              DPL-0036 in regions        ``window-errors.rst``
+``syn-27``              53f5e8d+  synthesis        \-        \-        \-         \-                \-              64,249 cells at zero lat.  ``window-errors.rst``
+``base-e5``             c670972   GDS              +30.1     0         +13.0      \-                0               78,532 cells               ``window-errors.rst``
+``route-check-e5``      c670972   route check      +43.9     0         +13.1      \-                0               both grades pass           ``window-errors.rst``
+``base-e6``             c670972+  GDS              +30.0     0         \-         \-                0               not kept                   ``window-errors.rst``
+``classes-e5``          1654c9e   timing report    \-        \-        \-         \-                \-              1,842 hold buffers         ``window-errors.rst``
+``record-e5-1125``      104fcf2   SIGNOFF PASS     +66.6     0         +10.1      \-                0 beyond stock  227.23 mW                  ``window-errors.rst``
+``views-e5``            104fcf2   views            \-        \-        \-         \-                \-              13 of 13 at each grade     ``window-errors.rst``
+``impl-e5``             104fcf2   report           \-        \-        \-         \-                \-              42.1 ps skew               ``window-errors.rst``
+``record-e5-1200``      1654c9e   sign-off, part   +33.0     0         +10.1      \-                \-              241.82 mW                  ``window-errors.rst``
+``classes-e5-1200``     b1979ba   timing report    +38.6     0         \-         \-                \-              loops at 1.2 GHz           ``window-errors.rst``
+``classes-e5-1200f``    b1979ba   timing report    +30.4     0         +13.4      \-                \-              port classes, flow SPEF    ``window-errors.rst``
+``ci-3.1``              b1979ba   CI               +43.9     \-        +13.1      \-                0               make ci passed, 35 min     ``window-errors.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet
@@ -124,6 +137,13 @@ committed at that commit. Placement hold is with ideal clocks.
 change that moves them it is written anew by a run with ``--record``, whole
 (``make signoff SIGNOFF_FLAGS=--record``) or with ``--only`` on the checks
 that give the figures. The present file comes from the
+database of release 2.1: ``record-e5-1125`` wrote every figure of
+``kagu_rau`` in its whole run on ``base-e5``, and ``record-e5-1200`` the
+figures of size, bench, placement, slack, power and routing of
+``kagu_rau_1200``; the timed end points, exceptions and max delays of
+``kagu_rau_1200`` stay those written on the database of release 2.0, whose
+end points and constraints ``base-e5`` shares (78,236 timed end points and
+10 exceptions in ``record-e5-1125`` too). Before that the file came from the
 database of release 2.0: ``record-d8-1125`` and ``record-d8-1200`` wrote the
 figures of size, bench, placement, slack, power and routing on ``base-d8``,
 and ``record-d7b-1125`` and ``record-d7b-1200`` the timed end points,

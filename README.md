@@ -16,52 +16,49 @@ windows, and fills and writes back 64-byte lines over credit links. The block
 One layout is signed off at two speed grades: 1.125 GHz (configuration
 `kagu_rau`) and 1.2 GHz (`kagu_rau_1200`).
 
-![Floorplan of kagu_rau, release 2.0](doc/images/kagu_rau_floorplan.png)
+![Floorplan of kagu_rau, release 2.1](doc/images/kagu_rau_floorplan.png)
 
-The picture is the final database of release 2.0 (run `base-d8`), drawn by
+The picture is the final database of release 2.1 (run `base-e5`), drawn by
 `make floorplan-picture` with the wiring hidden. It shows the eight data
 banks of four ways, the tag, event-queue and replay-buffer macros, the
 monitor keep-out, the placed cells and the pins of each interface.
 
-**Status: release 2.0 is signed off at both grades; the RTL on main has
-changed since and its layout is not closed.** Release 2.0's release run
-`signoff-release-7` (`make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of `961a9e0`) gave SIGNOFF PASS for `kagu_rau` (1.125 GHz) and
-`kagu_rau_1200` (1.2 GHz), with every own check passing, and its abstract is
-byte-equal to that of release 1.2 (`views-d8`). Since then the RTL keeps a
-window error in the acceptance order of its line (Kagu-RAU Interface,
-section 7, commit `b1fac37`). The testbench passes on it (`function-27`),
-but its layout (`base-e3`) misses setup at one end point, the request ready
-register, by 18.2 ps at 1.125 GHz and 48.8 ps at 1.2 GHz in the route check,
-so it has no final database, sign-off run or release yet (`runs/window-
-errors.rst`). Both misses are listed in `tb/pending`. CI (`ci-3.0`,
-`.ci/run` on a clean checkout of `e8d20b7` with an empty home) passes, with
-the two misses reported as pending. Two of the project's own aims at 1.125
-GHz, the clock skew and the hold-buffer count, are missed on release 2.0
-after three attempts each. Figures that rest on the typical-only SRAM views
-or the specification's macro power are estimates.
+**Status: the layout of release 2.1 is closed and its record runs pass at
+both grades; its release run (`signoff-release-8`, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `b1979ba`) had not ended
+when this was written, so release 2.0 stays the last signed-off release.**
+Release 2.1 carries the RTL change that keeps a window error in the
+acceptance order of its line (Kagu-RAU Interface, section 7, commit
+`b1fac37`) on a new layout of the held outline (`base-e5`,
+`runs/window-errors.rst`). Its record runs gave SIGNOFF PASS for `kagu_rau`
+(`record-e5-1125`, the whole sign-off) and passed every check run for
+`kagu_rau_1200` (`record-e5-1200`, with `--only` on the six checks that give
+its figures). CI (`ci-3.1`, `.ci/run` on a clean checkout with an empty
+home) passes. The project's own aim for the `clk` skew at 1.125 GHz is
+missed after three attempts; the hold-buffer aim, missed on release 2.0, is
+met. Figures that rest on the typical-only SRAM views or the specification's
+macro power are estimates.
 
 ## Targets
 
 Each measured figure names the run that gave it (`runs/README.rst`). The
-table gives the figures of release 2.0 at both grades. The RTL on main has
-no signed-off layout yet (Status, above).
+table gives the figures of release 2.1 at both grades.
 
 | Target | Limit | 1.125 GHz (`kagu_rau`) | 1.2 GHz (`kagu_rau_1200`) | Run |
 |---|---|---|---|---|
-| Core clock `clk` (SS 0.63 V 100 C) | 888.9 ps or 833.3 ps, 27 ps setup uncertainty, 5% OCV | +65.0 ps worst setup slack | +30.8 ps | `record-d8-1125`, `record-d8-1200` |
-| Hold (SS and FF) | 8 ps uncertainty | +13.0 ps worst hold slack | +13.0 ps | the same |
-| Power at TT, workload (estimate) | none | 227.98 mW | 242.63 mW | the same |
+| Core clock `clk` (SS 0.63 V 100 C) | 888.9 ps or 833.3 ps, 27 ps setup uncertainty, 5% OCV | +66.6 ps worst setup slack | +33.0 ps | `record-e5-1125`, `record-e5-1200` |
+| Hold (SS and FF) | 8 ps uncertainty | +10.1 ps worst hold slack | +10.1 ps | the same |
+| Power at TT, workload (estimate) | none | 227.23 mW | 241.82 mW | the same |
 | Port budgets | 400 to 710 ps at 1.125 GHz, scaled by 0.9375 at 1.2 GHz | met in the slack check | met | the same |
 | Outline | at most 61,100 um2 (292.356 x 208.980 um) | 61,096.6 um2 | the same layout | the same |
-| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells, 0 shapes | the same | `views-d8` (Vt report) |
+| SLVT instances | 0 in every netlist, no SLVT implant in the GDS | 0 cells, 0 shapes | the same | `views-e5` (Vt report) |
 | Hit latency | at most 7 cycles | 6 cycles | 6 cycles | the same (bench) |
 | Throughput, cache-resident random workload | at least 0.95 atomics per cycle | 1.000 | 1.000 | the same (bench) |
-| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` = 1 | 82,023, 308 spares among them, plus 9,489 taps | the same | `impl-d8` (implementation report) |
+| Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` = 1 | 78,532, 308 spares among them, plus 9,489 taps | the same | `impl-e5` (implementation report) |
 | SRAM macros | 41 | 41 | 41 | all runs |
-| Scan | full scan, 16 chains | 16 chains of 17,628 flops | the same | `ci-2.1` (floorplan and scan check) |
-| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-d8-1125`, route check of `ci-2.1` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of each grade and mode | 13 of 13 view-check items, models within 2.32 ps of flat timing | 13 of 13, within 2.32 ps | `views-d8` |
+| Scan | full scan, 16 chains | 16 chains of 17,628 flops | the same | `record-e5-1125` (scan shift) |
+| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-e5-1125`, `route-check-e5` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC of each grade and mode | 13 of 13 view-check items, models within 1.74 ps of flat timing | 13 of 13, within 1.74 ps | `views-e5` |
 
 ## Aims at 1.125 GHz
 
@@ -71,22 +68,23 @@ not sign-off limits.
 
 | Aim | Measured | Met |
 |---|---|---|
-| Worst setup at least +25 ps at sign-off of `kagu_rau` | +65.0 ps | yes |
-| Worst hold at least +10 ps at sign-off of `kagu_rau` | +13.0 ps | yes |
-| `clk` skew at the registers at most 30 ps at SS | 43.5 ps (29.2 ps at FF; `impl-d8`), after three attempts | no |
-| Total power at TT at 1.125 GHz at most 233.5 mW (1.1: 226.66 mW + 3%) | 227.98 mW; 242.63 mW at 1.2 GHz | yes |
-| At most 3,000 hold buffers | 3,229 (2,216 on port inputs; `stages-d8`), after three attempts; best 3,044 (`hold-b`) | no |
-| Both loops with at least 10 ps of repair margin | forwarding loop +39.5 ps, coalescer loop +38.2 ps at 1.2 GHz, sign-off parasitics | yes (`stages-d8`) |
+| Worst setup at least +25 ps at sign-off of `kagu_rau` | +66.6 ps | yes |
+| Worst hold at least +10 ps at sign-off of `kagu_rau` | +10.1 ps | yes |
+| `clk` skew at the registers at most 30 ps at SS | 42.1 ps (26.3 ps at FF; `impl-e5`), after three attempts | no |
+| Total power at TT at 1.125 GHz at most 233.5 mW (1.1: 226.66 mW + 3%) | 227.23 mW; 241.82 mW at 1.2 GHz | yes |
+| At most 3,000 hold buffers | 1,842 (960 on port inputs; `classes-e5`) | yes |
+| Both loops with at least 10 ps of repair margin | forwarding loop +44.5 ps, coalescer loop +38.6 ps at 1.2 GHz, sign-off parasitics (`classes-e5-1200`) | yes |
 
 The skew aim was missed in three attempts (`runs/release-2.0.rst`,
 section 3): SRAM feed buffers at the macros' centroid (124 ps), at the
-gates (52 ps) and with early leaves delayed (54 ps). On the database of
-2.0, with the request ready register behind one delay buffer, the spread
-is 43.5 ps at SS: the gated bank trees end late, and the tree builder does
-not balance gated against free branches. The hold-buffer aim was tried
-with BUFx2 alone (4,363), with the delay cells HB1xp67 to HB4xp67 (3,044,
-and 2,961 at the cost of the hold aim), and with HB1xp67 barred (3,486);
-the database of 2.0 has 3,229 (section 3.1 of the same record).
+gates (52 ps) and with early leaves delayed (54 ps). With the request ready
+register behind one delay buffer, the spread is 43.5 ps at SS on the
+database of 2.0 and 42.1 ps on that of 2.1: the gated bank trees end late,
+and the tree builder does not balance gated against free branches. The
+hold-buffer aim was missed on release 2.0 (3,229, after three attempts,
+`runs/release-2.0.rst`, section 3.1). On release 2.1 synthesis times the
+ports against the registers' edge, fewer input paths come out short, and
+the layout has 1,842 (`runs/window-errors.rst`, section 3.3).
 
 ## Releases
 
@@ -103,8 +101,9 @@ release 1.2.
 | 1.2 | `1889cf2` | `signoff-release-4`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_eco1` | metal-only ECO on the 1.1 layout: ID 0x4B520002 and STATUS.FABRIC_ERROR |
 | 2.0 | `961a9e0` | `signoff-release-7`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_1200` | new base layout with the function of 1.2 in the RTL, signed off at 1.125 and 1.2 GHz |
 
-The RTL change that keeps window errors in the order of their line has no
-release yet: its layout is not closed (`runs/window-errors.rst`).
+Release 2.1 is the RTL change that keeps window errors in the order of
+their line, on a new layout of the same outline and pins
+(`runs/window-errors.rst`).
 
 The first two release runs of 2.0 did not pass: `signoff-release-5` found
 four inputs without a port buffer, and `signoff-release-6` the request ready
@@ -116,24 +115,16 @@ Liberty at SS and FF, netlist, SPEF at SS, TT and FF, the `func` constraints
 of each grade and the `shift` constraints, Vt report), described with the
 spare cells in Kagu-RAU Integration (`doc/integration.rst`). The comparisons
 of each release with the one before and the run records are in `runs/`
-(`runs/release-2.0.rst` for release 2.0).
+(`runs/release-2.0.rst` for release 2.0, `runs/window-errors.rst` for
+release 2.1).
 
 ## Open items
 
 The following are known and stay open:
 
-- The layout of the RTL on main (`b1fac37` and later) is not closed. The
-  route check of `base-e3` finds setup at `u_ingress.req_ready`, from the
-  request inputs, at -18.2 ps at 1.125 GHz and -48.8 ps at 1.2 GHz; every
-  other end point meets it. Listed in `tb/pending` as `kagu_rau:slack` and
-  `kagu_rau_1200:slack`. No sign-off, record, view or release run has been
-  made on this RTL, and `runs/signoff.csv` holds the figures of release 2.0.
-- The `clk` skew aim of 30 ps at SS is missed (43.5 ps, above), after
+- The `clk` skew aim of 30 ps at SS is missed (42.1 ps, above), after
   three attempts. Sign-off passes at both grades with it. Listed in
   `tb/pending` as `aims:kagu_rau:clk_skew`.
-- The aim of at most 3,000 hold buffers is missed (3,229), after three
-  attempts (`runs/release-2.0.rst`, section 3.1). Listed in `tb/pending` as
-  `aims:kagu_rau:hold_buffers`.
 - The SRAM macros have typical timing views only, used at SS and FF with a
   10% derate, so every path through a macro is an estimate. Sign-off adds
   the specification's macro power to the views' own, so power and IR drop
@@ -142,7 +133,8 @@ The following are known and stay open:
   rest are not judged by the deck. The router's own check found no
   violation over the whole design.
 - Four mutants survive (`runs/mutants.rst`), each argued, not proved,
-  equivalent at the ports; the RTL change of 2.0 added none (`mutants-20`).
+  equivalent at the ports; the RTL changes of 2.0 and 2.1 added none
+  (`mutants-20`, `record-e5-1125`).
 - Scan capture and ATPG were not run; the shift simulation proves the
   chains only.
 - The reset check drives register reads but no request, fill or credit
@@ -165,10 +157,13 @@ function of release 1.2 must be in the RTL of a new base layout rather than
 in an ECO on it. The RTL was frozen again at commit `69efeb8`. The freeze
 was lifted a second time because the locked testbench failed: a window error
 left ahead of an earlier request of its line that waited for a fill
-(`bench-27-before`). The RTL is frozen again at commit `b1fac37`. A later
+(`bench-27-before`). The RTL is frozen again at commit `b1fac37`; the
+layout of release 2.1 closed without a further RTL change, by a
+synthesis-only constraint file (`constraints/kagu_rau_synth.sdc`). A later
 change of the RTL needs a reason from a report, a review or a failing test.
 The metal-only ECO of release 1.2 and its scripts run at commit `1889cf2`;
-the RTL of 2.0 carries its function, so no ECO script is in the tree.
+the RTL of 2.0 carries its function, so no ECO script is in the tree, and
+release 2.1 is a new layout, not an ECO.
 Coverage runs in CI.
 
 ## Building
