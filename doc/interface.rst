@@ -8,7 +8,7 @@ test-and-set on 64-bit words of a 46-bit byte address space. The words are
 held in a 64 KB write-back line cache (256 sets, 4 ways, 64-byte lines). The
 block returns the old word of every request, reports newly set bits as
 events, and moves lines to and from the host fabric over credit links. This
-document specifies what is seen at the ports and registers of release 2.0,
+document specifies what is seen at the ports and registers of release 2.1,
 which is offered in two speed grades with the same function (section 2).
 
 -------

@@ -7,10 +7,11 @@ Kagu-RAU is the remote masked-atomic unit of the graph-analytics NIC, one per
 64-bit mask, and test-and-set, on 64-bit words of a 46-bit address space.
 The words are held in a 64 KB write-back line cache of 256 sets and 4 ways
 with 64-byte lines. The block is implemented flat in ASAP7 without SLVT
-cells, with 41 SRAM macros, as one level named ``kagu_rau``. Release 2.0 is
+cells, with 41 SRAM macros, as one level named ``kagu_rau``. Release 2.1 is
 one layout signed off at two speed grades, 1.125 GHz (sign-off configuration
 ``kagu_rau``) and 1.2 GHz (``kagu_rau_1200``), with the function of release
-1.2 (section 16).
+1.2 (section 16) and window errors kept in the order of their line
+(section 2.1).
 
 What is seen at the ports and registers is given in Kagu-RAU Interface. This
 document gives the design behind it, from the pipeline to the physical plan
@@ -625,14 +626,14 @@ routing, so it is split with the spine between its halves. Each 64-bit
 slice of the fill and writeback lines runs to its own bank.
 
 The figure below is drawn by ``make floorplan-picture`` from the final
-database of release 2.0, with the wiring hidden. Each pin is a tick in the
+database of release 2.1, with the wiring hidden. Each pin is a tick in the
 lane of its interface, beside the edge where it sits.
 
 .. figure:: images/kagu_rau_floorplan.png
    :width: 100%
    :alt: Floorplan of kagu_rau with the macros, the keep-out and the pins labelled
 
-   Floorplan of ``kagu_rau``, release 2.0 database of run ``base-d8``
+   Floorplan of ``kagu_rau``, release 2.1 database of run ``base-e5``
 
 The logic places freely, apart from the port registers, which are held in
 20 um strips along their edge, and the pseudo-LRU registers, which release
@@ -965,6 +966,18 @@ worst setup at least +25 ps and worst hold at least +10 ps at sign-off,
 3% of the 226.66 mW of release 1.1 (run ``recovery-1.1``), and at most 3,000
 hold buffers. The figures of release 2.0 at both grades are given in the run
 records.
+
+14.6 Layout of release 2.1
+==========================
+
+Release 2.1 is a new layout of the RTL that keeps window errors in the order
+of their line, by the means of release 2.0 on the same outline, pins, macro
+places and grid. Synthesis alone reads ``constraints/kagu_rau_synth.sdc``
+(section 8), so that it times the ports against the registers' edge: with
+its own estimate of the clock tree it had built the path from the request's
+set field to ``req_ready`` ten cells deep, and that path missed setup after
+routing. The figures of release 2.1 are given in the run records and in
+Kagu-RAU Integration, section 10.
 
 -----------------------
 15 Protocol models
