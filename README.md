@@ -145,8 +145,17 @@ The following are known and stay open:
 - Flow timing with both corners in one session differs from single-corner
   timing by up to 20 ps on the port paths, because the port budgets follow
   the tree and each session picks its own reference register. The recovery
-  check, the route check and sign-off time one corner a session and agree
-  within a few picoseconds (`runs/release-2.0.rst`, section 5).
+  check, the route check and sign-off time one corner a session; on
+  release 2.0 they agreed within a few picoseconds (`runs/release-2.0.rst`,
+  section 5), but on release 2.1 the route check reads setup +74.4 and
+  +43.9 ps where sign-off reads +66.6 and +33.0 ps, and hold +13.1 ps where
+  sign-off reads +10.1 ps (`route-check-e5`, `record-e5-1125`,
+  `record-e5-1200`). The cause of the 8 to 11 ps was not traced.
+- Sign-off's hold slack of +10.1 ps meets the project's aim of +10 ps by
+  0.1 ps.
+- Kagu-RAU Integration gives release 2.1's measured figures in section 10;
+  its sections 1 to 9 keep release 2.0's figures where they were not
+  measured again, such as the reset, scan-order and spare placement counts.
 
 ## RTL freeze
 
