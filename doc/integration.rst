@@ -753,14 +753,15 @@ stage reports 1,276,462 um of signal wire: M2 111,959, M3 216,498, M4
 Grade      Total (mW), TT    Current per rail (mA)    Static drop, VDD and VSS
 =========  ================  =======================  ===========================================
 1.125 GHz  227.23            324.6                    1.50% (10.5 mV) and 1.35% (9.4 mV), limit 3%
-1.2 GHz    241.82            345.5                    not yet measured
+1.2 GHz    241.82            345.5                    1.60% (11.2 mV) and 1.44% (10.0 mV), limit 3%
 =========  ================  =======================  ===========================================
 
 The power is sign-off's on the sustained workload at 0.70 V, with the
 specification's macro power, so it is an estimate on the pessimistic side
 (``record-e5-1125``, ``record-e5-1200``). The worst VDD point at 1.125 GHz is
 a clock leaf buffer at (52.6, 28.9) um and the worst VSS point the event
-queue at (87.2, 189.8) um (``record-e5-1125``).
+queue at (87.2, 189.8) um, at both grades (``record-e5-1125``; the drop at
+1.2 GHz from ``signoff-release-8``).
 
 10.3 Clocks
 ===========

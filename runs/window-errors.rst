@@ -23,41 +23,43 @@ it, and its sign-off at both grades (release 2.1).
 The runs are listed below. Flow runs use 8 threads, sign-off runs 4 or 6
 jobs.
 
-====================  ========  ==================================================================
-Run                   Commit    What it is
-====================  ========  ==================================================================
-``bench-27-before``   76d16f3+  ``signoff run --only lock,design,bench`` on the RTL of release 2.0
-                                with the testbench of the lock: bench FAIL, 12 of 16 items
-``bench-27a``         b1fac37   the same on the changed RTL: 16 of 16 items pass
-``function-27``       b1fac37   ``signoff run -j 4 --only lock,design,bench,coverage,mutants``:
-                                5 passed, 1.000 atomics per cycle, hit latency 6 cycles
-``base-e1``           b1fac37   ``make gds``: recovery check failed (hold 8.71 ps at FF)
-``base-e2``           7770e73   ``make gds`` with hold-buffer drivers kept at their size: GDS,
-                                outline 293.004 x 209.520 um, over the outline limit
-``base-e3``           744ea22   ``make gds`` with the outline held: recovery stage stopped
-                                (setup -26.5 ps at SS on its new wires)
-``route-check-e3``    744ea22   ``make route-check`` on the routed database of ``base-e3``
-``ci-3.0``            e8d20b7   ``.ci/run`` on a clean checkout with an empty home: passed in 36
-                                min, its route check equal to ``route-check-e3``, two rows pending
-``base-e4``           53f5e8d+  ``make gds`` with the MSHR set and peer registers and ``req_ready``
-                                in placement regions by the request pins: detailed placement
-                                stopped (DPL-0036)
-``syn-27``            53f5e8d+  seven synthesis trials in a scratch folder, each reporting the path
-                                from ``req_data[23]`` to ``req_ready`` (section 3.2)
-``base-e5``           c670972   ``make gds`` with synthesis timing the ports against the registers'
-                                edge: GDS
-``route-check-e5``    c670972   ``make route-check`` on ``base-e5``: passed at both grades
-``base-e6``           c670972+  ``make gds`` as ``base-e5`` with an equivalent form of
-                                ``req_ready``'s logic in the RTL (not committed): GDS
-``classes-e5``        c670972   ``make timing-classes TIMING_GRADE=1125`` on ``base-e5``
-``record-e5-1125``    c670972   ``make signoff SIGNOFF_FLAGS=--record``: the whole sign-off of
-                                ``kagu_rau`` with ``--record``, the views (``views-e5``), the
-                                implementation report (``impl-e5``) and the own checks
-``record-e5-1200``    1654c9e   ``signoff run signoff/kagu_rau_1200.toml --record --only
-                                size,bench,placement,slack,power,routing`` on ``base-e5``
-``ci-3.1``            b1979ba   ``.ci/run`` on a clean checkout with an empty home: passed in 35
-                                min, its route check equal to ``route-check-e5``, nothing pending
-====================  ========  ==================================================================
+=====================  ========  ==================================================================
+Run                    Commit    What it is
+=====================  ========  ==================================================================
+``bench-27-before``    76d16f3+  ``signoff run --only lock,design,bench`` on the RTL of release 2.0
+                                 with the testbench of the lock: bench FAIL, 12 of 16 items
+``bench-27a``          b1fac37   the same on the changed RTL: 16 of 16 items pass
+``function-27``        b1fac37   ``signoff run -j 4 --only lock,design,bench,coverage,mutants``:
+                                 5 passed, 1.000 atomics per cycle, hit latency 6 cycles
+``base-e1``            b1fac37   ``make gds``: recovery check failed (hold 8.71 ps at FF)
+``base-e2``            7770e73   ``make gds`` with hold-buffer drivers kept at their size: GDS,
+                                 outline 293.004 x 209.520 um, over the outline limit
+``base-e3``            744ea22   ``make gds`` with the outline held: recovery stage stopped
+                                 (setup -26.5 ps at SS on its new wires)
+``route-check-e3``     744ea22   ``make route-check`` on the routed database of ``base-e3``
+``ci-3.0``             e8d20b7   ``.ci/run`` on a clean checkout with an empty home: passed in 36
+                                 min, its route check equal to ``route-check-e3``, two rows pending
+``base-e4``            53f5e8d+  ``make gds`` with the MSHR set and peer registers and ``req_ready``
+                                 in placement regions by the request pins: detailed placement
+                                 stopped (DPL-0036)
+``syn-27``             53f5e8d+  seven synthesis trials in a scratch folder, each reporting the path
+                                 from ``req_data[23]`` to ``req_ready`` (section 3.2)
+``base-e5``            c670972   ``make gds`` with synthesis timing the ports against the registers'
+                                 edge: GDS
+``route-check-e5``     c670972   ``make route-check`` on ``base-e5``: passed at both grades
+``base-e6``            c670972+  ``make gds`` as ``base-e5`` with an equivalent form of
+                                 ``req_ready``'s logic in the RTL (not committed): GDS
+``classes-e5``         c670972   ``make timing-classes TIMING_GRADE=1125`` on ``base-e5``
+``record-e5-1125``     c670972   ``make signoff SIGNOFF_FLAGS=--record``: the whole sign-off of
+                                 ``kagu_rau`` with ``--record``, the views (``views-e5``), the
+                                 implementation report (``impl-e5``) and the own checks
+``record-e5-1200``     1654c9e   ``signoff run signoff/kagu_rau_1200.toml --record --only
+                                 size,bench,placement,slack,power,routing`` on ``base-e5``
+``ci-3.1``             b1979ba   ``.ci/run`` on a clean checkout with an empty home: passed in 35
+                                 min, its route check equal to ``route-check-e5``, nothing pending
+``signoff-release-8``  b1979ba   ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
+                                 SIGNOFF PASS at both grades
+=====================  ========  ==================================================================
 
 The record runs ``record-e2-1125`` and ``record-e2-1200`` were started on
 the GDS of ``base-e2`` and stopped when its outline was found over the
@@ -246,9 +248,22 @@ gave no verdict. ``record-e5-1200`` took its place, with ``--only`` on the
 six checks that give the other figures, all passing: setup +33.0 ps at SS,
 hold +10.1 ps, 241.82 mW.
 
-The release run ``signoff-release-8`` (``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of ``b1979ba``) had not ended
-when this record was written.
+The release run ``signoff-release-8`` is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of ``b1979ba``. It built the
+layout again from the RTL (its route check equal to ``route-check-e5``:
++74.44 and +43.88 ps, hold +13.07 ps) and ran both configurations whole,
+side by side, with the own checks, 18 of 18 bad-input cases among them. It
+ended after 2 h 29 min with::
+
+    SIGNOFF PASS kagu_rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kagu_rau_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: every step passed
+
+Its record checks passed at both grades against ``runs/signoff.csv``. At
+1.2 GHz it gives setup +33.0 ps, hold +10.1 ps, 241.82 mW, a static drop of
+1.60% on VDD and 1.44% on VSS, 78,236 timed end points and 10 exceptions,
+and the request ready register 21.0 ps from the mean against the port skew
+bound of 41.7 ps.
 
 5 Open
 ======
@@ -258,4 +273,3 @@ when this record was written.
 - The timed end points, exceptions and max delays of ``kagu_rau_1200`` in
   ``runs/signoff.csv`` come from the database of release 2.0 (section 4).
 - The form of ``req_ready``'s logic tried in ``base-e6`` is not in the RTL.
-- The release run of 2.1 has no verdict yet.

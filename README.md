@@ -23,10 +23,10 @@ The picture is the final database of release 2.1 (run `base-e5`), drawn by
 banks of four ways, the tag, event-queue and replay-buffer macros, the
 monitor keep-out, the placed cells and the pins of each interface.
 
-**Status: the layout of release 2.1 is closed and its record runs pass at
-both grades; its release run (`signoff-release-8`, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `b1979ba`) had not ended
-when this was written, so release 2.0 stays the last signed-off release.**
+**Status: release 2.1 is signed off at both grades.** Its release run
+`signoff-release-8` (`make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of `b1979ba`) gave SIGNOFF PASS for `kagu_rau` (1.125 GHz) and
+`kagu_rau_1200` (1.2 GHz), with every own check passing, in 2 h 29 min.
 Release 2.1 carries the RTL change that keeps a window error in the
 acceptance order of its line (Kagu-RAU Interface, section 7, commit
 `b1fac37`) on a new layout of the held outline (`base-e5`,
@@ -92,7 +92,8 @@ Each release is built from its commit by `make signoff SIGNOFF_FLAGS=--release`
 on a clean checkout, and each release run was made under the lock of its
 time: releases 1.0 to 1.2 under the limits and testbench of release 1.0,
 release 2.0 under the lock that adds the 1.2 GHz limits and the testbench of
-release 1.2.
+release 1.2, and release 2.1 under the lock whose testbench keeps window
+errors in the order of their line.
 
 | Release | Commit | Release run | What it is |
 |---|---|---|---|
@@ -100,6 +101,7 @@ release 1.2.
 | 1.1 | `ec57e7f` | `signoff-release-3`, SIGNOFF PASS | area, hold-buffer and leakage recovery from the frozen RTL, spare cells |
 | 1.2 | `1889cf2` | `signoff-release-4`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_eco1` | metal-only ECO on the 1.1 layout: ID 0x4B520002 and STATUS.FABRIC_ERROR |
 | 2.0 | `961a9e0` | `signoff-release-7`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_1200` | new base layout with the function of 1.2 in the RTL, signed off at 1.125 and 1.2 GHz |
+| 2.1 | `b1979ba` | `signoff-release-8`, SIGNOFF PASS for `kagu_rau` and `kagu_rau_1200` | window errors in the order of their line; new layout of the same outline and pins |
 
 Release 2.1 is the RTL change that keeps window errors in the order of
 their line, on a new layout of the same outline and pins
