@@ -19,35 +19,25 @@ Grade      Sign-off configuration  ``clk`` period  ``csr_clk`` period
 1.2 GHz    ``kagu_rau_1200``       833.333 ps      1,666.7 ps
 =========  ======================  ==============  ==================
 
-Release 2.1 is a new layout of the RTL that keeps a window error in the
-acceptance order of its line (Kagu-RAU Interface, section 7), made by the
-flow of release 2.0 with synthesis timing the ports against the registers'
-edge. It keeps the outline, pins, macro places, monitor keep-out, power
-grid, bump sites, scan rules, spare groups, register map and views of
-release 2.0. Sections 1 to 9 give the figures measured on release 2.0;
-section 10 gives those measured on release 2.1, and where the two differ,
-section 10 holds for the block as handed off. A figure of sections 1 to 9
-that section 10 does not repeat was not measured again on release 2.1.
+Release 2.1 is the layout of the flow run ``base-e5``. Its figures come
+from the runs on that database named in each section:
 
-Release 2.0 is a new base layout. It keeps the outline, pins, macro places,
-monitor keep-out, power grid, scan chains and spare groups of release 1.1,
-and carries the function of release 1.2 in its RTL. The metal-only ECO of
-release 1.2 and its configuration ``kagu_rau_eco1`` are retired (section 9).
+* ``record-e5-1125``: the whole sign-off of ``kagu_rau`` with the views
+  (``views-e5``), the implementation report (``impl-e5``) and the own checks;
+* ``record-e5-1200``: sign-off of ``kagu_rau_1200`` on size, bench,
+  placement, slack, power and routing;
+* ``classes-e5`` (1.125 GHz) and ``classes-e5-1200f`` (1.2 GHz): the class
+  tables on the flow's parasitics, which the views carry, and
+  ``classes-e5-1200``: the class tables on sign-off's parasitics;
+* ``signoff-release-8``: the release run, which rebuilt the same final
+  database from a clean checkout and signed it off at both grades;
+* ``facts-e5``: the pin summary and the spare check and table of the final
+  DEF and netlist.
 
-The final database of release 2.0 is that of the flow run ``base-d8``.
-Its timing, power, clock, view and cell figures come from the runs on it
-named in each section (``record-d8-1125``, ``record-d8-1200``,
-``views-d8``, ``stages-d8``, ``impl-d8``), and the IR drop and the
-sign-off figures of the clocks and resets from its release run
-``signoff-release-7``. Some layout figures are marked ``base-d6``: they
-were counted on the database before the last changes of 2.0 (a buffer put
-back behind four inputs, the delay cells in hold repair, one delay buffer
-on the request ready clock). The outline, pins, macro places, blockages,
-power grid, scan order rules and spare groups are the same in ``base-d8``,
-whose abstract is byte-equal to that of release 1.2 (``views-d8``); the
-counts marked ``base-d6`` were not read again. Figures that rest on the
-typical-only SRAM views or on the specification's macro power are
-estimates.
+Two statements of sections 1.3 and 1.4 rest on ``base-d6``, a layout of
+release 2.0, and say so; they were not counted again on release 2.1.
+Figures that rest on the typical-only SRAM views or on the specification's
+macro power are estimates.
 
 ---------------------
 1 Outline and layers
@@ -58,8 +48,8 @@ estimates.
 
 The outline is a rectangle of 292.356 x 208.980 um (61,096 um2), 1.4:1 wide.
 The core lies inside a margin of 2.16 um and measures 288.036 x 204.660 um
-(58,949 um2). Standard cells, taps and macros fill 67.2% of the core (run
-``impl-d8``).
+(58,949 um2). Standard cells, taps and macros fill 66.7% of the core (run
+``impl-e5``).
 
 1.2 Pins
 ========
@@ -68,7 +58,7 @@ All 1,779 signal pins stand on the west, east and north edges, and the south
 edge has none. Each pin is where release 1.2 has it, on the same layer
 (section 9). The pins of each interface are listed below. Positions are y
 along the west and east edges and x along the north edge, from the die
-origin (run ``base-d6``, counted from the final DEF by
+origin (run ``facts-e5``, counted from the final DEF by
 ``scripts/pin_summary``).
 
 ===================  =====  ====  ==========  ========================
@@ -97,7 +87,9 @@ x = 131.600 um, ``csr_rst_n`` and ``rst_n`` (M5) at 131.628 and 131.724 um,
 
 The keep-out of the chip's process-and-voltage monitor is 25 x 25 um,
 centred at 0.35 of the width and 0.55 of the height (x 102.325, y 114.939
-um). It is made of the blockages listed below (run ``base-d6``).
+um). It is made of the blockages listed below, the placement blockage as
+read from the final DEF (run ``facts-e5``) and the routing obstruction as
+the floorplan sets it.
 
 =====================  ==================  ==========================================
 Blockage               Layers              Box (um)
@@ -107,10 +99,12 @@ Routing obstruction    M1, M2, M3, M4      x 89.825 to 114.825, y 102.439 to 127
 =====================  ==================  ==========================================
 
 Rows that touch the keep-out stop 0.5 um short of its sides, so it holds no
-cell, tap or filler. The final DEF has no M1 to M4 wire or via inside it,
-while M5 to M7 signal wires and the M5 to M9 supply straps pass over it. The
-routing obstructions stand in the flow's databases up to detailed routing,
-and the final DEF keeps only the placement blockage.
+cell, tap or filler. The routing obstructions stand in the flow's databases
+up to detailed routing, and the final DEF keeps only the placement blockage.
+On ``base-d6``, a routed layout of release 2.0, no M1 to M4 wire or via lay
+inside the keep-out, while M5 to M7 signal wires and the M5 to M9 supply
+straps passed over it; the final DEF of release 2.1 was not searched for
+such wires.
 
 The abstract leaves the keep-out open on M1 to M4, so the top can place the
 monitor there, and obstructs M5 to M9 over it, which the block's signals and
@@ -121,22 +115,22 @@ connections must leave it on M1 to M4 or be agreed with the block team.
 ==========
 
 The block uses every layer from M1 to M9, as listed below with the routed
-signal wire length of each layer (run ``base-d8``, the router's report of
-its last stage, 1,377,267 um in all).
+signal wire length of each layer (run ``base-e5``, the router's report of
+its last stage, 1,276,462 um in all).
 
 =====  ==================================================================  =========
 Layer  Use in the block                                                    Wire (um)
 =====  ==================================================================  =========
 M1     Cell pins, VDD and VSS rails of 0.018 um on every row               0
        (0.54 um pitch)
-M2     Rails as on M1, lowest signal layer                                 124,708
-M3     Signals                                                             249,993
-M4     Signals, SRAM pins, west and east pins                              233,948
-M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          283,214
+M2     Rails as on M1, lowest signal layer                                 111,959
+M3     Signals                                                             216,498
+M4     Signals, SRAM pins, west and east pins                              224,914
+M5     Signals, 0.12 um straps (a VDD and VSS pair every 5.4 um),          260,431
        SRAM straps every 2.7 um, north pins
-M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            337,497
+M6     Signals, 0.288 um straps (a pair every 5.4 um), west and            321,879
        east pins
-M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       147,904
+M7     Highest signal layer, 0.544 um straps (a pair every 10.8 um),       140,778
        north pins
 M8     Supply only, 51 horizontal straps of 1.9 um, rails                  0
        alternating every 4 um
@@ -146,7 +140,8 @@ M9     Supply only, 72 vertical straps of 1.9 um, 36 per rail,             0
 
 The clock trees are globally routed on M4 and above. The detailed router
 reaches the clock pins of the cells on M2 and M3, which held 13.3 mm of the
-21.5 mm of clock wire on ``base-d6``.
+21.5 mm of clock wire on ``base-d6``, a layout of release 2.0; the clock
+wire of release 2.1 was not counted by layer.
 
 The abstract is written with bloated obstructions on the occupied layers.
 Every layer on which the block has a shape, M1 to M9 and the LVT and RVT
@@ -169,7 +164,8 @@ rail. The M8 and M9 mesh has 1.9 um straps of both rails 4 um apart, VSS
 centred at 4 + 8k um and VDD at 8k um from the die origin, so a strap of the
 right rail on each layer runs through every bump site. The bump sites are
 listed below (``signoff/kagu_rau_bumps.toml``, generated from the routed
-DEF).
+DEF; the feed points of ``base-e5`` equal the file, and sign-off's IR check
+of ``signoff-release-8`` fed 168 VDD and 175 VSS points).
 
 =====  ===================================  =====  ===========
 Rail   Sites (um from the die origin)       Sites  Feed points
@@ -191,7 +187,7 @@ unrotated, so that each bump lands on a strap of its own rail.
 
 Sign-off measured the power listed below at the typical corner (0.70 V) on
 the sustained workload of the testbench, with ``clk`` at the period of each
-grade (runs ``record-d8-1125`` and ``record-d8-1200``, estimate). The
+grade (runs ``record-e5-1125`` and ``record-e5-1200``, estimate). The
 current per rail is the total over 0.70 V. The macro figure counts the
 power of their Liberty views and the specification's estimate for them
 (115.2 mW at 1.125 GHz, 122.9 mW at 1.2 GHz) together, so the total is
@@ -200,19 +196,19 @@ pessimistic. The current of each rail is shared by its 35 bump sites.
 =========  ======================  ======================  ================  =======================
 Grade      Standard cells (mW)     Macros (mW)             Total (mW)        Current per rail (mA)
 =========  ======================  ======================  ================  =======================
-1.125 GHz  34.64                   193.35                  227.98            325.7
-1.2 GHz    36.88                   205.75                  242.63            346.6
+1.125 GHz  33.87                   193.36                  227.23            324.6
+1.2 GHz    36.06                   205.76                  241.82            345.5
 =========  ======================  ======================  ================  =======================
 
 The IR check of each grade takes that grade's macro power. The static drop
-is listed below (run ``signoff-release-7``).
+is listed below (run ``signoff-release-8``).
 
-=====  ==================  ==================  ===============  ==========================
+=====  ==================  ==================  ===============  ============================
 Rail   Drop, 1.125 GHz     Drop, 1.2 GHz       Limit            Worst point at 1.2 GHz (um)
-=====  ==================  ==================  ===============  ==========================
-VDD    1.92% (13.4 mV)     2.04% (14.3 mV)     3% (21 mV)       52.3, 5.1 (a buffer)
-VSS    1.35% (9.5 mV)      1.44% (10.1 mV)     3% (21 mV)       87.2, 189.8 (event queue)
-=====  ==================  ==================  ===============  ==========================
+=====  ==================  ==================  ===============  ============================
+VDD    1.50% (10.5 mV)     1.60% (11.2 mV)     3% (21 mV)       52.6, 28.9 (a clock buffer)
+VSS    1.35% (9.4 mV)      1.44% (10.0 mV)     3% (21 mV)       87.2, 189.8 (event queue)
+=====  ==================  ==================  ===============  ============================
 
 The drop is counted from ideal sources at the bump sites to every cell. The
 block is signed off as one level, so the specification gives it the whole
@@ -238,16 +234,16 @@ was signed off with both clocks ideal and aligned at their pins. The top
 must divide ``clk`` by a flip-flop on its own ``clk`` tree and deliver both
 pins from that tree with matched latency. The crossing paths are inside the
 block and do not appear in the Liberty model. Their worst slack limits the
-skew between the pins to the window below (run ``stages-d8``, the worst
-hold slack at FF of the crossing paths on sign-off's parasitics). Setup at
-1.2 GHz binds neither side: the ``csr_clk`` to ``clk`` paths keep +55.9 ps
-and the ``clk`` to ``csr_clk`` paths +167.6 ps.
+skew between the pins to the window below (run ``classes-e5-1200``, the
+worst hold slack at FF of the crossing paths on sign-off's parasitics).
+Setup at 1.2 GHz binds neither side: the ``csr_clk`` to ``clk`` paths keep
++48.9 ps and the ``clk`` to ``csr_clk`` paths +183.5 ps.
 
 =========================================  =============  ======================================================
 ``csr_clk`` at its pin against ``clk``     Limit (ps)     Binding path (FF, hold)
 =========================================  =============  ======================================================
-Later by at most                           24.9           ``u_csr.ack_rdata[1]`` to ``u_axil.axil_rdata[1]``
-Earlier by at most                         49.7           ``u_axil.req_wdata[17]`` to ``u_csr.window_base[17]``
+Later by at most                           33.3           ``u_csr.ack_rdata[3]`` to ``u_axil.axil_rdata[3]``
+Earlier by at most                         31.2           ``u_axil.req_toggle`` to ``u_csr.req_seen``
 =========================================  =============  ======================================================
 
 The window already holds the block's 8 ps hold uncertainty, and the top's
@@ -261,40 +257,41 @@ both pins from the same 100 MHz scan clock, in phase.
 
 The clock trees start at the pins on the north edge. The ``clk`` tree serves
 17,561 registers (28 spare flip-flops among them), 45 SRAM clock pins and 22
-clock gates, and the ``csr_clk`` tree 95 registers (run ``impl-d8``). Nine of
+clock gates, and the ``csr_clk`` tree 95 registers (run ``impl-e5``). Nine of
 the gates feed SRAMs. The 32 data macros and the four event-queue macros
 take their clock behind their own gate, through one feed buffer per gate,
 and the four tag macros and the replay buffer take it from the tree without
-a gate (run ``views-d8``, SRAM clock gate report).
+a gate (run ``record-e5-1125``, SRAM clock gate report).
 
 The insertion delays and skews are listed below. The arrivals and skews
 come from the implementation report (``make implementation-report`` on
-``base-d8``, run ``impl-d8``), which times the final database on the
-flow's parasitics one corner a session. The port registers' distance from
-the mean is sign-off's clocks check (run ``signoff-release-7``).
+``base-e5``, run ``impl-e5``), which times the final database on the
+flow's parasitics one corner a session. The mean arrivals at the port
+budgets' reference and the port registers' distance from the mean are
+sign-off's clocks check at 1.125 GHz (run ``record-e5-1125``).
 
 =====================================================  =========================  =========================
 Figure (ps)                                            ``clk``                    ``csr_clk``
 =====================================================  =========================  =========================
-Arrival at the registers, SS (min / mean / max)        323.0 / 340.2 / 366.5      346.1 / 347.2 / 348.0
-Arrival at the registers, FF (min / mean / max)        185.4 / 196.5 / 214.6      205.6 / 206.5 / 207.0
-Skew at the registers, SS / FF                         43.5 / 29.2                1.9 / 1.5
-Arrival at the SRAM clock pins, SS (min / mean / max)  296.0 / 339.2 / 367.9      \-
-Arrival at the SRAM clock pins, FF (min / mean / max)  175.3 / 200.4 / 225.1      \-
-Mean arrival at the port budgets' reference, SS        316.6                      325.4
-Mean arrival at the port budgets' reference, TT / FF   231.6 / 184.8              241.8 / 194.9
-Port registers from the mean, SS (limit)               16.1 (44.4; 41.7 at 1.2)   0.9 (88.9; 83.3 at 1.2)
+Arrival at the registers, SS (min / mean / max)        298.5 / 317.6 / 340.5      321.7 / 322.7 / 323.8
+Arrival at the registers, FF (min / mean / max)        177.3 / 186.9 / 203.6      190.9 / 191.6 / 192.7
+Skew at the registers, SS / FF                         42.1 / 26.3                2.2 / 1.8
+Arrival at the SRAM clock pins, SS (min / mean / max)  274.5 / 314.0 / 356.7      \-
+Arrival at the SRAM clock pins, FF (min / mean / max)  167.6 / 187.2 / 209.7      \-
+Mean arrival at the port budgets' reference, SS        295.2                      304.6
+Mean arrival at the port budgets' reference, TT / FF   218.6 / 176.3              225.5 / 181.5
+Port registers from the mean, SS (limit)               21.0 (44.4; 41.7 at 1.2)   0.9 (88.9; 83.3 at 1.2)
 =====================================================  =========================  =========================
 
 The request ready register ``u_ingress.req_ready`` takes its clock through
 one delay buffer, so that the request inputs into it meet 1.2 GHz; it
-stays within sign-off's port skew: it is the farthest of the 2,476 ``clk``
-port registers from the mean, 16.1 ps after it at SS. The mean arrivals
+stays within sign-off's port skew: it is the farthest of the 2,475 ``clk``
+port registers from the mean, 21.0 ps after it at SS. The mean arrivals
 of the reference and the port skew are sign-off's clocks check, which
 takes the mean over the registers that the port budgets count from; the
 implementation report's mean covers every register. The worst clock slew
-at a register pin is 44.6 ps at TT (``spare_00_flop``), against sign-off's
-limit of 60 ps (run ``signoff-release-7``).
+at a register pin is 42.8 ps at TT (``u_ingress.a_request[18]``), against
+sign-off's limit of 60 ps (run ``record-e5-1125``).
 
 3.3 Balancing at the top
 ========================
@@ -339,9 +336,9 @@ Minimum pulse       8 ``csr_clk`` cycles (16 ``clk`` cycles) for either reset, s
                     domain sees the reset of the other
 Port to first flop  Bounded to one ``clk`` period, 888.9 ps at 1.125 GHz and 833.3 ps at
                     1.2 GHz and in ``shift``, with no hold requirement. Sign-off's slack
-                    check at SS leaves ``rst_n`` +538.3 ps and ``csr_rst_n`` +761.1 ps at
-                    1.125 GHz, and +482.7 ps and +705.5 ps at 1.2 GHz and in ``shift``
-                    (runs ``record-d8-1125`` and ``record-d8-1200``)
+                    check at SS leaves ``rst_n`` +781.4 ps and ``csr_rst_n`` +758.6 ps at
+                    1.125 GHz, and +725.8 ps and +703.0 ps at 1.2 GHz and in ``shift``
+                    (run ``signoff-release-8``)
 ==================  ===========================================================================
 
 Each reset may be applied alone. Their effects are listed below.
@@ -369,9 +366,10 @@ the same ``rst_n``, because the block restarts its credits at 4 (miss) and 2
 
 The block has full scan with 16 chains and 17,628 flip-flops, stitched after
 the clock tree in its order without lockup latches, so that neighbours in a
-chain share a clock leaf (16,616 of 17,612 hops in run ``base-d6``). No
-chain crosses a clock domain, and the 28 spare flip-flops of section 8 are
-in none. The chains are listed below (run ``base-d6``).
+chain share a clock leaf (16,842 of 17,612 hops in run ``base-e5``, from
+the stitch report of its clock tree stage). No chain crosses a clock
+domain, and the 28 spare flip-flops of section 8 are in none. The chains
+are listed below (run ``base-e5``).
 
 =======  ===========  ==============================  ===========================
 Chains   Clock        Flip-flops each                 Ports
@@ -388,7 +386,8 @@ test enable of every clock gate, so every flip-flop is clocked while
 shifting. A load of the longest chain takes 1,169 cycles, 11.69 us. The
 tester drives and strobes the scan ports within 2 ns of the 10 ns period.
 The shift simulation of the final netlist passed every chain, 16 chains
-of 17,628 flip-flops over 2,338 shift cycles (run ``signoff-release-7``). Capture and ATPG were not run.
+of 17,628 flip-flops over 2,338 shift cycles (run ``signoff-release-8``).
+Capture and ATPG were not run.
 
 In the ``func`` mode ``scan_en`` must be held at 0. It is constant in both
 modes of the constraints, so its change between shift and capture is not
@@ -438,29 +437,42 @@ on the SRAM macros).
 
 The worst slack that the block keeps beyond the ``func`` budgets is listed
 below, setup at SS for each grade and hold at FF. The figures come from the
-class tables of run ``stages-d8``, on the final netlist with the flow's
-parasitics, which the views carry. Hold does not depend on the period, so it is
-the same at both grades. The slack is the top's margin for clock imbalance
-on each interface. In release 1.1 sign-off, which reads the parasitics back
-from SPEF, timed the port paths 1 to 2 ps worse than the flow (Kagu-RAU
-Specification, section 14.5).
+class tables of runs ``classes-e5`` (1.125 GHz) and ``classes-e5-1200f``
+(1.2 GHz), on the final netlist with the flow's parasitics, which the views
+carry. Hold does not depend on the period, so it is the same at both
+grades. The slack is the top's margin for clock imbalance on each
+interface.
 
 =================================================  ===========  ===========  ===========  ==========
 Ports                                              Clock        Setup SS,    Setup SS,    Hold FF
                                                                 1.125 GHz    1.2 GHz      (ps)
                                                                 (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==========
-``req_valid``, ``req_data`` in                     ``clk``      60.7         30.2         27.1
-``rsp_ready``, ``evt_ready`` in                    ``clk``      62.5         31.9         34.1
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      106.6        73.3         60.2
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.5         30.8         28.3
-``wb_credit``, ``miss_credit`` in                  ``clk``      120.1        92.4         44.8
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      95.6         67.8         67.3
-``axil_*`` in                                      ``csr_clk``  568.0        501.3        13.8
-``axil_*`` out                                     ``csr_clk``  767.0        700.3        68.3
-``scan_in`` in, all 16 chains                      both         275.0        230.8        21.1
-``scan_out`` out, all 16 chains                    both         256.0        211.8        58.2
+``req_valid``, ``req_data`` in                     ``clk``      61.6         31.1         15.0
+``rsp_ready``, ``evt_ready`` in                    ``clk``      61.0         30.4         22.6
+``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      93.6         60.2         65.8
+``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.4         30.7         15.5
+``wb_credit``, ``miss_credit`` in                  ``clk``      175.6        147.9        21.6
+``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      100.8        73.0         59.7
+``axil_*`` in                                      ``csr_clk``  513.7        447.0        13.4
+``axil_*`` out                                     ``csr_clk``  778.4        711.7        64.2
+``scan_in`` in, all 16 chains                      both         369.0        324.8        15.4
+``scan_out`` out, all 16 chains                    both         239.8        195.6        58.2
 =================================================  ===========  ===========  ===========  ==========
+
+Sign-off's worst setup slack is +66.6 ps at 1.125 GHz (``req_data[164]``
+into ``u_ingress.a_request``) and +33.0 ps at 1.2 GHz (a tag SRAM output
+into the pseudo-LRU registers), so it finds no port path below those
+figures. Its worst hold slack is +10.1 ps at FF, on ``scan_in[2]``, and the
+next are ``fill_data[234]`` (+11.5 ps) and ``req_data[101]`` (+11.9 ps)
+(run ``signoff-release-8``). Sign-off extracts its own parasitics, on which
+the class tables read the hold margins of the inputs 0.7 to 3.5 ps lower
+than above: ``req_valid`` and ``req_data`` 13.7 ps, ``rsp_ready`` and
+``evt_ready`` 20.5 ps, the fill inputs 13.3 ps, ``wb_credit`` and
+``miss_credit`` 19.6 ps, ``axil_*`` 12.7 ps and ``scan_in`` 11.9 ps, and
+those of the outputs within 2 ps of the table (``axil_*`` out 62.4 ps,
+1.8 ps lower; run ``classes-e5-1200``). The top should take the lower figures
+for its margin at FF.
 
 6.3 Drive, load and cells
 =========================
@@ -471,12 +483,12 @@ buffer before any logic, and every output is driven from a flip-flop. The
 Liberty views are written without the driving cell, so the top times its
 own driver against the pin capacitance.
 
-The block contains LVT and RVT cells only. The final netlist holds 76,053
-RVT cells (92.72%) and 5,970 LVT cells (7.28%), and its 9,489 taps and
-95,050 fillers and decaps are RVT and LVT too (run ``impl-d8``). Neither the
+The block contains LVT and RVT cells only. The final netlist holds 73,366
+RVT cells (93.42%) and 5,166 LVT cells (6.58%), and its 9,489 taps and
+97,611 fillers and decaps are RVT and LVT too (run ``impl-e5``). Neither the
 final netlist nor the final DEF holds an SLVT cell, and the GDS holds no
-SLVT implant shape (run ``views-d8``, Vt report). The top must read the kit without SLVT as
-well.
+SLVT implant shape (run ``record-e5-1125``, Vt report and GDS check). The
+top must read the kit without SLVT as well.
 
 --------
 7 Views
@@ -529,8 +541,9 @@ has one set of extraction rules.
 ``make view-check`` holds the views against the final DEF and flat timing,
 once for each grade with the ``func`` constraints of that grade, and fails
 on any item that fails or cannot run. Its items are listed below with their
-results on the views of run ``views-d8``, where every item gave the same
-result at both grades.
+results on the views of run ``views-e5``, where every item gave the same
+result at both grades; ``signoff-release-8`` gave the same results on the
+views that it rebuilt.
 
 ============================  ========================================================  ==========================================
 Item                          Rule                                                      Result
@@ -556,8 +569,8 @@ between the model and flat timing at each corner.
 =========  ============  ================================  ================================
 Grade      Items passed  Largest difference, SS            Largest difference, FF
 =========  ============  ================================  ================================
-1.125 GHz  13 of 13      2.32 ps (miss outputs, setup)     2.24 ps (miss outputs, hold)
-1.2 GHz    13 of 13      2.32 ps (miss outputs, setup)     2.24 ps (miss outputs, hold)
+1.125 GHz  13 of 13      1.74 ps (scan inputs, setup)      1.51 ps (scan inputs, setup)
+1.2 GHz    13 of 13      1.74 ps (scan inputs, setup)      1.51 ps (scan inputs, setup)
 =========  ============  ================================  ================================
 
 The ``sdc:ports`` items find ``rst_n`` and ``csr_rst_n`` bounded by
@@ -584,7 +597,7 @@ The views have the following limits:
   only for this netlist.
 * The GDS holds no SRAM layout, and DRC and LVS saw the macros as their LEF
   pins only. The DRC deck judged 126 of the 630 windows of the die in
-  the default draw of ``signoff-release-7``, with no marker beyond the 15
+  the default draw of ``signoff-release-8``, with no marker beyond the 14
   rules that stock blocks break too.
 * The abstract's obstructions are bloated to the whole outline, so the top
   cannot route over the block, even on M8 and M9 between the straps.
@@ -633,8 +646,8 @@ branch. It is not dont_touch, because the tree builder stops at a dont_touch
 sink. It stays off the scan chains with its scan pins tied low, so the
 chains of section 5 are unchanged. Its output drives nothing, so no port
 sees it. The equivalence of the final netlist, with the 28 spare
-flip-flops, to the RTL is checked in the release run: the recovered netlist proved equivalent to
-the RTL (run ``signoff-release-7``).
+flip-flops, to the RTL is checked in the release run: the routed and the
+recovered netlists proved equivalent to the RTL (run ``signoff-release-8``).
 
 8.2 Placement
 =============
@@ -646,26 +659,28 @@ and from the monitor keep-out. That gives one group per 950 um2 of the
 the west, north and east edges, and a group there joins the strip's region,
 since the legalizer keeps every other cell out of it. ``spare_08`` lies in
 the region of the pseudo-LRU registers beside the tag column and joins that
-region. The groups at y = 103 to 105 um lie in the spine between the south
-and north macro bands. The groups are listed below with the lower-left
-corner of each (final database of run ``base-d8``). The table is written by
-``scripts/check_spares --table`` from the final DEF.
+region. The groups at y = 102.8 to 104.8 um lie in the spine between the
+south and north macro bands. The groups are listed below with the
+lower-left corner of each (final database of ``base-e5``, run
+``facts-e5``). The table is written by ``scripts/check_spares --table``
+from the final DEF.
 
 .. include:: spare_groups.rst
 
 8.3 Counts and check
 ====================
 
-The final netlist of run ``base-d8`` is counted below with the spares apart
-from the logic. Taps, fillers and decaps are not in the netlist.
+The final netlist of ``base-e5`` is counted below with the spares apart
+from the logic (run ``facts-e5``). Taps, fillers and decaps are not in the
+netlist.
 
 ============================  ======
 Instances                     Count
 ============================  ======
-Standard cells of the logic   81,715
+Standard cells of the logic   78,224
 Spare cells                   308
 SRAM macros                   41
-Total                         82,064
+Total                         78,573
 ============================  ======
 
 ``make check-spares`` reads the placed and the routed DEF, and a netlist
@@ -673,18 +688,29 @@ when ``SPARES_NETLIST`` names one. It fails when a group lacks a cell, when
 a spare input is floating or driven by anything but a tie cell of its
 group, when a spare output has a load, or when a spare flip-flop has no
 clock. It passed on the placed, routed and final DEF and on the final
-netlist of run ``base-d8``, with all 308 spare cells free and none in use.
+netlist of ``base-e5`` (run ``facts-e5``; ``signoff-release-8`` on the
+placed and routed DEF), with all 308 spare cells free and none in use.
 
 ------------------------------------------
-9 Release 2.0 against earlier releases
+9 Release 2.1 against earlier releases
 ------------------------------------------
 
-Release 2.0 has the register map of release 1.2. The two registers that
+Release 2.1 answers a window error in the acceptance order of its line
+(Kagu-RAU Interface, section 7), where release 2.0 could answer it ahead of
+an earlier request of its line that waited for a fill. A window error
+accepted one cycle after a request of its line may then take one cycle
+more, within the latency limit (Kagu-RAU Interface, section 9). The ports,
+the register map, the port budgets and the scan chains' lengths are those
+of release 2.0, and the outline, pins, macro places, monitor keep-out,
+power grid and bump sites too. The spare groups stand at the lattice points
+of release 2.0, legalized with the new logic (section 8.2).
+
+Releases 1.2, 2.0 and 2.1 have one register map. The two registers that
 differ from release 1.1 are listed below. Every other register and port is
 that of release 1.1.
 
 ==========  ======  =========================================  =======================
-Register    Offset  Releases 1.2 and 2.0                       Release 1.1 and earlier
+Register    Offset  Releases 1.2 to 2.1                        Release 1.1 and earlier
 ==========  ======  =========================================  =======================
 ID          0x000   0x4B520002                                 0x4B520001
 STATUS      0x004   bit 2 FABRIC_ERROR, sticky (RO, reset 0)   bit 2 reads 0
@@ -692,140 +718,32 @@ STATUS      0x004   bit 2 FABRIC_ERROR, sticky (RO, reset 0)   bit 2 reads 0
 
 FABRIC_ERROR sets when STRAY_FILLS or EXCESS_CREDITS counts and clears with
 a COUNTER_CLEAR write or a core reset. A CSR reset alone leaves it as it is
-(Kagu-RAU Interface, section 10). In release 2.0 the flag is an ordinary
-register of the RTL, stitched into the chains like any other, and the
-longest chain holds 1,169 flip-flops as in release 1.1 (1,170 in release
-1.2).
+(Kagu-RAU Interface, section 10). The flag is an ordinary register of the
+RTL, stitched into the chains like any other, and the longest chain holds
+1,169 flip-flops as in release 1.1 (1,170 in release 1.2, whose flag was
+added by a metal-only ECO).
 
 The abstract's pins are those of release 1.2, so the NIC top's floorplan
 stands. ``make abstract-check`` compares the signal pins of the abstract
-with the pin table of release 1.2 (``flow/pins_release.tsv``), and the whole
-abstract, outline, pins and obstructions, with the abstract of release 1.2.
-Both comparisons passed on the views of run ``views-d8``, the whole
-abstract against that of release 1.2 rebuilt by ``make views`` on its
-commit ``1889cf2``::
+with the pin table of release 1.2 (``flow/pins_release.tsv``), and, with
+``ABSTRACT_REFERENCE``, the whole abstract, outline, pins and obstructions,
+with the abstract of an earlier release. Both comparisons passed on the
+views of ``base-e5`` (run ``facts-e5``), the whole abstract against that of
+release 2.0 rebuilt by ``make views`` on its commit ``961a9e0`` (run
+``views-d8r``)::
 
     abstract_compare: PASS: every signal pin as in the table
     abstract_compare: PASS: outline, pins and obstructions equal; the files are byte-equal
 
+The abstract of release 2.0 is byte-equal to that of release 1.2 (run
+``views-d8``, against release 1.2 rebuilt on its commit ``1889cf2``), so
+the abstract of release 2.1 is that of release 1.2 too.
+
 Inside the outline the layout is new, so the top must take every view of
-section 7 in place of those of release 1.2.
+section 7 in place of those of release 2.0.
 
-The spare cells are all tied again, and none is in use. The 20 cells of
-groups ``spare_09``, ``spare_17``, ``spare_20`` and ``spare_21`` that the
-ECO of release 1.2 used are free like the other 288 (section 8.3). The ECO
-is recorded in Kagu-RAU Specification, section 16, and the make targets of
-``kagu_rau_eco1`` no longer exist.
-
-----------------------------
-10 Release 2.1 figures
-----------------------------
-
-The final database of release 2.1 is that of the flow run ``base-e5``. Its
-figures come from the runs on it named below: ``record-e5-1125`` (the whole
-sign-off of ``kagu_rau``, with the views ``views-e5``, the implementation
-report ``impl-e5`` and the own checks), ``record-e5-1200`` (sign-off of
-``kagu_rau_1200`` on size, bench, placement, slack, power and routing), and
-the class tables ``classes-e5`` (1.125 GHz) and ``classes-e5-1200f``
-(1.2 GHz) on the flow's parasitics, which the views carry, and
-``classes-e5-1200`` on sign-off's parasitics. Run ``signoff-release-8`` is
-the release run.
-
-10.1 Layout
-===========
-
-The outline, the 1,781 pins and the abstract match release 2.0: the view
-check finds 1,781 LEF pins and 0 that differ from the DEF, and the abstract
-check finds every signal pin as in ``flow/pins_release.tsv``. The feed
-points equal ``signoff/kagu_rau_bumps.toml``. The final netlist holds 78,532
-cells, 73,366 RVT (93.42%) and 5,166 LVT (6.58%), with 308 spare cells in 28
-groups, and the DEF adds 9,489 taps and 97,611 fillers and decaps; there is
-no SLVT cell or implant (``views-e5``, Vt report). Standard cells, taps and
-macros fill 66.7% of the core (``impl-e5``). The hold repair placed 1,842
-buffers, 960 of them on port inputs (``classes-e5``). The router's last
-stage reports 1,276,462 um of signal wire: M2 111,959, M3 216,498, M4
-224,914, M5 260,431, M6 321,879 and M7 140,778 um.
-
-10.2 Supply
-===========
-
-=========  ================  =======================  ===========================================
-Grade      Total (mW), TT    Current per rail (mA)    Static drop, VDD and VSS
-=========  ================  =======================  ===========================================
-1.125 GHz  227.23            324.6                    1.50% (10.5 mV) and 1.35% (9.4 mV), limit 3%
-1.2 GHz    241.82            345.5                    1.60% (11.2 mV) and 1.44% (10.0 mV), limit 3%
-=========  ================  =======================  ===========================================
-
-The power is sign-off's on the sustained workload at 0.70 V, with the
-specification's macro power, so it is an estimate on the pessimistic side
-(``record-e5-1125``, ``record-e5-1200``). The worst VDD point at 1.125 GHz is
-a clock leaf buffer at (52.6, 28.9) um and the worst VSS point the event
-queue at (87.2, 189.8) um, at both grades (``record-e5-1125``; the drop at
-1.2 GHz from ``signoff-release-8``).
-
-10.3 Clocks
-===========
-
-The window for ``csr_clk`` against ``clk`` at their pins (section 3.1) is
-set by the worst hold slack at FF of the crossing paths on sign-off's
-parasitics (``classes-e5-1200``): ``csr_clk`` may come later by at most
-33.3 ps (``u_csr.ack_rdata[3]`` to ``u_axil.axil_rdata[3]``) and earlier by
-at most 31.2 ps (``u_axil.req_toggle`` to ``u_csr.req_seen``). Setup at 1.2
-GHz keeps +48.9 ps on the ``csr_clk`` to ``clk`` paths and +183.5 ps on the
-``clk`` to ``csr_clk`` paths.
-
-=====================================================  =========================  =========================
-Figure (ps)                                            ``clk``                    ``csr_clk``
-=====================================================  =========================  =========================
-Arrival at the registers, SS (min / mean / max)        298.5 / 317.6 / 340.5      321.7 / 322.7 / 323.8
-Arrival at the registers, FF (min / mean / max)        177.3 / 186.9 / 203.6      190.9 / 191.6 / 192.7
-Skew at the registers, SS / FF                         42.1 / 26.3                2.2 / 1.8
-Arrival at the SRAM clock pins, SS (min / mean / max)  274.5 / 314.0 / 356.7      \-
-Arrival at the SRAM clock pins, FF (min / mean / max)  167.6 / 187.2 / 209.7      \-
-Mean arrival at the port budgets' reference, SS        295.2                      304.6
-Mean arrival at the port budgets' reference, TT / FF   218.6 / 176.3              225.5 / 181.5
-Port registers from the mean, SS (limit)               21.0 (44.4; 41.7 at 1.2)   0.9 (88.9; 83.3 at 1.2)
-=====================================================  =========================  =========================
-
-The first five rows are the implementation report (``impl-e5``), the last
-three sign-off's clocks check at 1.125 GHz (``record-e5-1125``). The
-request ready register stays behind its one delay buffer and is the
-farthest of the 2,475 ``clk`` port registers from the mean. The worst clock
-slew at a register pin is 42.8 ps at TT (``u_ingress.a_request[18]``),
-against the limit of 60 ps.
-
-10.4 Port timing
-================
-
-The worst slack beyond the ``func`` budgets, as in section 6.2, on the
-flow's parasitics (``classes-e5``, ``classes-e5-1200f``):
-
-=================================================  ===========  ===========  ===========  ==========
-Ports                                              Clock        Setup SS,    Setup SS,    Hold FF
-                                                                1.125 GHz    1.2 GHz      (ps)
-                                                                (ps)         (ps)
-=================================================  ===========  ===========  ===========  ==========
-``req_valid``, ``req_data`` in                     ``clk``      61.6         31.1         15.0
-``rsp_ready``, ``evt_ready`` in                    ``clk``      61.0         30.4         22.6
-``req_ready``, ``rsp_*``, ``evt_*`` out            ``clk``      93.6         60.2         65.8
-``fill_valid``, ``fill_id``, ``fill_data`` in      ``clk``      58.4         30.7         15.5
-``wb_credit``, ``miss_credit`` in                  ``clk``      175.6        147.9        21.6
-``fill_credit``, ``wb_*``, ``miss_*`` out          ``clk``      100.8        73.0         59.7
-``axil_*`` in                                      ``csr_clk``  513.7        447.0        13.4
-``axil_*`` out                                     ``csr_clk``  778.4        711.7        64.2
-``scan_in`` in, all 16 chains                      both         369.0        324.8        15.4
-``scan_out`` out, all 16 chains                    both         239.8        195.6        58.2
-=================================================  ===========  ===========  ===========  ==========
-
-The reset inputs keep +758.6 ps at 1.125 GHz and +703.0 ps at 1.2 GHz to
-their first flip-flop. Sign-off's worst setup slack is +66.6 ps at 1.125
-GHz (``req_data[164]`` into ``u_ingress.a_request``) and +33.0 ps at 1.2
-GHz (a tag SRAM output into the pseudo-LRU registers), and its worst hold
-slack +10.1 ps at FF (``scan_in[2]``).
-
-10.5 Views
-==========
-
-The view check of ``views-e5`` passed 13 of 13 items at each grade. The
-largest difference between the models and flat timing is 1.74 ps at SS and
-1.51 ps at FF (the scan inputs, setup), at both grades.
+All 308 spare cells are tied and none is in use, the 20 cells of groups
+``spare_09``, ``spare_17``, ``spare_20`` and ``spare_21`` that the ECO of
+release 1.2 used among them (section 8.3). The ECO is recorded in Kagu-RAU
+Specification, section 16. Its configuration ``kagu_rau_eco1`` and make
+targets are not part of releases 2.0 and 2.1.

@@ -423,9 +423,11 @@ edge 0 that finds the block without contention (no request waiting at the
 input, no fill being installed, tag clearing finished) and whose line is
 present has ``rsp_valid`` high after edge 5, so with ``rsp_ready`` high its
 response is accepted at edge 6. This holds for back-to-back requests to one
-word, which are forwarded inside the bank, and for window errors. The first
-operation on a clean line writes the dirty bit, which delays the next
-request by one cycle.
+word, which are forwarded inside the bank, and for window errors. A window
+error accepted one cycle after a request of its line that is inside the
+window, which a window write between them can cause, is answered at edge 7.
+The first operation on a clean line writes the dirty bit, which delays the
+next request by one cycle.
 
 The block accepts one request per cycle, sustained, on a cache-resident
 workload. Such a workload has uniformly random words on lines that are all

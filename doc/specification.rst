@@ -973,11 +973,11 @@ records.
 Release 2.1 is a new layout of the RTL that keeps window errors in the order
 of their line, by the means of release 2.0 on the same outline, pins, macro
 places and grid. Synthesis alone reads ``constraints/kagu_rau_synth.sdc``
-(section 8), so that it times the ports against the registers' edge: with
-its own estimate of the clock tree it had built the path from the request's
-set field to ``req_ready`` ten cells deep, and that path missed setup after
-routing. The figures of release 2.1 are given in the run records and in
-Kagu-RAU Integration, section 10.
+(section 8), so that it times the ports against the registers' edge. With
+its own estimate of the clock tree, synthesis starts each input path that
+much early and builds the path from the request's set field to
+``req_ready`` ten cells deep, which misses setup after routing. The figures
+of release 2.1 are given in the run records and in Kagu-RAU Integration.
 
 -----------------------
 15 Protocol models

@@ -128,6 +128,8 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``classes-e5-1200f``    b1979ba   timing report    +30.4     0         +13.4      \-                \-              port classes, flow SPEF    ``window-errors.rst``
 ``ci-3.1``              b1979ba   CI               +43.9     \-        +13.1      \-                0               make ci passed, 35 min     ``window-errors.rst``
 ``signoff-release-8``   b1979ba   SIGNOFF PASS     +66.6     0         +10.1      \-                0 beyond stock  both grades                ``window-errors.rst``
+``views-d8r``           961a9e0   views            \-        \-        \-         \-                \-              release 2.0 rebuilt        ``window-errors.rst``
+``facts-e5``            120ecc6   report           \-        \-        \-         \-                \-              pins, spares, abstract     ``window-errors.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

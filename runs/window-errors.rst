@@ -55,10 +55,19 @@ Run                    Commit    What it is
                                  implementation report (``impl-e5``) and the own checks
 ``record-e5-1200``     1654c9e   ``signoff run signoff/kagu_rau_1200.toml --record --only
                                  size,bench,placement,slack,power,routing`` on ``base-e5``
+``classes-e5-1200``    b1979ba   ``make timing-classes TIMING_GRADE=1200`` on ``base-e5`` with the
+                                 parasitics of ``record-e5-1200`` (``TIMING_SPEF_DIR``)
+``classes-e5-1200f``   b1979ba   ``make timing-classes TIMING_GRADE=1200`` on ``base-e5`` with the
+                                 flow's parasitics
 ``ci-3.1``             b1979ba   ``.ci/run`` on a clean checkout with an empty home: passed in 35
                                  min, its route check equal to ``route-check-e5``, nothing pending
 ``signoff-release-8``  b1979ba   ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
                                  SIGNOFF PASS at both grades
+``views-d8r``          961a9e0   ``make views`` on a clean checkout of release 2.0's commit: the
+                                 views of release 2.0 built again, for the abstract compare
+``facts-e5``           120ecc6   ``scripts/pin_summary``, ``scripts/check_spares --table`` and
+                                 ``make abstract-check ABSTRACT_REFERENCE=`` (the abstract of
+                                 ``views-d8r``) on the final database and views of ``base-e5``
 =====================  ========  ==================================================================
 
 The record runs ``record-e2-1125`` and ``record-e2-1200`` were started on
@@ -265,7 +274,39 @@ Its record checks passed at both grades against ``runs/signoff.csv``. At
 and the request ready register 21.0 ps from the mean against the port skew
 bound of 41.7 ps.
 
-5 Open
+5 Datasheet figures
+===================
+
+Kagu-RAU Integration gives each figure of release 2.1 once. The figures
+come from the runs above on ``base-e5`` and from ``signoff-release-8``,
+whose final DEF, netlist and views are byte-equal to those of ``base-e5``
+and ``views-e5``. Two runs were added for figures that no earlier run of
+release 2.1 gave:
+
+- ``facts-e5``: ``scripts/pin_summary`` on the final DEF gives the pins of
+  each interface, edge, layer and range, and the keep-out's placement
+  blockage, as on release 2.0. ``scripts/check_spares`` on the placed,
+  routed and final DEF and the final netlist finds 28 groups and 308 spare
+  cells free at each, with 78,265 other instances in the netlist (78,224
+  standard cells and 41 macros); its ``--table`` writes the groups' places
+  into ``doc/spare_groups.rst``. The groups moved by up to 2.5 um from their
+  places on release 2.0, since the legalizer placed them with the new
+  logic. ``make abstract-check`` with the abstract of ``views-d8r`` as
+  ``ABSTRACT_REFERENCE`` passed both comparisons: every signal pin as in
+  ``flow/pins_release.tsv``, and the abstract byte-equal to that of release
+  2.0.
+- ``views-d8r``: ``make views`` on a clean checkout of ``961a9e0``, 19
+  minutes on 8 threads. Its Vt report counts the 82,023 standard cells of
+  release 2.0's final netlist (76,053 RVT, 5,970 LVT), as Kagu-RAU
+  Integration gave for release 2.0, so the flow rebuilt that layout.
+
+The scan hops within a leaf (16,842 of 17,612) are the stitch report in
+the clock tree stage's log of ``base-e5``. The clock wire on M2 and M3 and
+the search for M1 to M4 wires inside the keep-out were made on ``base-d6``
+of release 2.0 without a committed script and were not made again; the
+datasheet says so where it gives them.
+
+6 Open
 ======
 
 - The ``clk`` skew aim of 30 ps at SS is missed (42.1 ps), listed in

@@ -155,9 +155,6 @@ The following are known and stay open:
   `record-e5-1200`). The cause of the 8 to 11 ps was not traced.
 - Sign-off's hold slack of +10.1 ps meets the project's aim of +10 ps by
   0.1 ps.
-- Kagu-RAU Integration gives release 2.1's measured figures in section 10;
-  its sections 1 to 9 keep release 2.0's figures where they were not
-  measured again, such as the reset, scan-order and spare placement counts.
 
 ## RTL freeze
 
