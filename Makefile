@@ -290,16 +290,21 @@ view-check: views
 ROUTE_CHECK = build/flow/route_check
 
 # kagu_rau at 1.125 GHz in func and shift, kagu_rau_1200 at 1.2 GHz in func;
-# shift is common to both grades
+# shift is common to both grades. Each mode and grade is timed in one session
+# a corner, the slow and the fast session side by side; a session that fails
+# leaves its facts missing, which the gate reports.
 route-check: $(RESULTS)/5_route.odb
 	rm -rf $(ROUTE_CHECK)
 	mkdir -p $(ROUTE_CHECK)/1125 $(ROUTE_CHECK)/1200
-	for mode in func shift; do \
-		CHECK_MODE=$$mode KR_GRADE=1125 RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK)/1125 PLATFORM_DIR=$(PLATFORM) \
-			$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/1125/facts_$$mode.log 2>&1; \
+	for run in func:1125 shift:1125 func:1200; do \
+		mode=$${run%%:*}; grade=$${run##*:}; \
+		for corner in slow:SS fast:FF; do \
+			CHECK_MODE=$$mode CHECK_CORNER=$${corner%%:*} KR_GRADE=$$grade RESULTS_DIR=$(RESULTS) \
+				CHECK_DIR=$(ROUTE_CHECK)/$$grade PLATFORM_DIR=$(PLATFORM) \
+				$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/$$grade/facts_$${mode}_$${corner##*:}.log 2>&1 & \
+		done; \
+		wait; \
 	done
-	CHECK_MODE=func KR_GRADE=1200 RESULTS_DIR=$(RESULTS) CHECK_DIR=$(ROUTE_CHECK)/1200 PLATFORM_DIR=$(PLATFORM) \
-		$(LAYOUT_SESSION) flow/route_facts.tcl > $(ROUTE_CHECK)/1200/facts_func.log 2>&1
 	status=0; \
 	scripts/route_check --design $(TOP) --dir $(ROUTE_CHECK)/1125 --modes func shift --pending tb/pending || status=1; \
 	scripts/route_check --design $(TOP)_1200 --dir $(ROUTE_CHECK)/1200 --modes func --pending tb/pending || status=1; \

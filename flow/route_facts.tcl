@@ -2,9 +2,17 @@
 # route_facts.tcl  Facts of the routed design for the route gate
 # -----------------------------------------------------------------------------
 
-# Writes CHECK_DIR/facts_MODE.json: each item of the gate with its figure. The
-# gate itself (scripts/route_check) judges them against tb/pending, and
-# reads this session's log for constraints that match nothing.
+# Writes CHECK_DIR/facts_MODE_CORNER.json: each item of the gate with its
+# figure. The gate itself (scripts/route_check) judges them against
+# tb/pending, and reads this session's log for constraints that match
+# nothing.
+#
+# A session loads one corner (CHECK_CORNER, slow or fast), as sign-off does:
+# the port budgets' reference register is chosen in the SDC against the mean
+# clock arrival of every corner loaded, so with both loaded it sits between
+# the two means and the inputs read several picoseconds more setup slack at
+# SS than one corner alone gives. The slow session also makes the physical
+# checks (func only) and the count of unconstrained end points.
 
 set mode      $::env(CHECK_MODE)
 set platform  $::env(PLATFORM_DIR)
@@ -12,6 +20,11 @@ set results   $::env(RESULTS_DIR)
 set check_dir $::env(CHECK_DIR)
 set project   [file normalize [file join [file dirname [info script]] ..]]
 set design    [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "5_route"}]
+set corner    $::env(CHECK_CORNER)
+if {![dict exists {slow SS fast FF} $corner]} {
+    error "route_facts: CHECK_CORNER is $corner, slow or fast expected"
+}
+set tag       [dict get {slow SS fast FF} $corner]
 
 set facts {}
 proc fact {key value} {
@@ -20,13 +33,12 @@ proc fact {key value} {
 }
 
 # =============================================================================
-# Design at both corners
+# Design at one corner
 # =============================================================================
 
 source $project/flow/libraries.tcl
-define_corners slow fast
-read_corner_libraries $platform slow
-read_corner_libraries $platform fast
+define_corners $corner
+read_corner_libraries $platform $corner
 read_db $results/$design.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -46,7 +58,7 @@ puts "route_facts: constraints end"
 # Physical checks, once
 # =============================================================================
 
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
     # Macros: placed and fixed, inside the die and on the manufacturing grid,
     # pins toward a channel (R0 or MY), clear of each other and of the monitor
     # keep-out
@@ -152,52 +164,52 @@ if {$mode eq "func"} {
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-# Endpoints that no constraint reaches. check_setup also lists input ports that
-# drive nothing (the reserved request bits), which end no path, and pins that
-# only a set_max_delay bounds.
-set unconstrained_report $check_dir/unconstrained_$mode.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $unconstrained_report
-set channel [open $unconstrained_report]
-set unconstrained 0
-foreach line [split [read $channel] \n] {
-    set name [string trim $line]
-    if {![string match "  *" $line] || $name eq ""} {
-        continue
-    }
-    set port [get_ports -quiet $name]
-    if {[llength $port] && [get_property $port direction] eq "input"} {
-        continue
-    }
-
-    # A reset synchronizer's first stage is bounded by set_max_delay alone
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-        set paths [find_timing_paths -to $pin -path_delay max]
-        if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e6} {
+# Endpoints that no constraint reaches, counted in the slow session. check_setup
+# also lists input ports that drive nothing (the reserved request bits), which
+# end no path, and pins that only a set_max_delay bounds.
+if {$corner eq "slow"} {
+    set unconstrained_report $check_dir/unconstrained_$mode.rpt
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $unconstrained_report
+    set channel [open $unconstrained_report]
+    set unconstrained 0
+    foreach line [split [read $channel] \n] {
+        set name [string trim $line]
+        if {![string match "  *" $line] || $name eq ""} {
             continue
         }
-    }
-    incr unconstrained
-    if {$unconstrained <= 20} {
-        puts "route_facts: unconstrained $name"
-    }
-}
-close $channel
-fact constrained:$mode $unconstrained
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"} {
+            continue
+        }
 
-foreach {scene corner} {slow SS fast FF} {
-    set scene_object [sta::find_scene $scene]
-    fact slack:setup/$mode/$corner [format %.2f [expr {1e12 * [sta::worst_slack_scene $scene_object max]}]]
-    fact slack:hold/$mode/$corner [format %.2f [expr {1e12 * [sta::worst_slack_scene $scene_object min]}]]
+        # A reset synchronizer's first stage is bounded by set_max_delay alone
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set paths [find_timing_paths -to $pin -path_delay max]
+            if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e6} {
+                continue
+            }
+        }
+        incr unconstrained
+        if {$unconstrained <= 20} {
+            puts "route_facts: unconstrained $name"
+        }
+    }
+    close $channel
+    fact constrained:$mode $unconstrained
 }
-report_checks -path_delay max -group_path_count 10 -format end > $check_dir/paths_$mode.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $check_dir/paths_$mode.rpt
+
+set scene_object [sta::find_scene $corner]
+fact slack:setup/$mode/$tag [format %.2f [expr {1e12 * [sta::worst_slack_scene $scene_object max]}]]
+fact slack:hold/$mode/$tag [format %.2f [expr {1e12 * [sta::worst_slack_scene $scene_object min]}]]
+report_checks -path_delay max -group_path_count 10 -format end > $check_dir/paths_${mode}_$tag.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $check_dir/paths_${mode}_$tag.rpt
 
 # =============================================================================
 # Facts
 # =============================================================================
 
-set channel [open $check_dir/facts_$mode.json w]
+set channel [open $check_dir/facts_${mode}_$tag.json w]
 puts $channel "\{"
 set entries {}
 dict for {key value} $facts {
@@ -206,4 +218,4 @@ dict for {key value} $facts {
 puts $channel [join $entries ",\n"]
 puts $channel "\}"
 close $channel
-puts "route_facts: [dict size $facts] facts for $mode"
+puts "route_facts: [dict size $facts] facts for $mode at $tag"
