@@ -130,6 +130,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``signoff-release-8``   b1979ba   SIGNOFF PASS     +66.6     0         +10.1      \-                0 beyond stock  both grades                ``window-errors.rst``
 ``views-d8r``           961a9e0   views            \-        \-        \-         \-                \-              release 2.0 rebuilt        ``window-errors.rst``
 ``facts-e5``            120ecc6   report           \-        \-        \-         \-                \-              pins, spares, abstract     ``window-errors.rst``
+``route-check-e5b``     283af57   route check      +37.97    0         +13.07     \-                0               one corner a session       ``window-errors.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

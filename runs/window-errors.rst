@@ -68,6 +68,8 @@ Run                    Commit    What it is
 ``facts-e5``           120ecc6   ``scripts/pin_summary``, ``scripts/check_spares --table`` and
                                  ``make abstract-check ABSTRACT_REFERENCE=`` (the abstract of
                                  ``views-d8r``) on the final database and views of ``base-e5``
+``route-check-e5b``    283af57   ``make route-check`` on ``base-e5``, one session a corner:
+                                 passed at both grades
 =====================  ========  ==================================================================
 
 The record runs ``record-e2-1125`` and ``record-e2-1200`` were started on
@@ -306,7 +308,29 @@ the search for M1 to M4 wires inside the keep-out were made on ``base-d6``
 of release 2.0 without a committed script and were not made again; the
 datasheet says so where it gives them.
 
-6 Open
+6 Route check one corner a session
+==================================
+
+``route-check-e5`` read setup +74.44 ps at 1.125 GHz and +43.88 ps at
+1.2 GHz on the routed database of ``base-e5``, 8 to 11 ps above sign-off.
+Its session loaded the slow and the fast corner together. The SDC chooses
+the port budgets' reference register against the mean clock arrival of
+every corner loaded, so with both loaded it took a register between the two
+means: at SS the input ``req_data[91]`` into ``u_ingress.a_request[88]``
+counted from ``u_miss.wb_entry_data[536]``, 314.7 ps, where a slow session
+alone takes ``g_bank[4].u_bank.entry_data[0][61]``, 320.6 ps, and its slack
+was 5.9 ps larger (43.88 against 37.97 ps at 1.2 GHz). A fast session alone
+reads the same hold, +13.07 ps.
+
+The route check now times each corner in a session of its own (commit
+``283af57``), as sign-off does. ``route-check-e5b`` on the same database
+reads setup +68.53 ps at 1.125 GHz and +37.97 ps at 1.2 GHz and hold
++13.07 ps, and passed at both grades in 42 s. It still reads the database
+ahead of the recovery stage, which spends setup slack on power, with the
+flow's extraction, so it stays 2 to 5 ps of setup and 3 ps of hold above
+sign-off (+66.6 and +33.0 ps, +10.1 ps).
+
+7 Open
 ======
 
 - The ``clk`` skew aim of 30 ps at SS is missed (42.1 ps), listed in
@@ -314,3 +338,6 @@ datasheet says so where it gives them.
 - The timed end points, exceptions and max delays of ``kagu_rau_1200`` in
   ``runs/signoff.csv`` come from the database of release 2.0 (section 4).
 - The form of ``req_ready``'s logic tried in ``base-e6`` is not in the RTL.
+- The route check's remaining 2 to 5 ps of setup and 3 ps of hold above
+  sign-off were not divided between the recovery stage, sign-off's
+  extraction and its timer (section 6).

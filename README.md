@@ -57,7 +57,7 @@ table gives the figures of release 2.1 at both grades.
 | Placed cells | about 80,000 (estimate); `COALESCE_ENTRIES` = 1 | 78,532, 308 spares among them, plus 9,489 taps | the same | `impl-e5` (implementation report) |
 | SRAM macros | 41 | 41 | 41 | all runs |
 | Scan | full scan, 16 chains | 16 chains of 17,628 flops | the same | `record-e5-1125` (scan shift) |
-| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-e5-1125`, `route-check-e5` |
+| Routing | no unrouted net, no router marker | 0, 0 | 0, 0 | `record-e5-1125`, `route-check-e5b` |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC of each grade and mode | 13 of 13 view-check items, models within 1.74 ps of flat timing | 13 of 13, within 1.74 ps | `views-e5` |
 
 ## Aims at 1.125 GHz
@@ -147,12 +147,14 @@ The following are known and stay open:
 - Flow timing with both corners in one session differs from single-corner
   timing by up to 20 ps on the port paths, because the port budgets follow
   the tree and each session picks its own reference register. The recovery
-  check, the route check and sign-off time one corner a session; on
-  release 2.0 they agreed within a few picoseconds (`runs/release-2.0.rst`,
-  section 5), but on release 2.1 the route check reads setup +74.4 and
-  +43.9 ps where sign-off reads +66.6 and +33.0 ps, and hold +13.1 ps where
-  sign-off reads +10.1 ps (`route-check-e5`, `record-e5-1125`,
-  `record-e5-1200`). The cause of the 8 to 11 ps was not traced.
+  check, the route check and sign-off time one corner a session.
+- The route check reads the routed database ahead of the recovery stage,
+  which spends setup slack on power, on the flow's extraction. On release
+  2.1 it reads setup +68.5 ps at 1.125 GHz and +38.0 ps at 1.2 GHz and hold
+  +13.1 ps (`route-check-e5b`), where sign-off reads +66.6, +33.0 and
+  +10.1 ps (`record-e5-1125`, `record-e5-1200`). How the 2 to 5 ps of setup
+  and 3 ps of hold divide between the recovery stage, sign-off's extraction
+  and sign-off's timer was not measured.
 - Sign-off's hold slack of +10.1 ps meets the project's aim of +10 ps by
   0.1 ps.
 
