@@ -131,6 +131,8 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ns)  Hold (ps)
 ``views-d8r``           961a9e0   views            \-        \-        \-         \-                \-              release 2.0 rebuilt        ``window-errors.rst``
 ``facts-e5``            120ecc6   report           \-        \-        \-         \-                \-              pins, spares, abstract     ``window-errors.rst``
 ``route-check-e5b``     283af57   route check      +37.97    0         +13.07     \-                0               one corner a session       ``window-errors.rst``
+``ci-3.2``              ca7e856   CI               +43.9     \-        +13.1      \-                0               make ci passed             ``window-errors.rst``
+``ci-3.3``              dd51f7a   CI               +38.0     \-        +13.1      \-                0               make ci passed, 28 min     ``window-errors.rst``
 ======================  ========  ===============  ========  ========  =========  ================  ==============  =========================  =======================
 
 A commit followed by ``+`` means the run used scripts that were not yet

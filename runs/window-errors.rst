@@ -70,6 +70,10 @@ Run                    Commit    What it is
                                  ``views-d8r``) on the final database and views of ``base-e5``
 ``route-check-e5b``    283af57   ``make route-check`` on ``base-e5``, one session a corner:
                                  passed at both grades
+``ci-3.2``             ca7e856   ``.ci/run`` on a clean checkout with an empty home: passed, its
+                                 route check equal to ``route-check-e5``
+``ci-3.3``             dd51f7a   ``.ci/run`` on a clean checkout with an empty home: passed in 28
+                                 min, its route check equal to ``route-check-e5b``, 7 cases
 =====================  ========  ==================================================================
 
 The record runs ``record-e2-1125`` and ``record-e2-1200`` were started on
